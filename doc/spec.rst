@@ -1,0 +1,440 @@
+=====================================
+vsb_sync segment and field sync detector
+=====================================
+
+1 Design
+========
+
+vsb_sync finds the segment sync and the field sync of an ATSC 8-VSB signal. It
+takes two real samples per symbol from the front end's interpolator, returns one
+timing error per segment to the interpolator's loop filter, gives segment and
+field timing to the equalizer, and once per field measures the channel from the
+known field-sync symbols. The channel estimate (main path and up to sixteen
+echoes) leaves as a stream of valid/ready beats that the equalizer uses to seed
+its taps in the same field.
+
+The block is one flat partition on IHP SG13G2. It runs at 118.4 MHz, eleven
+times the symbol rate, so a symbol lasts 11 cycles, a segment of 832 symbols
+9,152 cycles and a field of 313 segments 2,864,576 cycles. The ports, the
+registers and the rules for requests that meet on one resource are given in
+doc/interface.rst. The floorplan, clocks and power grid are described in
+doc/integration.rst.
+
+The units are listed in the following table, in data-flow order.
+
+========== ================================================================ =====================
+Unit       Function                                                         Memories
+========== ================================================================ =====================
+seg_corr   segment-sync correlation per sample phase, leaky integration,    acc_bank0 to 3
+           peak search, segment lock, early-late timing error
+field_sync PN511 and middle PN63 correlation at lag 0 on the live symbols,  none
+           flywheel, field parity, sync outputs
+capture    on-time symbol selection and the history ring                    hist0, hist1
+ref_gen    the 728 known symbols of the field-sync segment, in order        none
+lane_array LANES correlator lanes, one lag each                             none
+echo_pick  main path and echo ranking, profile writes                       prof
+ghost_sub  rebuilds the chosen paths and subtracts them from the history    hist0, hist1
+sweep_seq  clear pass, rounds, sweeps, subtraction passes, estimate updates acc_bank0 to 3, prof
+est_out    estimate scan and the est stream                                 prof
+axil_slave AXI4-Lite protocol on axi_aclk                                   none
+regs       configuration, status and readback on clk                        acc_bank0 to 3, prof
+========== ================================================================ =====================
+
+2 Signal and timing reference
+=============================
+
+2.1 Samples
+-----------
+
+A sample is a 10-bit two's complement value on smp_data, accepted in a cycle
+in which smp_valid is high and the block is ready (section 9.3). Samples come
+two per symbol, and two accepted samples are always at least 5 cycles apart.
+Samples are counted by a phase counter ``ph`` that runs from 0 to 1,663 (two
+per symbol of one segment) and then wraps. The counter starts at 0 with the
+first sample accepted after reset. It is free-running and is not aligned to the
+signal, so a segment starts at any phase.
+
+In the formulas below ``x(n)`` is the n-th accepted sample, ``>>>`` is an
+arithmetic right shift (rounding towards minus infinity), ``satN(v)`` limits
+``v`` to the range of an N-bit two's complement number, and all sums are exact.
+
+2.2 Segment and field structure
+-------------------------------
+
+Each segment starts with four segment-sync symbols of values +5, -5, -5, +5.
+The first segment of each field is the field-sync segment. Its symbols, indexed
+by k from 0, are given in the following table. Known symbols are taken as +1 or
+-1 (a binary 1 is +1) and the rest as 0.
+
+========= ======= ================================================================
+k         Count   Content
+========= ======= ================================================================
+0 to 3    4       segment sync +1, -1, -1, +1
+4 to 514  511     PN511, bits p(0) to p(510)
+515 to 577 63     PN63, bits q(0) to q(62)
+578 to 640 63     PN63, inverted in the fields of parity 1
+641 to 703 63     PN63
+704 to 727 24     mode symbols, MODE_SYMBOLS bit 23 first
+728 to 831 104    reserved and precode symbols, unknown (0)
+========= ======= ================================================================
+
+The PN sequences are made by shift registers as in ATSC A/53 Part 2, section on
+the data field sync. PN511 uses a 9-bit register ``s`` preloaded with
+``9'b010000000``. Its output bit is ``s[8]``, and each step shifts ``s`` left by
+one with ``s[0] = s[1]^s[2]^s[4]^s[5]^s[7]^s[8]`` (generator x^9 + x^7 + x^6 +
+x^4 + x^3 + x + 1). PN63 uses a 6-bit register preloaded with ``6'b100111``,
+output ``s[5]`` and ``s[0] = s[4]^s[5]`` (generator x^6 + x + 1). The reference
+``r(j)`` is the +1/-1/0 value of symbol j of this table for the current field's
+parity, with ``r(j) = 0`` outside 0 to 727. The reference ``r0(j)`` is the same
+with parity 0.
+
+3 Segment sync and timing error (seg_corr)
+==========================================
+
+3.1 Correlation and integration
+-------------------------------
+
+For each accepted sample the pattern sum is
+
+``S(n) = x(n) - x(n-2) - x(n-4) + x(n-6)``
+
+where samples before the first one after reset count as 0. S(n) is a 12-bit
+value. It belongs to the phase ``ph(n)``. Each phase p has a 16-bit accumulator
+``acc(p)``, stored in bank ``p mod 4`` at address ``p div 4``. The update is
+
+``acc'(p) = sat16(acc(p) - (acc(p) >>> leak) + S(n))``
+
+with ``leak`` from SEG_CONFIG. A leak of 4 gives a time constant of 16 segments
+and keeps a full-scale pattern sum of 2,046 within range.
+
+3.2 Peak search and segment lock
+--------------------------------
+
+The phases of one pass of the counter (0 to 1,663) form a window. During a
+window the largest updated accumulator value is tracked, with a strictly larger
+value replacing the candidate, so that the earliest phase wins a tie. The
+first sample of the window starts the candidate. When the phase-1,663 sample
+has been updated, the candidate becomes the peak (``P``, ``peak_value``), and the
+segment lock counter is updated.
+
+A window is a hit when the new peak lies within one phase of the previous one,
+counted around the 1,664 phases, and ``peak_value`` is greater than
+SEG_THRESHOLD, compared as an unsigned number (so a negative peak is never a
+hit). The counter increments on a hit, saturating at 15, and clears otherwise.
+``seg_lock`` is a flag set at each window end to (counter >= lock_count), so a
+write of lock_count acts at the next window end. P and seg_lock change only
+between the phase-1,663 sample and the next sample, so the phase-1,663 sample
+itself still uses the old values. The peak, the counter and seg_lock start at 0
+after reset.
+
+P is the phase of the on-time sample of the last segment-sync symbol (k = 3).
+For a sample of phase ph, ``u = (ph - P + 6) mod 1664``. The sample is on time
+when u is even, and it then carries symbol ``k = u / 2`` of its segment.
+
+3.3 Timing error
+----------------
+
+The early and late samples are those of phases P - 1 and P + 1 (T/2 either side
+of the peak). When the sample of phase ``(P + 1) mod 1664`` is updated while
+seg_lock is asserted, the timing error is
+
+``ted_error = sat12((acc'(P - 1) - acc'(P + 1)) >>> ted_shift)``
+
+where acc'(P - 1) is the value written two samples earlier. ted_valid is
+asserted for one cycle with the new value, exactly 6 cycles after that sample
+is registered at the input. ted_error holds its value between updates. A
+positive error means that the early value exceeds the late one, so the samples
+are taken late. The pipeline has no shared resource and cannot stall.
+
+3.4 Segment strobe
+------------------
+
+sync_seg is asserted for one cycle exactly 2 cycles after the sample of phase P
+is registered, when seg_lock is asserted.
+
+4 Field sync (field_sync)
+=========================
+
+4.1 Lag-0 correlation
+---------------------
+
+field_sync correlates the on-time samples of every segment with the known
+symbols at lag 0:
+
+``C511 = sum over k = 4 to 514 of p(k-4) ? x : -x``
+
+``C63 = sum over k = 578 to 640 of q(k-578) ? x : -x``
+
+C511 starts afresh with its first term at k = 4 and C63 at k = 578. C511 is
+complete with the sample of k = 514 and C63 with that of k = 640. When P moves,
+k can repeat or skip a value, and the units simply follow k (a skipped k = 514
+means no test in that segment). A segment is detected as a field-sync segment when seg_lock is asserted and C511
+is greater than FIELD_CONFIG.threshold. The parity measured in that segment is
+1 when C63 is negative.
+
+4.2 Flywheel
+------------
+
+field_sync counts segments from 0 to 312 and has two states. In SEARCH every
+segment is tested. A detection moves it to LOCKED, with the current segment as
+segment 0 and the miss counter at 0. In LOCKED only segment 0 is tested. A
+detection there clears the miss counter. A miss increments it, and when it then
+exceeds FIELD_CONFIG.max_misses the state returns to SEARCH. The segment count
+advances at each k = 0 sample in both states, and a detection in SEARCH sets it
+to 0 at k = 514. A loss of seg_lock returns the state to SEARCH at once. sync_lock is asserted in LOCKED and changes exactly 4 cycles after the
+sample that changes the state is registered.
+
+4.3 Field strobe and parity
+---------------------------
+
+A field strobe is armed at the k = 514 test when the segment is detected, or
+when segment 0 is missed in LOCKED and the miss counter does not then exceed
+max_misses. A miss that returns the flywheel to SEARCH arms nothing. An armed
+strobe fires at the next on-time sample of k = 640 and is disarmed at k = 0, and
+a loss of seg_lock in between does not cancel it. sync_field is asserted for one
+cycle exactly 4 cycles after that sample is registered. sync_parity changes in
+the same cycle and holds until the next sync_field. It takes the measured parity
+(C63 negative) when the segment was detected, and the inverse of its previous
+value when segment 0 was missed. sync_parity starts at 0 after reset, and
+STATUS.parity reads its level.
+
+5 Capture (capture)
+===================
+
+capture writes every on-time sample, as ``16 * x`` in a 16-bit symbol, into a
+ring of 2,048 symbols. Ring index i is held in hist0 for i below 1,024 and in
+hist1 above, two symbols to a word with the even index in the low half. The
+ring index advances by one for each symbol.
+
+A detected field-sync segment starts the processing of its field when the
+engine is idle (section 7.6). capture then takes as the base the ring index at
+which the on-time symbol of k = 0 of that segment was written, writes on until
+the symbol at base + 1,150 has been written, and stops. While stopped, capture
+neither writes nor advances the ring index. The ring then holds the history
+``h(i)`` for i = -60 to +1,150 relative to symbol 0. capture resumes writing when the last subtraction pass or sweep of the
+field has ended. The engine is busy from the detection that starts a field
+until the last beat of its estimate is accepted. A detection while the engine is
+busy skips its field, which is counted in FIELD_COUNT.skipped. The parity used
+by the engine is the one measured at k = 640 of the detected segment.
+
+6 Reference symbols (ref_gen)
+=============================
+
+ref_gen produces ``r(j)`` for consecutive j from a given start, one step a cycle,
+with the field's parity and MODE_SYMBOLS as inputs. The lane array, ghost_sub
+and field_sync each use their own copy.
+
+7 Channel estimate
+==================
+
+7.1 Sweeps
+----------
+
+A sweep computes, for every lag l from -64 to +447,
+
+``A(l) = sum over k = 4 to 514 of r(k) * h(k + l)``
+
+``B(l) = sum over k = 578 to 640 of r0(k) * h(k + l)``
+
+on the history as it stands after the subtraction passes so far. A is a 25-bit
+and B a 22-bit value, and neither can overflow. The sweep runs in batches of
+LANES lags. Lane i of batch b holds lag ``-64 + b * LANES + i``. Lanes whose lag
+is above +447 write nothing and are not ranked.
+
+The amplitude of a correlation value is
+
+``amp(A) = sat16((A + (A >>> 9) + 256) >>> 9)``
+
+which is about A / 511 (within 0.63 of a unit over the 16-bit range). Every
+sweep writes ``amp(A(l))`` as the profile into the low half of prof word l + 64.
+The first sweep of a field also writes 0 into the high half (the estimate E) of
+every word, so that no value survives from an earlier field.
+
+7.2 Ranking
+-----------
+
+The magnitude of a lag is ``|A(l)|``. Ranking orders lags by magnitude,
+larger first, with the lower lag first on a tie. In round 1 the first lag of
+this order is the main path m. The echoes of a round are the first four lags of
+the order, other than m, whose magnitude is greater than the round's echo
+threshold. A round can pick fewer than four echoes or none.
+
+7.3 Estimate
+------------
+
+E(l) is a 16-bit value for each lag. The rounds update it as follows.
+
+- Round 1: E(m) = amp(A(m)), and E(e) = amp(A(e)) for each echo e.
+- Rounds 2 to 4: E(e) = sat16(E(e) + amp(A(e))) for each echo e, and
+  E(m) = sat16(E(m) + amp(A(m))), where A(m) is now the residual at the main lag.
+  The main lag is updated in every round that runs, including one that picks no
+  echo and the last one.
+
+A residual picked again at the same lag adds to that lag's value.
+
+7.4 Subtraction
+---------------
+
+After round r, if another round follows, ghost_sub removes the round's paths
+from the history. The paths are the main lag and each echo of the round, each
+with the amplitude ``a = amp(A(l))`` of that round. For i = -60 to +1,150,
+
+``h'(i) = sat16(h(i) - sum over paths of a * r(i - l))``
+
+Symbols outside this range are not changed. Because the main path is subtracted
+in the first pass, the later rounds see its residual and not its sidelobes.
+
+7.5 Rounds
+----------
+
+The number of rounds R is taken from ROUNDS at the start of the field (0 counts
+as 1, values above 4 as 4, while the register reads back the value written). After round r the sequence ends when r equals R.
+After round 1 a subtraction pass and round 2 always follow, since that pass
+removes the main path. After a later round a subtraction pass and a further
+round follow only when the round picked at least one echo. Round 4 is never
+followed by a subtraction pass.
+
+B(m) of round 1 confirms the parity. STATUS.parity_mismatch is set for the
+field when the sign of B(m) (negative for parity 1) disagrees with the parity
+that field_sync measured (a zero B(m) reads as parity 0). MAIN, ACC_DEBUG,
+STATUS.rounds and STATUS.parity_mismatch describe the last field once its last
+beat has been accepted, and may show intermediate values while a field is
+processed.
+
+7.6 Estimate output (est_out)
+-----------------------------
+
+When the rounds have ended, est_out sends the estimate. The first beat is the
+main path, even when E(m) is zero. Then every other lag whose E is not zero
+follows, in rising lag, so an echo whose estimate has come back to zero is not
+sent. The
+last beat has bit 31 set. The beat format is given in the following table.
+
+====== ====================================================
+Bits   Content
+====== ====================================================
+31     last beat of the field's estimate
+30     main path
+29:26  0
+25:16  lag, two's complement (-64 to +447)
+15:0   amplitude E, two's complement
+====== ====================================================
+
+A field therefore sends 1 to 17 beats. FIELD_COUNT.sent increments when the
+last beat is accepted. When a detection falls within 8 cycles of the acceptance
+of the previous field's last beat, whether the new field is skipped is not
+fixed (order free).
+
+7.7 Budget
+----------
+
+The estimate must leave within 54,900 cycles, counted from the registration of
+the on-time sample of symbol 0 of the field-sync segment to the acceptance of
+the last beat, with est_ready held high. The planned cycle counts are given in
+the following table.
+
+========================================= ===========
+Step                                      Cycles
+========================================= ===========
+capture of the echo tail (to k = 1,150)   12,661
+four sweeps of 512 lags at LANES 64       22,816
+three subtraction passes                  3,750
+estimate scan and output                  560
+total                                     39,787
+========================================= ===========
+
+A batch takes about 637 + LANES + 12 cycles (reference symbols 4 to 640, the
+preload, and the pipeline). The measured figure is given in section 12.
+
+8 Memories
+==========
+
+The seven SRAMs are listed in the following table. Every one sits behind a
+wrapper (sram_512x16, sram_512x32) that ties A_DLY high and the BIST inputs low,
+and holds A_MEN low when test_mode is high. The read data of every macro is
+registered at the macro's pins with no logic in between.
+
+============= ================================ ==================================
+Instance      Macro                            Contents
+============= ================================ ==================================
+acc_bank0..3  RM_IHPSG13_1P_512x16_c2_bm_bist  acc(p) at bank p mod 4, word p div 4
+hist0, hist1  RM_IHPSG13_1P_512x32_c2_bm_bist  history ring, 2 symbols a word
+prof          RM_IHPSG13_1P_512x32_c2_bm_bist  word l + 64: E (high), profile (low)
+============= ================================ ==================================
+
+The kit's SRAMs power up with unknown contents. After the clk domain leaves
+reset, sweep_seq writes zero to every word of the four accumulator banks and
+prof, which takes 512 cycles. The history needs no clear.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+clk (118.4 MHz) clocks every unit except axil_slave, which runs on axi_aclk
+(59.2 MHz). axi_aclk is divided from clk outside the block, with its rising edge
+on every other rising edge of clk, so the two are synchronous and the crossings
+have no synchronizer. A request from the axi_aclk domain is seen by clk for two
+cycles, so every write and every read with a side effect is reduced to one clk
+cycle. Clock gates stop the lanes (in groups of eight), ghost_sub and echo_pick
+outside the sweeps and subtraction passes.
+
+9.2 Resets
+----------
+
+rst_n resets the clk domain and axi_aresetn the axi_aclk domain. Each reset is
+asserted and released on its own clock's edge, two cycles after the pin
+changes, through a reset_sync wrapper. Both clocks must run while a reset is
+asserted. The effect of each reset alone is given in the following table.
+
+=============== =========================================================================
+Reset           Effect
+=============== =========================================================================
+rst_n alone     The detector, its configuration and its outputs return to their reset
+                values, and the clear pass runs after release. Samples are ignored and
+                est_valid is low until the pass ends. axil_slave keeps its ready outputs
+                low meanwhile and answers a transfer that it had already accepted with
+                SLVERR (read data 0).
+axi_aresetn     axil_slave returns to idle with every output low. The detector runs on
+alone           with its configuration. regs drops any request or reply that is still
+                outstanding, and axil_slave raises its ready outputs again only after
+                regs has confirmed this.
+=============== =========================================================================
+
+9.3 Ready
+---------
+
+The block is ready when the clk domain is out of reset and the clear pass has
+ended (STATUS.ready). No port accepts a transfer before then.
+
+9.4 Modes
+---------
+
+The block has a functional mode and a scan shift mode. In shift mode both clocks
+run at 25 MHz, scan_en and test_mode are 1, every clock gate is open, each
+reset_sync is bypassed, and every macro's A_MEN is held low so that shifting
+writes no memory. Ten scan chains of at most 1,000 flops are stitched in the
+layout flow, chains 0 to 8 on clk and chain 9 on axi_aclk.
+
+10 Configuration timing
+=======================
+
+SEG_CONFIG, SEG_THRESHOLD and FIELD_CONFIG act on every sample registered after
+the write response (axil_bvalid) is asserted. For samples registered between the
+write data handshake and that cycle, the old or the new value applies (order
+free). ECHO_THRESHOLD, ROUNDS and MODE_SYMBOLS are taken when a field's
+processing starts (the detection at k = 514), so a write during a field acts
+from the next field.
+
+11 Size
+=======
+
+The number of lanes is the parameter LANES, a multiple of 8 from 48 to 96. It is
+set from the first synthesis to come nearest the planned 31,000 cells. The count
+per unit and the chosen value are recorded in section 12.
+
+12 Measured figures
+===================
+
+This section is filled from the runs recorded in runs/.
