@@ -1,0 +1,201 @@
+// ============================================================================
+// capture.sv  On-time symbol history ring and field hand-over
+// ============================================================================
+
+module capture (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        symbol_on_time,
+  input  logic [9:0]  symbol_data,
+  input  logic        field_detect,
+  input  logic        measured_parity,
+
+  input  logic [24:0] echo_threshold,
+  input  logic [2:0]  rounds,
+  input  logic [23:0] mode_symbols,
+
+  input  logic        engine_busy,
+  input  logic        history_release,
+  output logic        field_start,
+  output logic [10:0] field_base,
+  output logic        field_parity,
+  output logic [24:0] field_echo_threshold,
+  output logic [2:0]  field_rounds,
+  output logic [23:0] field_mode_symbols,
+  output logic        field_skipped,
+  output logic        field_busy,
+
+  input  logic        hist_enable,
+  input  logic        hist_write,
+  input  logic [9:0]  hist_word,
+  input  logic [31:0] hist_mask,
+  input  logic [31:0] hist_write_data,
+  output logic [31:0] hist_read_data,
+
+  output logic [1:0]  ring_enable,
+  output logic [1:0]  ring_write,
+  output logic [8:0]  ring_address,
+  output logic [31:0] ring_mask,
+  output logic [31:0] ring_write_data,
+  input  logic [31:0] ring0_read_data,
+  input  logic [31:0] ring1_read_data
+);
+
+  typedef enum logic [1:0] {
+    WRITING  = 2'd0,
+    FILLING  = 2'd1,
+    HANDOVER = 2'd2,
+    STOPPED  = 2'd3
+  } capture_state_t;
+
+  capture_state_t state_q;
+  logic [10:0]    index_q;
+  logic [10:0]    stop_index_q;
+  logic           write_symbol;
+  logic           last_write;
+
+  // ==========================================================================
+  // Ring writes
+  // ==========================================================================
+
+  logic        capture_enable0_q;
+  logic        capture_enable1_q;
+  logic [8:0]  capture_address_q;
+  logic        capture_high_q;
+  logic [9:0]  capture_symbol_q;
+  logic [15:0] ring_symbol;
+
+  assign write_symbol = symbol_on_time & ((state_q == WRITING) | (state_q == FILLING));
+  assign last_write   = write_symbol & (state_q == FILLING) & (index_q == stop_index_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_q           <= '0;
+      capture_enable0_q <= 1'b0;
+      capture_enable1_q <= 1'b0;
+      capture_address_q <= '0;
+      capture_high_q    <= 1'b0;
+      capture_symbol_q  <= '0;
+    end else begin
+      capture_enable0_q <= write_symbol & ~index_q[10];
+      capture_enable1_q <= write_symbol & index_q[10];
+      if (write_symbol) begin
+        index_q           <= index_q + 11'd1;
+        capture_address_q <= index_q[9:1];
+        capture_high_q    <= index_q[0];
+        capture_symbol_q  <= symbol_data;
+      end
+    end
+  end
+
+  // 16 * x in both halves, the mask picks one
+  assign ring_symbol = {{2{capture_symbol_q[9]}}, capture_symbol_q, 4'b0000};
+
+  // ==========================================================================
+  // Field hand-over
+  // ==========================================================================
+
+  logic detect_free;
+
+  // When the detection arrives, index_q has already passed the k = 514 symbol
+  // and the next on-time symbol is at least 10 cycles away. index_q is then
+  // the index of symbol 515, so symbol 1,150 is at index_q + 635.
+  assign detect_free = field_detect & (state_q == WRITING) & ~engine_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q              <= WRITING;
+      stop_index_q         <= '0;
+      field_start          <= 1'b0;
+      field_skipped        <= 1'b0;
+      field_parity         <= 1'b0;
+      field_echo_threshold <= '0;
+      field_rounds         <= '0;
+      field_mode_symbols   <= '0;
+    end else begin
+      field_start   <= 1'b0;
+      field_skipped <= field_detect & ~detect_free;
+      case (state_q)
+        WRITING: begin
+          if (detect_free) begin
+            state_q              <= FILLING;
+            stop_index_q         <= index_q + 11'd635;
+            field_echo_threshold <= echo_threshold;
+            field_mode_symbols   <= mode_symbols;
+            if (rounds == 3'd0) begin
+              field_rounds <= 3'd1;
+            end else if (rounds > 3'd4) begin
+              field_rounds <= 3'd4;
+            end else begin
+              field_rounds <= rounds;
+            end
+          end
+        end
+        FILLING: begin
+          if (last_write) begin
+            state_q <= HANDOVER;
+          end
+        end
+        HANDOVER: begin
+          state_q      <= STOPPED;
+          field_start  <= 1'b1;
+          field_parity <= measured_parity;
+        end
+        default: begin
+          if (history_release) begin
+            state_q <= WRITING;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign field_busy = (state_q != WRITING) | engine_busy;
+  assign field_base = stop_index_q - 11'd1150;
+
+  // ==========================================================================
+  // Port mux
+  // ==========================================================================
+
+  // The engine takes the ring ports from the cycle after the last capture
+  // write has been at the pins until the release.
+  logic engine_owns;
+
+  assign engine_owns = state_q == STOPPED;
+
+  always_comb begin
+    if (engine_owns) begin
+      ring_enable     = {hist_enable & hist_word[9], hist_enable & ~hist_word[9]};
+      ring_write      = {2{hist_write}};
+      ring_address    = hist_word[8:0];
+      ring_mask       = hist_mask;
+      ring_write_data = hist_write_data;
+    end else begin
+      ring_enable     = {capture_enable1_q, capture_enable0_q};
+      ring_write      = 2'b11;
+      ring_address    = capture_address_q;
+      ring_mask       = capture_high_q ? 32'hFFFF_0000 : 32'h0000_FFFF;
+      ring_write_data = {ring_symbol, ring_symbol};
+    end
+  end
+
+  // read data select, two cycles behind the request
+  logic read_high_q;
+  logic read_high_d2_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_high_q    <= 1'b0;
+      read_high_d2_q <= 1'b0;
+    end else begin
+      if (hist_enable & ~hist_write) begin
+        read_high_q <= hist_word[9];
+      end
+      read_high_d2_q <= read_high_q;
+    end
+  end
+
+  assign hist_read_data = read_high_d2_q ? ring1_read_data : ring0_read_data;
+
+endmodule

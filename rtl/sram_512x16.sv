@@ -1,0 +1,51 @@
+// ============================================================================
+// sram_512x16.sv  Single-port 512x16 SRAM with registered read data
+// ============================================================================
+
+module sram_512x16 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  address,
+  input  logic [15:0] write_data,
+  output logic [15:0] read_data
+);
+
+  logic [15:0] macro_read_data;
+  logic [15:0] read_data_q;
+  logic        macro_enable;
+  logic        read_enable;
+
+  // A_MEN is held low in test mode so that scan shifting writes nothing
+  assign macro_enable = enable & ~test_mode;
+  assign read_enable  = enable & ~write;
+
+  RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (macro_enable),
+    .A_WEN       (write),
+    .A_REN       (read_enable),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_read_data),
+    .A_BM        ({16{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (16'd0),
+    .A_BIST_BM   (16'd0)
+  );
+
+  // read data register at the macro pins
+  always_ff @(posedge clk) begin
+    read_data_q <= macro_read_data;
+  end
+
+  assign read_data = read_data_q;
+
+endmodule
