@@ -1,0 +1,157 @@
+# ============================================================================
+# Makefile  Synthesis and layout of vsb_sync
+# ============================================================================
+
+SHELL          := bash
+.DELETE_ON_ERROR:
+
+DESIGN          = vsb_sync
+BUILD          ?= build/$(DESIGN)
+LOGS            = $(BUILD)/logs
+STAMPS          = $(BUILD)/stamps
+REPORTS         = $(BUILD)/reports
+export BUILD_DIR = $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Sources and views
+# ----------------------------------------------------------------------------
+
+DESIGN_JSON    ?= design.json
+design_key      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))' 2>/dev/null)
+JSON_FILES     := $(call design_key,files)
+JSON_INCLUDE   := $(call design_key,inc)
+RTL_FILES      ?= $(JSON_FILES)
+RTL_INCLUDE    ?= $(JSON_INCLUDE)
+RTL_PARAMETERS ?=
+
+FUNC_SDC        = constraints/vsb_sync.sdc
+SDC_ARRIVAL     = /opt/signoff/sdc.tcl
+SIGNOFF_CONFIG  = signoff/vsb_sync.toml
+
+PLATFORM_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_LIBS       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib \
+                  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+include tools/tools.mk
+include flow/kit_update.mk
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds a hash of its stage's input files and settings, and is
+# rewritten only when that hash changes. A stage is therefore redone when the
+# content of an input changes, never for its date alone. Each stamp hashes
+# the stamp of the stage before, so a change runs on down the flow.
+define stamp
+	@mkdir -p $(STAMPS)
+	@( printf '%s\n' '$(2)'; cat $(1) ) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS        = $(DESIGN_JSON) $(RTL_FILES) $(SYNTHESIS_SCRIPT) $(FUNC_SDC) $(SDC_ARRIVAL) $(SLOW_LIBS)
+FLOORPLAN_INPUTS    = $(STAMPS)/synth flow/setup.tcl flow/floorplan.tcl flow/pins.tcl \
+                      flow/scan_insert.tcl flow/pdn.tcl $(FUNC_SDC)
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(FUNC_SDC)
+PLACE_INPUTS        = $(STAMPS)/global_place flow/setup.tcl flow/place.tcl flow/report.tcl $(FUNC_SDC)
+
+.PHONY: FORCE
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(RTL_FILES) $(RTL_PARAMETERS))
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(ROUTER_VERSION))
+$(STAMPS)/global_place: $(STAMPS)/floorplan FORCE
+	$(call stamp,$(GLOBAL_PLACE_INPUTS),$(ROUTER_VERSION))
+$(STAMPS)/place: $(STAMPS)/global_place FORCE
+	$(call stamp,$(PLACE_INPUTS),$(ROUTER_VERSION))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# A stage's log is printed in part when the stage fails
+run_logged = mkdir -p $(LOGS) && { $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }; }
+
+SYNTH_ENV = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(BUILD) SYNTH_SDC=$(FUNC_SDC) SYNTH_FILES="$(RTL_FILES)" \
+            SYNTH_INCLUDE="$(RTL_INCLUDE)" SYNTH_PARAMETERS="$(RTL_PARAMETERS)"
+
+$(BUILD)/synth.v: $(STAMPS)/synth
+	@test -n "$(RTL_FILES)" || { echo "No RTL files: $(DESIGN_JSON) is missing or names none"; exit 1; }
+	@mkdir -p $(BUILD)
+	rm -rf $(BUILD)/stages
+	$(call run_logged,$(SYNTH_ENV) $(SYNTHESIS_RUN),synth)
+	$(call run_logged,$(SYNTH_ENV) SYNTH_COUNTS=1 $(SYNTHESIS_RUN),synth_counts)
+	@$(SYNTHESIS_SUMMARY) $(LOGS)/synth.log
+	@cat $(BUILD)/synth_counts.txt
+
+$(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan | $(BUILD)/synth.v
+	$(call run_logged,$(ROUTER_RUN) flow/floorplan.tcl,1_floorplan)
+	@grep -E '^(Floorplan|Macro|Pins|Scan):' $(LOGS)/1_floorplan.log
+
+$(BUILD)/2_1_global_place.odb: $(STAMPS)/global_place | $(BUILD)/1_floorplan.odb
+	$(call run_logged,$(ROUTER_RUN) flow/global_place.tcl,2_1_global_place)
+	@grep -E '^Scan:' $(LOGS)/2_1_global_place.log
+
+$(BUILD)/2_place.odb: $(STAMPS)/place | $(BUILD)/2_1_global_place.odb
+	$(call run_logged,$(ROUTER_RUN) flow/place.tcl,2_place)
+	@cat $(REPORTS)/place_summary.txt
+
+$(BUILD)/%.v $(BUILD)/%_func.v: $(BUILD)/%.odb
+	$(call run_logged,NETLIST_STAGE=$* $(ROUTER_RUN) flow/netlist.tcl,$*_netlist)
+
+$(REPORTS)/%.png: $(BUILD)/%.odb
+	@mkdir -p $(REPORTS)
+	$(call run_logged,PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl,$*_picture)
+
+.PHONY: synth floorplan global-place place picture
+synth:        $(BUILD)/synth.v
+floorplan:    $(BUILD)/1_floorplan.odb
+global-place: $(BUILD)/2_1_global_place.odb
+place:        $(BUILD)/2_place.odb $(REPORTS)/2_place.png
+picture:      $(REPORTS)/2_place.png
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+CHECK_FLOORPLAN = scripts/check_floorplan.tcl
+CHECK_STAGE     = flow/check_stage.tcl
+
+.PHONY: ci-flow check-floorplan check-cases check-floorplan-case check-stage-case early
+
+# Synthesis through global placement, held to its constraints, macros and supplies
+ci-flow: $(BUILD)/2_1_global_place.odb
+	$(call run_logged,CHECK_DB=$(BUILD)/2_1_global_place.odb $(ROUTER_RUN) $(CHECK_STAGE),check_stage)
+	@grep -h '^Check:' $(LOGS)/check_stage.log
+
+check-floorplan: $(BUILD)/1_floorplan.odb $(BUILD)/2_place.odb
+	$(call run_logged,CHECK_DB=$(BUILD)/1_floorplan.odb CHECK_STAGE=floorplan $(ROUTER_RUN) $(CHECK_FLOORPLAN),check_floorplan_1)
+	$(call run_logged,CHECK_DB=$(BUILD)/2_place.odb CHECK_STAGE=place $(ROUTER_RUN) $(CHECK_FLOORPLAN),check_floorplan_2)
+	@grep -h '^Check:' $(LOGS)/check_floorplan_1.log $(LOGS)/check_floorplan_2.log
+
+# Each check must fail on its bad case in tests/cases and name the fault
+expect_fault = mkdir -p $(LOGS) && if $(1) > $(LOGS)/$(2).log 2>&1; then \
+	    echo "$(2): the check passed a bad design"; exit 1; fi && \
+	grep -F '$(3)' $(LOGS)/$(2).log || { echo "$(2): the check failed without naming the fault"; exit 1; }
+
+check-floorplan-case: $(BUILD)/2_place.odb
+	@$(call expect_fault,CHECK_DB=$(BUILD)/2_place.odb CHECK_STAGE=place CHECK_EDIT=tests/cases/floorplan_moved_pin.tcl \
+	    $(ROUTER_RUN) $(CHECK_FLOORPLAN),check_floorplan_case,FAULT: pin smp_data[0] lies on the north edge)
+
+check-stage-case: $(BUILD)/2_1_global_place.odb
+	@$(call expect_fault,CHECK_DB=$(BUILD)/2_1_global_place.odb CHECK_EDIT=tests/cases/stage_broken.tcl \
+	    $(ROUTER_RUN) $(CHECK_STAGE),check_stage_case,FAULT: constraints: [WARNING STA-0366])
+	@grep -F 'is not on VDD' $(LOGS)/check_stage_case.log
+
+check-cases: check-floorplan-case check-stage-case kit-update-case
+
+# Sign-off's early run on the placed design
+early: $(BUILD)/2_place.odb
+	@test -f $(SIGNOFF_CONFIG) || { echo "No $(SIGNOFF_CONFIG)"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)

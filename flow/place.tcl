@@ -1,0 +1,24 @@
+# ============================================================================
+# place.tcl  Port buffers, design repair and detailed placement
+# ============================================================================
+
+source flow/setup.tcl
+load_stage $build/2_1_global_place.odb
+read_constraints
+
+estimate_parasitics -placement
+buffer_ports
+
+# buffer_ports passes over test_mode, which the constraints hold by case
+# analysis, so its buffer is put in by name
+insert_buffer -net test_mode -buffer_cell sg13g2_buf_1 -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source flow/report.tcl
+
+write_db  $build/2_place.odb
+write_def $build/2_place.def
