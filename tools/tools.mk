@@ -23,6 +23,25 @@ PICTURE_RUN       = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_s
 SIMULATOR         = poppy
 SIMULATOR_RUN     = $(SIMULATOR) sim
 
+# Simulation checks, four-state, on two threads and a fixed seed. The kit's
+# SRAM models start unknown and take FUNCTIONAL for their model without
+# timing, and the standard cells are read as a library.
+CELL_VERILOG      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CHECK_THREADS     = 2
+CHECK_SIMULATE    = $(SIMULATOR_RUN) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1
+CHECK_KIT_MODELS  = -D FUNCTIONAL \
+                    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+                    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                    $(CELL_VERILOG)/sg13g2_udp.v -v $(CELL_VERILOG)/sg13g2_stdcell.v
+CHECK_TOP         = --top
+
+# Netlists run with the cell models' specify blocks off, so without delays.
+# poppy kept every scan chain intact on a copy of the placed netlist with one
+# to four buffers added on its clock nets, where Icarus with the same models
+# lost bits behind the buffers, so no clock-to-Q delay is added.
+CHECK_NO_DELAYS   = -nospecify
+
 # ----------------------------------------------------------------------------
 # Equivalence of the flow's last netlist with the RTL
 # ----------------------------------------------------------------------------
