@@ -36,6 +36,7 @@ SLOW_LIBS       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 include tools/tools.mk
 include flow/kit_update.mk
+include tests/checks.mk
 
 # ----------------------------------------------------------------------------
 # Stage stamps

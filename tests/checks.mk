@@ -1,0 +1,76 @@
+# ============================================================================
+# checks.mk  Four-state reset check and scan shift simulation
+# ============================================================================
+
+CHECKS_DIR         = build/checks
+CHECK_TIME_LIMIT   = 600
+
+NETLIST           ?= $(BUILD)/2_place.v
+SCAN_CHAINS       ?= $(BUILD)/scan_chains.txt
+SCAN_CUT_CHAIN     = 4
+
+.PHONY: xcheck xcheck-case xcheck-netlist scan-shift scan-shift-case
+
+# A run passes on exit 0 with its pass line in the log, and prints its log's
+# last lines when it fails
+run_check = mkdir -p $(CHECKS_DIR) && \
+	{ timeout $(CHECK_TIME_LIMIT) $(1) > $(CHECKS_DIR)/$(2).log 2>&1 && grep -q '^$(3)' $(CHECKS_DIR)/$(2).log || \
+	  { tail -30 $(CHECKS_DIR)/$(2).log; echo "$(2): FAIL"; exit 1; }; }
+
+# A bad case must fail and name its fault
+expect_check_fault = mkdir -p $(CHECKS_DIR) && \
+	if timeout $(CHECK_TIME_LIMIT) $(1) > $(CHECKS_DIR)/$(2).log 2>&1; then \
+	    echo "$(2): the check passed a bad design"; exit 1; fi && \
+	grep -F '$(3)' $(CHECKS_DIR)/$(2).log || { tail -30 $(CHECKS_DIR)/$(2).log; \
+	    echo "$(2): the check failed without naming the fault"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+XCHECK_BENCH       = tests/xcheck_tb.sv
+XCHECK_RESET_CASE  = tests/cases/xcheck_reset_off.sv
+XCHECK_CLEAR_CASE  = tests/cases/xcheck_no_clear.sv
+XCHECK_RESET_FAULT = XCHECK: sync_lock is unknown
+XCHECK_CLEAR_FAULT = XCHECK: ted_error is unknown
+XCHECK_RUN         = $(CHECK_SIMULATE) $(CHECK_KIT_MODELS) $(RTL_FILES) $(XCHECK_BENCH) $(CHECK_TOP) xcheck_tb
+XCHECK_NETLIST_RUN = $(CHECK_SIMULATE) $(CHECK_NO_DELAYS) $(CHECK_KIT_MODELS) $(NETLIST) $(XCHECK_BENCH) \
+                     $(CHECK_TOP) xcheck_tb
+
+xcheck:
+	@$(call run_check,$(XCHECK_RUN),xcheck,XCHECK PASS)
+	@grep -h '^XCHECK PASS' $(CHECKS_DIR)/xcheck.log
+
+# The same bench on a netlist, where no if or case statement hides an unknown
+xcheck-netlist: $(NETLIST)
+	@$(call run_check,$(XCHECK_NETLIST_RUN),xcheck_netlist,XCHECK PASS)
+	@grep -h '^XCHECK PASS' $(CHECKS_DIR)/xcheck_netlist.log
+
+# With the clk domain's reset held off its outputs stay unknown, and with the
+# clear pass kept from the accumulator banks the timing error does
+xcheck-case:
+	@$(call expect_check_fault,$(XCHECK_RUN) $(XCHECK_RESET_CASE) $(CHECK_TOP) xcheck_reset_off,xcheck_reset_off,$(XCHECK_RESET_FAULT))
+	@$(call expect_check_fault,$(XCHECK_RUN) $(XCHECK_CLEAR_CASE) $(CHECK_TOP) xcheck_no_clear,xcheck_no_clear,$(XCHECK_CLEAR_FAULT))
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of a netlist
+# ----------------------------------------------------------------------------
+
+# The kit's cell models run in four states, so every flop reads unknown until
+# the pattern reaches it and a stale value cannot pass for a shifted one
+SCAN_SHIFT_BENCH   = tests/scan_shift_tb.sv
+SCAN_CUT_SCRIPT    = tests/cases/scan_cut_chain.tcl
+SCAN_CUT_NETLIST   = $(CHECKS_DIR)/scan_cut_chain.v
+SCAN_CUT_FAULT     = SCAN SHIFT: chain $(SCAN_CUT_CHAIN): the marker never reached scan_out[$(SCAN_CUT_CHAIN)]
+scan_shift_run     = $(CHECK_SIMULATE) $(CHECK_NO_DELAYS) $(CHECK_KIT_MODELS) $(1) $(SCAN_SHIFT_BENCH) \
+                     $(CHECK_TOP) scan_shift_tb +chains=$(SCAN_CHAINS)
+
+scan-shift: $(NETLIST)
+	@$(call run_check,$(call scan_shift_run,$(NETLIST)),scan_shift,SCAN SHIFT PASS)
+	@grep -h '^SCAN SHIFT' $(CHECKS_DIR)/scan_shift.log
+
+# A copy of the netlist with one chain cut before its last flop
+scan-shift-case: $(NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@tclsh $(SCAN_CUT_SCRIPT) $(NETLIST) $(SCAN_CHAINS) $(SCAN_CUT_CHAIN) $(SCAN_CUT_NETLIST)
+	@$(call expect_check_fault,$(call scan_shift_run,$(SCAN_CUT_NETLIST)),scan_shift_case,$(SCAN_CUT_FAULT))
