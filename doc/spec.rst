@@ -167,8 +167,9 @@ symbols at lag 0:
 
 C511 starts afresh with its first term at k = 4 and C63 at k = 578. C511 is
 complete with the sample of k = 514 and C63 with that of k = 640. When P moves,
-k can repeat or skip a value, and the units simply follow k (a skipped k = 514
-means no test in that segment). A segment is detected as a field-sync segment when seg_lock is asserted and C511
+k can repeat or skip a value. A sample that repeats the previous on-time k is
+left out of the sums, a k lower than the previous one starts a new segment, and
+a skipped k = 514 means no test in that segment. A segment is detected as a field-sync segment when seg_lock is asserted and C511
 is greater than FIELD_CONFIG.threshold. The parity measured in that segment is
 1 when C63 is negative.
 
@@ -181,7 +182,8 @@ segment 0 and the miss counter at 0. In LOCKED only segment 0 is tested. A
 detection there clears the miss counter. A miss increments it, and when it then
 exceeds FIELD_CONFIG.max_misses the state returns to SEARCH. The segment count
 advances at each k = 0 sample in both states, and a detection in SEARCH sets it
-to 0 at k = 514. A loss of seg_lock returns the state to SEARCH at once. sync_lock is asserted in LOCKED and changes exactly 4 cycles after the
+to 0 at k = 514. A loss of seg_lock returns the state to SEARCH at the first
+sample that sees seg_lock low (the sample after the window end). sync_lock is asserted in LOCKED and changes exactly 4 cycles after the
 sample that changes the state is registered.
 
 4.3 Field strobe and parity
@@ -190,8 +192,8 @@ sample that changes the state is registered.
 A field strobe is armed at the k = 514 test when the segment is detected, or
 when segment 0 is missed in LOCKED and the miss counter does not then exceed
 max_misses. A miss that returns the flywheel to SEARCH arms nothing. An armed
-strobe fires at the next on-time sample of k = 640 and is disarmed at k = 0, and
-a loss of seg_lock in between does not cancel it. sync_field is asserted for one
+strobe fires at the next on-time sample of k = 640 and is disarmed at k = 0 or
+by a loss of seg_lock. sync_field is asserted for one
 cycle exactly 4 cycles after that sample is registered. sync_parity changes in
 the same cycle and holds until the next sync_field. It takes the measured parity
 (C63 negative) when the segment was detected, and the inverse of its previous
