@@ -135,13 +135,14 @@ module seg_corr (
   // ==========================================================================
 
   logic [3:0]         lock_counter_q;
+  logic               seg_lock_q;
   logic [10:0]        peak_plus;
   logic [10:0]        peak_minus;
   logic               seg_lock_now;
   logic signed [11:0] offset;
   logic [10:0]        symbol_phase;
 
-  assign seg_lock_now = lock_counter_q >= lock_count_q;
+  assign seg_lock_now = seg_lock_q;
 
   // u = (ph - P + 6) mod 1664
   assign offset = $signed({1'b0, sample_phase_q}) - $signed({1'b0, peak_phase}) + 12'sd6;
@@ -284,6 +285,7 @@ module seg_corr (
   logic [10:0]        window_phase;
   logic               window_near;
   logic               window_hit;
+  logic [3:0]         counter_next;
 
   assign update_wins  = updated_q > candidate_value_q;
   assign window_value = update_wins ? updated_q : candidate_value_q;
@@ -293,6 +295,18 @@ module seg_corr (
   assign window_hit   = window_near
                       & ($signed({window_value[15], window_value}) > $signed({1'b0, seg_threshold_q}));
 
+  always_comb begin
+    if (!window_hit) begin
+      counter_next = '0;
+    end else if (lock_counter_q == 4'd15) begin
+      counter_next = lock_counter_q;
+    end else begin
+      counter_next = lock_counter_q + 4'd1;
+    end
+  end
+
+  // seg_lock is a flag of the window end, so a write of lock_count acts at
+  // the next window end and not at once
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_value_q <= '0;
@@ -300,6 +314,7 @@ module seg_corr (
       peak_phase        <= '0;
       peak_value        <= '0;
       lock_counter_q    <= '0;
+      seg_lock_q        <= 1'b0;
     end else if (valid5) begin
       if (sample_phase_q == '0) begin
         candidate_value_q <= updated_q;
@@ -309,13 +324,10 @@ module seg_corr (
         candidate_phase_q <= sample_phase_q;
       end
       if (sample_phase_q == LAST_PHASE) begin
-        peak_phase <= window_phase;
-        peak_value <= window_value;
-        if (!window_hit) begin
-          lock_counter_q <= '0;
-        end else if (lock_counter_q != 4'd15) begin
-          lock_counter_q <= lock_counter_q + 4'd1;
-        end
+        peak_phase     <= window_phase;
+        peak_value     <= window_value;
+        lock_counter_q <= counter_next;
+        seg_lock_q     <= counter_next >= lock_count_q;
       end
     end
   end
