@@ -49,13 +49,26 @@
     "top": "vsb_sync_tb",
     "files": [
       "model/vsb_model_pkg.sv",
+      "tb/vsb_stream_pkg.sv",
+      "tb/vsb_channel_pkg.sv",
+      "tb/axil_master.sv",
+      "tb/vsb_est_sink.sv",
       "tb/vsb_sync_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=acquisition",
+      "+test=main_path",
+      "+test=parity",
+      "+test=lag_range",
+      "+test=flywheel",
+      "+test=clk_reset",
+      "+test=axi_reset",
+      "+test=axi_windows",
+      "+test=config"
     ]
   },
   "spec": "doc/spec.rst",
