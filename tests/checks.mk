@@ -74,3 +74,41 @@ scan-shift-case: $(NETLIST)
 	@mkdir -p $(CHECKS_DIR)
 	@tclsh $(SCAN_CUT_SCRIPT) $(NETLIST) $(SCAN_CHAINS) $(SCAN_CUT_CHAIN) $(SCAN_CUT_NETLIST)
 	@$(call expect_check_fault,$(call scan_shift_run,$(SCAN_CUT_NETLIST)),scan_shift_case,$(SCAN_CUT_FAULT))
+
+# ----------------------------------------------------------------------------
+# Other lane counts
+# ----------------------------------------------------------------------------
+
+# The testbench runs on a copy of the top whose LANES default is changed, since
+# the bench itself overrides no parameter. The bench reads LANES from the ID
+# register, and the model's results do not depend on it.
+LANES_OTHER        = 64 96
+LANES_RUNS         = lag_range workload main_path
+LANES_BENCH_FILES  = model/vsb_model_pkg.sv tb/vsb_stream_pkg.sv tb/vsb_channel_pkg.sv tb/axil_master.sv \
+                     tb/vsb_est_sink.sv tb/vsb_sync_tb.sv
+lanes_top          = $(CHECKS_DIR)/lanes_$(1)/vsb_sync.sv
+lanes_run          = $(CHECK_SIMULATE) $(CHECK_KIT_MODELS) $(filter-out rtl/vsb_sync.sv,$(RTL_FILES)) \
+                     $(call lanes_top,$(1)) $(LANES_BENCH_FILES) $(CHECK_TOP) vsb_sync_tb +test=$(2)
+
+.PHONY: lanes-check
+lanes-check:
+	@for lanes in $(LANES_OTHER); do \
+	    mkdir -p $(CHECKS_DIR)/lanes_$$lanes; \
+	    sed 's/parameter int LANES = 48/parameter int LANES = '$$lanes'/' rtl/vsb_sync.sv > $(CHECKS_DIR)/lanes_$$lanes/vsb_sync.sv; \
+	    grep -q "LANES = $$lanes" $(CHECKS_DIR)/lanes_$$lanes/vsb_sync.sv || { echo "lanes-check: no LANES default in rtl/vsb_sync.sv"; exit 1; }; \
+	done
+	@$(foreach lanes,$(LANES_OTHER),$(foreach run,$(LANES_RUNS),\
+	    $(call run_check,$(call lanes_run,$(lanes),$(run)),lanes_$(lanes)_$(run),BENCH PASS) && \
+	    echo "lanes-check: LANES $(lanes) +test=$(run) BENCH PASS" && )) true
+
+# ----------------------------------------------------------------------------
+# The README's test command
+# ----------------------------------------------------------------------------
+
+# Lock, design rules, the testbench on the RTL and its mutants, in the
+# sign-off command's own folder for this run
+TEST_CHECKS = lock,design,bench,mutants
+
+.PHONY: test
+test:
+	signoff run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) --out build/signoff_test
