@@ -1,6 +1,6 @@
-=======================
+======================
 vsb_sync design review
-=======================
+======================
 
 The plan was reviewed against the requirements before design work started, and
 again when later cases were raised against it. Each finding below was shown on
@@ -15,10 +15,10 @@ The findings are listed in the following table. Severity is high where the
 block would give a wrong result in normal operation, medium where a mode, a
 limit or a reset would, and low where only a margin or a corner is affected.
 
-==== ======== ============================================= =============================================== ==============================
+==== ======== ============================================= =============================================== ============================
 ID   Severity Failing case                                  Fix                                             Covered by
-==== ======== ============================================= =============================================== ==============================
-R1   high     A profile built from PN511 and the three      Profile and ranking use A (PN511) alone. B      +test=main_only (one beat)
+==== ======== ============================================= =============================================== ============================
+R1   high     A profile built from PN511 and the three      Profile and ranking use A (PN511) alone. B      +test=main_path (one beat)
               PN63 shows the main path again at -63, +63    (middle PN63) only reads the parity.
               and +126 (about -15 dB), which are then
               picked and subtracted as echoes.
@@ -29,43 +29,43 @@ R3   medium   Rounds 2 to 4 find the main path again and    Rounds 2 to 4 rank e
 R4   medium   Gating capture starves field_sync and the     capture, seg_corr and field_sync are never      +test=acquisition (pre-echo
               pre-sync history.                             gated.                                          at -60)
 R5   medium   The estimate stream had no frame boundary.    est_data carries last (31), main (30), lag and  every run with an estimate;
-                                                            amplitude; main path first, then rising lag.    +test=backpressure
+                                                            amplitude; main path first, then rising lag.    +test=flywheel
 R6   low      A 12-bit AXI address cannot hold 1,664 + 512  14-bit address.                                 +test=axi_windows
               window words.
-R7   high     SRAMs start unknown, so the first update       Clear pass of the banks and prof after reset;   gate simulation from random
-              reads X and the integration stays X.          the block is not ready until it ends.           starts; four-state reset run;
-                                                                                                            +test=reset_core
-R8   high     A readback accepted before rst_n never gets   Every accepted transfer is answered, with       +test=reset_core,
-              a response; after axi_aresetn a new read can  SLVERR while the clk domain is in reset.         +test=reset_axi
+R7   high     SRAMs start unknown, so the first update      Clear pass of the banks and prof after reset;   gate simulation from random
+              reads X and the integration stays X.          the block is not ready until it ends.           starts; make xcheck;
+                                                                                                            +test=clk_reset
+R8   high     A readback accepted before rst_n never gets   Every accepted transfer is answered, with       +test=clk_reset,
+              a response; after axi_aresetn a new read can  SLVERR while the clk domain is in reset.        +test=axi_reset
               receive an old reply.                         Requests carry a tag.
-R9   medium   The last batch at LANES 48 or 96 runs past    Lanes above +447 write nothing and are not      +test=lag_ends; LANES 48 and
-              +447 and wraps onto the pre-echo lags.        ranked.                                         96 bench runs (make
-                                                                                                            lanes-check)
-R10  medium   An asynchronous axi_aresetn can hand regs     Request registers take a reset that asserts on  +test=reset_axi
+R9   medium   The last batch at LANES 48 or 96 runs past    Lanes above +447 write nothing and are not      +test=lag_range; make
+              +447 and wraps onto the pre-echo lags.        ranked.                                         lanes-check (LANES 64, 96)
+
+R10  medium   An asynchronous axi_aresetn can hand regs     Request registers take a reset that asserts on  +test=axi_reset
               half a request.                               an axi_aclk edge (now every reset does).
-R11  medium   The clock and reset pins sat under hist0.     hist0 and hist1 at the east end of the south    floorplan check in CI
+R11  medium   The clock and reset pins sat under hist0.     hist0 and hist1 at the east end of the south    make check-floorplan (CI)
                                                             edge; the pins in the gap west of hist0.
-R12  medium   Metal5 straps cannot feed the Metal1 rails,   Rails tie by via stacks to vertical TopMetal1   floorplan check in CI;
+R12  medium   Metal5 straps cannot feed the Metal1 rails,   Rails tie by via stacks to vertical TopMetal1   make check-floorplan;
               both being horizontal.                        stripes; Metal5 straps cross the macros, with   sign-off grid and ir
                                                             a VDD strap over each VDD! band.
-R13  low      The SRAM figures were the table's fastest     Realistic read (6.45 ns) and hold (0.97 ns)     first placed timing run
-              point.                                        figures used for the early macro clock and the  (runs/)
+R13  low      The SRAM figures were the table's fastest     Realistic read (6.45 ns) and hold (0.97 ns)     runs/r02 and the clock
+              point.                                        figures used for the early macro clock and the  tree run
                                                             hold repair.
-C1   high     The estimate half of prof was never cleared,  The first sweep of each field writes 0 to the   +test=backpressure (channel
+C1   high     The estimate half of prof was never cleared,  The first sweep of each field writes 0 to the   +test=flywheel (channel
               so a static echo picked in round 2 grew by    estimate half as it writes the profile.         changes between fields)
               its amplitude every field and a vanished
               echo was still sent.
-C2   high     The main path was never subtracted, so its    The first subtraction pass includes the main    +test=main_only,
+C2   high     The main path was never subtracted, so its    The first subtraction pass includes the main    +test=main_path,
               partial PN511 and data sidelobes (about 4%    path. Later rounds add the main lag's residual  +test=workload
               rms) were ranked as echoes or hid weaker      to its estimate and subtract it too.
               ones.
-C3   high     An AW accepted before its W, then rst_n:      AW and W are accepted together, in one cycle,   +test=reset_core
-              BVALID came before the W handshake and the    only when both are valid.
+C3   high     An AW accepted before its W, then rst_n:      AW and W are accepted together, in one cycle,   +test=clk_reset,
+              BVALID came before the W handshake and the    only when both are valid.                       +test=axi_windows
               pending W paired with the next AW.
-C4   medium   Asynchronous reset assertion clears reply     Every reset is asserted and released on its     +test=reset_core,
-              flops that the other domain samples, giving   own clock edge through the synchronizer; both   +test=reset_axi
+C4   medium   Asynchronous reset assertion clears reply     Every reset is asserted and released on its     +test=clk_reset,
+              flops that the other domain samples, giving   own clock edge through the synchronizer; both   +test=axi_reset, make xcheck
               mixed data with OKAY.                         clocks run during reset.
-C5   medium   The request tag restarts at its reset value,  axi_aresetn makes regs drop any request and     +test=reset_axi
+C5   medium   The request tag restarts at its reset value,  axi_aresetn makes regs drop any request and     +test=axi_reset
               so an old prof reply can match the first new  reply; axil_slave stays not ready until regs
               read.                                         confirms.
-==== ======== ============================================= =============================================== ==============================
+==== ======== ============================================= =============================================== ============================

@@ -60,16 +60,15 @@ mean clock arrival at the block's registers. The block's budgets are listed in
 the following table. The chip's paths outside the block must fit in the rest of
 the period.
 
-================== ========== ============== =============================
-Interface          Direction  Inside block   Outside block (input/output
-                                             delay given to the block)
-================== ========== ============== =============================
-smp_data, smp_valid input      2.96 ns        5.49 ns (65%)
-ted_error, ted_valid output    2.96 ns        5.49 ns (65%)
-sync_*             output     4.23 ns        4.22 ns (50%)
-est_*              both       4.65 ns        3.80 ns (45%)
-axil_*             both       10.13 ns       6.76 ns (40% of 16.89 ns)
-================== ========== ============== =============================
+==================== ========== ============= =====================================
+Interface            Direction  Inside block  Outside block (port delay of the SDC)
+==================== ========== ============= =====================================
+smp_data, smp_valid  input      2.96 ns       5.49 ns (65%)
+ted_error, ted_valid output     2.96 ns       5.49 ns (65%)
+sync_*               output     4.23 ns       4.22 ns (50%)
+est_*                both       4.65 ns       3.80 ns (45%)
+axil_*               both       10.13 ns      6.76 ns (40% of 16.89 ns)
+==================== ========== ============= =====================================
 
 Every input is taken as driven by an sg13g2_buf_4 (sg13g2_buf_8 for clk and
 axi_aclk) and every output as loaded with 20 fF.

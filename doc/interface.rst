@@ -1,6 +1,6 @@
-======================
+==================
 vsb_sync interface
-======================
+==================
 
 1 Ports
 =======

@@ -1,6 +1,6 @@
-=====================================
+========================================
 vsb_sync segment and field sync detector
-=====================================
+========================================
 
 1 Design
 ========
@@ -66,17 +66,17 @@ The first segment of each field is the field-sync segment. Its symbols, indexed
 by k from 0, are given in the following table. Known symbols are taken as +1 or
 -1 (a binary 1 is +1) and the rest as 0.
 
-========= ======= ================================================================
-k         Count   Content
-========= ======= ================================================================
-0 to 3    4       segment sync +1, -1, -1, +1
-4 to 514  511     PN511, bits p(0) to p(510)
-515 to 577 63     PN63, bits q(0) to q(62)
-578 to 640 63     PN63, inverted in the fields of parity 1
-641 to 703 63     PN63
-704 to 727 24     mode symbols, MODE_SYMBOLS bit 23 first
-728 to 831 104    reserved and precode symbols, unknown (0)
-========= ======= ================================================================
+========== ======= ================================================================
+k          Count   Content
+========== ======= ================================================================
+0 to 3     4       segment sync +1, -1, -1, +1
+4 to 514   511     PN511, bits p(0) to p(510)
+515 to 577 63      PN63, bits q(0) to q(62)
+578 to 640 63      PN63, inverted in the fields of parity 1
+641 to 703 63      PN63
+704 to 727 24      mode symbols, MODE_SYMBOLS bit 23 first
+728 to 831 104     reserved and precode symbols, unknown (0)
+========== ======= ================================================================
 
 The PN sequences are made by shift registers as in ATSC A/53 Part 2, section on
 the data field sync. PN511 uses a 9-bit register ``s`` preloaded with
@@ -432,11 +432,48 @@ from the next field.
 11 Size
 =======
 
-The number of lanes is the parameter LANES, a multiple of 8 from 48 to 96. It is
-set from the first synthesis to come nearest the planned 31,000 cells. The count
-per unit and the chosen value are recorded in section 12.
+The number of lanes is the parameter LANES, a multiple of 8 from 48 to 96. It
+was set from the first synthesis to come nearest the planned 31,000 cells. At
+LANES 64 the design came to 39,713 cells, with about 433 cells a lane, so
+LANES is 48, where the flat netlist has 31,967 cells (runs/r01). That is 3%
+above the plan, which is kept as the planned size. The cells of each unit are
+given in the following table.
+
+============== ======== ==========
+Unit           Cells    Registers
+============== ======== ==========
+lane_array     20,021   3,386
+ghost_sub      2,412    479
+seg_corr       2,187    380
+echo_pick      2,034    544
+regs           1,008    199
+field_sync     840      93
+lane_feed      442      101
+capture        385      103
+est_out        347      99
+axil_slave     330      88
+wrappers, top  1,058    460
+============== ======== ==========
 
 12 Measured figures
 ===================
 
-This section is filled from the runs recorded in runs/.
+The figures measured so far are given in the following table, with the run or
+bench run that made each.
+
+=================================== ============== =======================================
+Figure                              Value          Source
+=================================== ============== =======================================
+estimate latency, four rounds       47,196 cycles  bench +test=workload (limit 54,900)
+estimate latency, one round         29,576 cycles  bench +test=main_path
+estimate latency at LANES 64 and 96 39,575, 34,887 make lanes-check, +test=workload
+timing error latency                6 cycles       every bench run (limit 9)
+worst setup slack at placement      +0.699 ns      runs/r02, ideal clocks
+core                                1,665.12 x     runs/r02
+                                    1,190.70 um
+=================================== ============== =======================================
+
+The PN511 and PN63 generators of section 2.2 were checked to give maximal-length
+sequences with the stated preloads. Their phase against the tables of the ATSC
+standard was not checked, because no copy of the standard was at hand, so a
+rotation of the sequences remains possible until it is.
