@@ -552,9 +552,12 @@ def main():
 
     found = sources(arguments.source)
     out = Path(arguments.out).resolve()
+    # The build folder is ignored by the repository, so a clean checkout's own
+    # build/ serves as well as the link to a cache that a work area has
     repository = Path(__file__).resolve().parent.parent
-    for folder, what in ((repository, "the repository"),
-                         (Path(environment("PDK_ROOT")).resolve(), "the installed kit"),
+    if inside(out, repository) and not inside(out, repository / "build"):
+        raise KitError(f"output folder {out} lies inside the repository and outside its build folder")
+    for folder, what in ((Path(environment("PDK_ROOT")).resolve(), "the installed kit"),
                          (Path(environment("FLOW_HOME")).resolve(), "the installed flow")):
         if inside(out, folder):
             raise KitError(f"output folder {out} lies inside {what}")
