@@ -25,6 +25,7 @@ RTL_INCLUDE    ?= $(JSON_INCLUDE)
 RTL_PARAMETERS ?=
 
 FUNC_SDC        = constraints/vsb_sync.sdc
+SHIFT_SDC       = constraints/vsb_sync_shift.sdc
 SDC_ARRIVAL     = /opt/signoff/sdc.tcl
 SIGNOFF_CONFIG  = signoff/vsb_sync.toml
 
@@ -57,6 +58,11 @@ FLOORPLAN_INPUTS    = $(STAMPS)/synth flow/setup.tcl flow/floorplan.tcl flow/pin
                       flow/scan_insert.tcl flow/pdn.tcl $(FUNC_SDC)
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(FUNC_SDC)
 PLACE_INPUTS        = $(STAMPS)/global_place flow/setup.tcl flow/place.tcl flow/report.tcl $(FUNC_SDC)
+CTS_INPUTS          = $(STAMPS)/place flow/setup.tcl flow/corners.tcl flow/clock.tcl flow/report.tcl $(FUNC_SDC) $(SDC_ARRIVAL)
+ROUTE_INPUTS        = $(STAMPS)/cts flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/route.tcl flow/report.tcl $(FUNC_SDC)
+FINISH_INPUTS       = $(STAMPS)/route flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/finish.tcl flow/report.tcl $(FUNC_SDC)
+GDS_INPUTS          = $(STAMPS)/finish flow/gds.py
+HANDOFF_INPUTS      = $(STAMPS)/gds flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 .PHONY: FORCE
 $(STAMPS)/synth: FORCE
@@ -67,6 +73,16 @@ $(STAMPS)/global_place: $(STAMPS)/floorplan FORCE
 	$(call stamp,$(GLOBAL_PLACE_INPUTS),$(ROUTER_VERSION))
 $(STAMPS)/place: $(STAMPS)/global_place FORCE
 	$(call stamp,$(PLACE_INPUTS),$(ROUTER_VERSION))
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call stamp,$(CTS_INPUTS),$(ROUTER_VERSION))
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(ROUTER_VERSION) $(ROUTE_THREADS))
+$(STAMPS)/finish: $(STAMPS)/route FORCE
+	$(call stamp,$(FINISH_INPUTS),$(ROUTER_VERSION))
+$(STAMPS)/gds: $(STAMPS)/finish FORCE
+	$(call stamp,$(GDS_INPUTS),$(LAYOUT_VERSION))
+$(STAMPS)/handoff: $(STAMPS)/gds FORCE
+	$(call stamp,$(HANDOFF_INPUTS),$(ROUTER_VERSION))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -106,12 +122,75 @@ $(REPORTS)/%.png: $(BUILD)/%.odb
 	@mkdir -p $(REPORTS)
 	$(call run_logged,PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl,$*_picture)
 
-.PHONY: synth floorplan global-place place picture
+# Detailed routing alone runs on more threads
+ROUTE_THREADS   = 8
+$(BUILD)/4_route.odb: THREADS = $(ROUTE_THREADS)
+
+# The layout merge and its version
+PYTHON_EXE     ?= python3
+LAYOUT_VERSION  = $(shell $(PYTHON_EXE) -c 'import klayout.db; print("klayout", klayout.db.__version__)' 2>&1)
+GDS_RUN         = $(PYTHON_EXE) flow/gds.py --top $(DESIGN) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+                  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  $(foreach size,512x16 512x32,--lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
+                  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                  $(foreach size,512x16 512x32,--gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
+
+$(BUILD)/3_cts.odb: $(STAMPS)/cts | $(BUILD)/2_place.odb
+	$(call run_logged,$(ROUTER_RUN) flow/clock.tcl,3_cts)
+	@grep -E '^Clock:' $(LOGS)/3_cts.log
+	@head -4 $(REPORTS)/cts_corners.txt
+
+$(BUILD)/4_route.odb: $(STAMPS)/route | $(BUILD)/3_cts.odb
+	$(call run_logged,$(ROUTER_RUN) flow/route.tcl,4_route)
+	@grep -E '^Route:' $(LOGS)/4_route.log
+	@head -2 $(REPORTS)/route_corners.txt
+
+$(BUILD)/5_final.odb: $(STAMPS)/finish | $(BUILD)/4_route.odb
+	$(call run_logged,$(ROUTER_RUN) flow/finish.tcl,5_final)
+	@grep -E '^Final:' $(LOGS)/5_final.log
+
+$(BUILD)/final.odb: $(BUILD)/5_final.odb
+	cp $(BUILD)/5_final.odb $@
+	cp $(BUILD)/5_final.def $(BUILD)/final.def
+
+$(BUILD)/final.gds: $(STAMPS)/gds | $(BUILD)/final.odb
+	$(call run_logged,$(GDS_RUN) --def $(BUILD)/final.def --out $@,6_gds)
+	@grep -E '^GDS:' $(LOGS)/6_gds.log
+
+# Hand-off views, each corner's timing view from a session of its own
+HANDOFF         = $(BUILD)/handoff
+HANDOFF_STEPS   = abstract func shift slow typ fast
+
+$(HANDOFF)/manifest.txt: $(STAMPS)/handoff | $(BUILD)/final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(foreach step,$(HANDOFF_STEPS),$(call run_logged,HANDOFF_STEP=$(step) $(ROUTER_RUN) flow/handoff.tcl,handoff_$(step)) &&) true
+	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cd $(HANDOFF) && sha256sum * > manifest.txt
+	@cat $@
+
+# IR feed points where the chip's TopMetal2 rails cross the block's stripes
+POWER_SOURCES   = signoff/vsb_sync_power.toml
+
+.PHONY: synth floorplan global-place place picture cts route finish gds handoff power-sources signoff
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/1_floorplan.odb
 global-place: $(BUILD)/2_1_global_place.odb
 place:        $(BUILD)/2_place.odb $(REPORTS)/2_place.png
 picture:      $(REPORTS)/2_place.png
+cts:          $(BUILD)/3_cts.odb
+route:        $(BUILD)/4_route.odb
+finish:       $(BUILD)/final.odb $(BUILD)/final.v $(REPORTS)/final.png
+gds:          $(BUILD)/final.gds
+handoff:      $(HANDOFF)/manifest.txt
+
+power-sources: $(BUILD)/final.odb
+	$(call run_logged,POWER_SOURCES=$(POWER_SOURCES) $(ROUTER_RUN) flow/power_sources.tcl,power_sources)
+	@grep -E '^Power:' $(LOGS)/power_sources.log
+
+# The whole sign-off of the routed design
+signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/synth.v power-sources
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
 
 # ----------------------------------------------------------------------------
 # Checks

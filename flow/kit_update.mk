@@ -24,3 +24,12 @@ kit-update-case:
 	@grep -F 'kit_update: FAIL: layer Metal3 is not in $(KIT_UPDATE_CASE)' $(KIT_UPDATE_CASE_OUT)/kit_update.log || \
 	    { echo "kit-update-case: the update failed without naming Metal3"; cat $(KIT_UPDATE_CASE_OUT)/kit_update.log; exit 1; }
 	@test ! -e $(KIT_UPDATE_CASE_OUT)/lef || { echo "kit-update-case: the failed update wrote views"; exit 1; }
+
+# The routed design timed with the frozen and with the updated capacitance,
+# and its banned cells counted
+.PHONY: eco-trial
+eco-trial: kit-update $(BUILD)/5_final.odb
+	$(call run_logged,$(ROUTER_RUN) flow/eco_trial.tcl,eco_trial_frozen)
+	$(call run_logged,KIT_UPDATE_DIR=$(KIT_UPDATE_OUT) $(ROUTER_RUN) flow/eco_trial.tcl,eco_trial_updated)
+	@grep -h 'setup WNS' $(REPORTS)/eco_trial_frozen.txt $(REPORTS)/eco_trial_updated.txt
+	@grep -h '^Banned:' $(LOGS)/eco_trial_updated.log

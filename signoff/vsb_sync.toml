@@ -1,7 +1,7 @@
 # ==============================================================================
 # vsb_sync.toml  Sign-off configuration of the frozen design
 # ==============================================================================
-include = "signoff/vsb_sync.limits.toml"
+include = ["signoff/vsb_sync.limits.toml", "signoff/vsb_sync_power.toml"]
 design  = "design.json"
 
 related_clocks = [["clk", "axi_aclk"]]
@@ -57,6 +57,29 @@ scheme = "other"
 from   = ["rst_n", "axi_aresetn"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the tester controls reset directly"
+
+# ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "a response is OKAY (0) or SLVERR (2), so bit 0 is always low"
+
+[[allow]]
+what   = "constant_output"
+names  = ["est_data[26]", "est_data[27]", "est_data[28]", "est_data[29]"]
+reason = "bits 29 to 26 of an estimate beat are defined as 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "the AXI4-Lite addresses are byte addresses of 32-bit words, and bits 1:0 are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "no writable register has a field above bit 27"
 
 # ------------------------------------------------------------------------------
 # Power

@@ -105,9 +105,9 @@ lanes-check:
 # The README's test command
 # ----------------------------------------------------------------------------
 
-# Lock, design rules, the testbench on the RTL and its mutants, in the
+# Lock, design rules, the testbench on the RTL, its coverage and mutants, in the
 # sign-off command's own folder for this run
-TEST_CHECKS = lock,design,bench,mutants
+TEST_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: test
 test:

@@ -1,0 +1,52 @@
+# ============================================================================
+# finish.tcl  Final checks, database and routed timing
+# ============================================================================
+
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/parasitics.tcl
+load_stage_corners $build/4_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set block   [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+set placement [expr {[catch {check_placement -verbose -report_file_name $reports/final_placement.txt} message] ? "illegal" : "legal"}]
+set antennas  [check_antennas -report_file $reports/final_antennas.txt]
+
+set violations [router_markers $reports/final_drc.rpt]
+set loops      [check_wiring]
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Signal wire length
+set wire_length 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+    incr wire_length [$wire getLength]
+}
+set wire_length [um $wire_length]
+
+# ----------------------------------------------------------------------------
+# Database and timing
+# ----------------------------------------------------------------------------
+
+write_db  $build/5_final.odb
+write_def $build/5_final.def
+
+extract_corners $build/5_final
+report_corners $reports/final_corners.txt
+set report_stage final
+source flow/report.tcl
+
+puts [format "Final: placement %s, %d router violations, %d wire rings, %d antenna violations, signal wire %.0f um" \
+          $placement $violations $loops $antennas $wire_length]

@@ -1,0 +1,124 @@
+# ============================================================================
+# route.tcl  Global and detailed routing, antennas, fill and routed timing
+# ============================================================================
+
+source flow/setup.tcl
+source flow/corners.tcl
+load_stage_corners $build/3_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set block   [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Input antennas
+# ----------------------------------------------------------------------------
+
+# The chip's wires reach the block's inputs on layers that the block's
+# abstract does not describe, so each input gets a diode beside its pin,
+# where the chip's antenna check cannot see it. The diodes' names carry no
+# brackets, which the parasitics of a bus bit's net would otherwise lose.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+    set diode [odb::dbInst_create $block $diode_master "[string map {[ _ ] {}} [$bterm getName]]_diode"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+}
+global_connect
+detailed_placement
+puts "Route: $diodes input diodes"
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Capacity kept back by layer. Metal1 holds the cell pins and rails and
+# Metal2 most of the pin access, so both give up the most.
+set layer_adjustments {
+    Metal1 0.65
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corners $reports/global_route_corners.txt
+
+# Repair only what the wires of the global route break, with the two longer
+# delay gates barred as at the clock tree
+set setup_margin     0.05
+set hold_margin      0.05
+set long_delay_cells {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin} {
+    set_dont_use $long_delay_cells
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+    unset_dont_use $long_delay_cells
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_corners $reports/global_route_repaired_corners.txt
+}
+
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+finish_route
+set antennas [check_antennas -report_file $reports/route_antennas.txt]
+
+# Antennas that the router's own cure left get diodes and one more route
+if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    finish_route
+    set antennas [check_antennas -report_file $reports/route_antennas.txt]
+}
+set violations [router_markers $reports/route_drc.rpt]
+set loops      [check_wiring]
+puts "Route: $violations router violations, $loops wire rings, $antennas antenna violations"
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fill only, since the decap cells break the Metal1 spacing rule M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# The router's patches are lost to extraction, so the database is written first
+write_db  $build/4_route.odb
+write_def $build/4_route.def
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+source flow/parasitics.tcl
+extract_corners $build/4_route
+report_corners $reports/route_corners.txt
+set report_stage route
+source flow/report.tcl
