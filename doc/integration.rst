@@ -72,3 +72,24 @@ axil_*               both       10.13 ns      6.76 ns (40% of 16.89 ns)
 
 Every input is taken as driven by an sg13g2_buf_4 (sg13g2_buf_8 for clk and
 axi_aclk) and every output as loaded with 20 fF.
+
+6 Power
+=======
+
+The block's supply pins are vertical TopMetal1 stripes of VDD and VSS at a
+pitch of 75.6 um. The static IR figure assumes that the chip feeds them from
+horizontal TopMetal2 rails, VDD at y = 25 + 100 k um and VSS at y = 75 + 100 k
+um from the die's south edge (each net every 100 um), with a via stack at every
+crossing. That gives 264 VDD and 270 VSS feed points, which
+``signoff/vsb_sync_power.toml`` lists (written by ``make power-sources``). A
+sparser feed raises the drop, which must then be checked again at the chip
+level, where the drops of both levels add.
+
+7 Hold at the inputs
+====================
+
+The block's input registers sit at the pins, behind a clock tree of about
+1.4 ns at the slow corner. Its Liberty view therefore asks the chip to hold
+inputs for some time after the clock reaches the clk pin (smp_data about
+0.78 ns at the slow corner). The block's own hold checks take an input delay of
+0 against the mean clock arrival at its registers.

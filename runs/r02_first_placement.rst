@@ -35,7 +35,7 @@ broadcast fan-out and then the 25-bit accumulator add. The hold misses are
 SRAM inputs against ideal clocks (library hold up to 0.81 ns on
 ``u_prof.u_macro/A_BM``), which the clock-tree stage must repair.
 
-The placed netlist was proved equal to the RTL (``make eqcheck``), and the
+The placed netlist was proved equal to the RTL (``make equivalence``), and the
 sign-off command's early run on ``2_place.def`` gave SIGNOFF PARTIAL, its best
 verdict. Not run at this stage: clock tree, routing, extraction, the fast
 corner and the shift mode's timing.

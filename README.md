@@ -71,7 +71,7 @@ The test command, which CI runs on every landing, is
 It runs the sign-off command on the locked limits, the design rules, the
 testbench on the RTL and its mutants. CI (`.ci/run`) also runs the flow through
 global placement with its checks (`make ci-flow`), the equivalence of the
-placed netlist with the RTL (`make eqcheck`), the sign-off command's early run
+placed netlist with the RTL (`make equivalence`), the sign-off command's early run
 on the placed design (`make early`), and the floorplan and scan check with its
 bad cases (`make check-floorplan check-cases`).
 
