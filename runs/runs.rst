@@ -12,6 +12,14 @@ in um2, without the 420,397 um2 of the seven SRAMs.
 Run   Commit    Stage            WNS      TNS      Hold     Overflow   DRC   Area      Record
 ===== ========= ================ ======== ======== ======== ========== ===== ========= ===============================
 r01   be3f34c   synthesis        n/a      n/a      n/a      n/a        n/a   543,253   r01_first_synthesis.rst
-r02   408bd2a   placement        +0.699   0.000    -0.572   0 (route   n/a   661,146   r02_first_placement.rst
-                                                             not run)
+r02   408bd2a   placement        +0.699   0.000    -0.572   n/a        n/a   661,146   r02_first_placement.rst
+r04   a069bcd   placement        +0.698   0.000    -0.569   n/a        n/a   661,318   r04_clock_tree_and_routing.rst
+r04   a069bcd   clock tree       +1.400   0.000    +0.100   n/a        n/a   679,901   r04_clock_tree_and_routing.rst
+r04   a069bcd   global route     +1.424   0.000    +0.065   0          n/a   681,369   r04_clock_tree_and_routing.rst
+r04   a069bcd   routed           +1.302   0.000    +0.072   0          0     681,369   r04_clock_tree_and_routing.rst
+r05   a069bcd   routed, new kit  +1.133   0.000    +0.082   0          0     681,369   r05_kit_update_trial.rst
+r06   a2791e0   sign-off         +1.380   0.000    +0.075   0          0     681,369   r06_first_signoff.rst
 ===== ========= ================ ======== ======== ======== ========== ===== ========= ===============================
+
+Hold is the worst of the slow and fast corners. The mutant runs of the
+testbench are recorded in r03_mutants.rst.
