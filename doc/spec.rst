@@ -458,20 +458,24 @@ wrappers, top  1,058    460
 12 Measured figures
 ===================
 
-The figures measured so far are given in the following table, with the run or
-bench run that made each.
+The RTL is frozen at commit 7646a26. A later change to it needs a reason from
+a report, a review finding or a failing test. The figures measured on the
+frozen RTL are given in the following table, with the run that made each.
 
-=================================== ============== =======================================
-Figure                              Value          Source
-=================================== ============== =======================================
-estimate latency, four rounds       47,196 cycles  bench +test=workload (limit 54,900)
-estimate latency, one round         29,576 cycles  bench +test=main_path
-estimate latency at LANES 64 and 96 39,575, 34,887 make lanes-check, +test=workload
-timing error latency                6 cycles       every bench run (limit 9)
-worst setup slack at placement      +0.699 ns      runs/r02, ideal clocks
-core                                1,665.12 x     runs/r02
+=================================== ================= ====================================
+Figure                              Value             Source
+=================================== ================= ====================================
+estimate latency, four rounds       47,196 cycles     bench +test=workload (limit 54,900)
+estimate latency, one round         29,576 cycles     bench +test=main_path
+estimate latency at LANES 64, 96    39,575, 34,887    make lanes-check, +test=workload
+timing error latency                6 cycles          every bench run (limit 9)
+worst setup slack, slow corner      +1.380 ns         sign-off, runs/r06
+worst hold slack, fast corner       +0.075 ns         sign-off, runs/r06
+power on the workload               19.7 mW           sign-off, runs/r06
+static IR drop                      0.044%            sign-off, runs/r06
+core                                1,664.64 x        runs/r06
                                     1,190.70 um
-=================================== ============== =======================================
+=================================== ================= ====================================
 
 The PN511 and PN63 generators of section 2.2 were checked to give maximal-length
 sequences with the stated preloads. Their phase against the tables of the ATSC
