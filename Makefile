@@ -169,6 +169,13 @@ $(HANDOFF)/manifest.txt: $(STAMPS)/handoff | $(BUILD)/final.gds
 	cd $(HANDOFF) && sha256sum * > manifest.txt
 	@cat $@
 
+# The pin order of the routed block, kept in doc/ for integration
+PIN_ORDER       = doc/pin_order.csv
+
+.PHONY: pin-order
+pin-order: $(BUILD)/final.odb
+	python3 scripts/pin_order.py $(BUILD)/final.def --out $(PIN_ORDER)
+
 # IR feed points where the chip's TopMetal2 rails cross the block's stripes
 POWER_SOURCES   = signoff/vsb_sync_power.toml
 

@@ -48,8 +48,8 @@ R11  medium   The clock and reset pins sat under hist0.     hist0 and hist1 at t
 R12  medium   Metal5 straps cannot feed the Metal1 rails,   Rails tie by via stacks to vertical TopMetal1   make check-floorplan;
               both being horizontal.                        stripes; Metal5 straps cross the macros, with   sign-off grid and ir
                                                             a VDD strap over each VDD! band.
-R13  low      The SRAM figures were the table's fastest     Realistic read (6.45 ns) and hold (0.97 ns)     runs/r02 and the clock
-              point.                                        figures used for the early macro clock and the  tree run
+R13  low      The SRAM figures were the table's fastest     Realistic read (6.45 ns) and hold (0.97 ns)     runs/r02 and runs/r04
+              point.                                        figures used for the early macro clock and the
                                                             hold repair.
 C1   high     The estimate half of prof was never cleared,  The first sweep of each field writes 0 to the   +test=flywheel (channel
               so a static echo picked in round 2 grew by    estimate half as it writes the profile.         changes between fields)

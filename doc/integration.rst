@@ -73,7 +73,18 @@ axil_*               both       10.13 ns      6.76 ns (40% of 16.89 ns)
 Every input is taken as driven by an sg13g2_buf_4 (sg13g2_buf_8 for clk and
 axi_aclk) and every output as loaded with 20 fF.
 
-6 Power
+6 Pin order
+===========
+
+The pins are placed by the layout flow, each interface on its edge: samples and
+timing error on the west edge, sync and estimate on the east, AXI4-Lite and
+axi_aclk on the north, and clk, rst_n and the test pins in the gap of the
+south edge between acc_bank3 and hist0. The order and place of every signal
+pin of the routed block is given in ``doc/pin_order.csv`` (written by ``make
+pin-order``), edge by edge, from south to north on the west and east edges
+and from west to east on the north and south edges.
+
+7 Power
 =======
 
 The block's supply pins are vertical TopMetal1 stripes of VDD and VSS at a
@@ -85,7 +96,7 @@ crossing. That gives 264 VDD and 270 VSS feed points, which
 sparser feed raises the drop, which must then be checked again at the chip
 level, where the drops of both levels add.
 
-7 Hold at the inputs
+8 Hold at the inputs
 ====================
 
 The block's input registers sit at the pins, behind a clock tree of about

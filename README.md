@@ -34,6 +34,7 @@ The targets against the measured figures are given in the following table.
 | Port budgets (65%, 50%, 45%, 40%) | the specification's | met (sdc, slack, clocks pass) | sign-off, r06 (a2791e0) |
 | Estimate latency | 54,900 cycles | 47,196 cycles, four rounds | bench +test=workload, r06 (a2791e0) |
 | Timing error latency | 9 cycles | 6 cycles | every bench run, r06 (a2791e0) |
+| Placed timing, ideal clocks | within 5% of the period | +0.698 ns setup | runs/r04 (a069bcd) |
 | Cells | about 31,000 | 31,955 synthesized at LANES 48 | sign-off, r06 (a2791e0) |
 | Starting utilization | 53% | 52.9% at floorplan, 55.6% routed | runs/r04, r06 (a2791e0) |
 | Outline | 1.4:1, wider than tall | core 1,664.64 x 1,190.70 um, die 1,680.00 x 1,205.82 um | sign-off, r06 (a2791e0) |
