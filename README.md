@@ -50,7 +50,10 @@ against the tables of the ATSC standard. The scan shift simulation runs
 without delays, so it shows the chains' order and length, not their timing,
 which the sign-off's shift mode covers.
 The mutant score stands exactly at its bar (26 of 30), with four survivors
-that change no specified output (runs/r03).
+that change no specified output (runs/r03). The reference model keeps writing
+its history ring while the design's capture is stopped, so a field detected
+within about 600 symbols after the engine releases the history would be judged
+against other old symbols than the design holds; no run makes such a field.
 
 ## Layout of the repository
 
