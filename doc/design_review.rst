@@ -68,4 +68,14 @@ C4   medium   Asynchronous reset assertion clears reply     Every reset is asser
 C5   medium   The request tag restarts at its reset value,  axi_aresetn makes regs drop any request and     +test=axi_reset
               so an old prof reply can match the first new  reply; axil_slave stays not ready until regs
               read.                                         confirms.
+C6   high     PN511 and PN63 were the standard's            Preloads 9'b000000010 and 6'b111001, so each    make model-test,
+              sequences rotated by 13 and 12 symbols. A     preload equals the first bits of the            +test=standard_sync
+              rotated m-sequence correlates at about        standard's sequence (ref_gen, field_sync,       (field sync built from
+              -1/511 of the peak at every lag, so a real    model, spec 2.2).                               the typed listing)
+              transmitter's field sync was never found.
+C7   low      The reset value of MODE_SYMBOLS (0x0F0F0F)    Reset value 0x0A5F5A, the 8-VSB mode bits of    make model-test,
+              was not the standard's 8-VSB mode.            published tables of the standard (spec 2.2).    +test=config
+C8   low      The outline was derived from the netlist's    Core and die are fixed as numbers in the flow;  make check-floorplan,
+              cell area at each run, so an RTL fix or the   the floorplan check fails on any other          make check-outline-case
+              ECO could move it after it was frozen.        outline.
 ==== ======== ============================================= =============================================== ============================

@@ -145,7 +145,7 @@ Offset  Name             Type Reset        Fields
 0x010   FIELD_CONFIG     RW   0x0201_0000  [19:0] threshold (unsigned), [27:24] max_misses
 0x014   ECHO_THRESHOLD   RW   0x0008_0000  [24:0] echo threshold on magnitude (unsigned)
 0x018   ROUNDS           RW   0x0000_0004  [2:0] rounds per field
-0x01C   MODE_SYMBOLS     RW   0x000F_0F0F  [23:0] mode symbols, bit 23 first
+0x01C   MODE_SYMBOLS     RW   0x000A_5F5A  [23:0] mode symbols, bit 23 first
 0x020   PEAK             RO   0            [10:0] peak phase P, [31:16] peak_value
 0x024   MAIN             RO   0            [9:0] main lag of the last field, [31:16] E(m)
 0x028   FIELD_COUNT      RO   0            [15:0] estimates sent, [31:16] fields skipped

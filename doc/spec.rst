@@ -78,15 +78,36 @@ k          Count   Content
 728 to 831 104     reserved and precode symbols, unknown (0)
 ========== ======= ================================================================
 
-The PN sequences are made by shift registers as in ATSC A/53 Part 2, section on
-the data field sync. PN511 uses a 9-bit register ``s`` preloaded with
-``9'b010000000``. Its output bit is ``s[8]``, and each step shifts ``s`` left by
-one with ``s[0] = s[1]^s[2]^s[4]^s[5]^s[7]^s[8]`` (generator x^9 + x^7 + x^6 +
-x^4 + x^3 + x + 1). PN63 uses a 6-bit register preloaded with ``6'b100111``,
-output ``s[5]`` and ``s[0] = s[4]^s[5]`` (generator x^6 + x + 1). The reference
-``r(j)`` is the +1/-1/0 value of symbol j of this table for the current field's
-parity, with ``r(j) = 0`` outside 0 to 727. The reference ``r0(j)`` is the same
-with parity 0.
+The PN sequences are those of the data field sync of ATSC A/53 Part 2,
+RF/Transmission System Characteristics, section on the data field sync. They
+are made by shift registers. PN511 uses a 9-bit register ``s`` preloaded with
+``9'b000000010``. Its output bit is ``s[8]``, and each step shifts ``s`` left
+by one with ``s[0] = s[1]^s[2]^s[4]^s[5]^s[7]^s[8]`` (generator x^9 + x^7 +
+x^6 + x^4 + x^3 + x + 1). PN63 uses a 6-bit register preloaded with
+``6'b111001``, output ``s[5]`` and ``s[0] = s[4]^s[5]`` (generator x^6 + x +
+1). In this orientation the register holds the next output bits, so each
+preload equals the first bits of its sequence.
+
+The standard's own listing was not at hand. The phase of both sequences was
+therefore set from published tables of the standard's sequences, from which
+the following bits were typed (1 is the +5 level). Any 9 consecutive bits fix
+the whole PN511 and any 6 the whole PN63, so these bits fix the phase.
+
+=================== ===========================================================================
+Sequence            Bits
+=================== ===========================================================================
+PN511, first 32     0000 0001 0111 1111 1100 1010 1010 1110
+PN511, last 32      1000 0011 0110 0000 0100 1000 0000 1110
+PN63, all 63        1110 0100 1011 0111 0110 0110 1010 1111 1100 0001 0000 1100 0101 0011 1101 000
+8-VSB mode, 24      0000 1010 0101 1111 0101 1010
+=================== ===========================================================================
+
+The reset value of MODE_SYMBOLS is the 8-VSB mode of the same tables
+(0x0A5F5A).
+
+The reference ``r(j)`` is the +1/-1/0 value of symbol j of the field-sync
+segment table for the current field's parity, with ``r(j) = 0`` outside 0 to
+727. The reference ``r0(j)`` is the same with parity 0.
 
 3 Segment sync and timing error (seg_corr)
 ==========================================
@@ -477,7 +498,7 @@ core                                1,664.64 x        runs/r06
                                     1,190.70 um
 =================================== ================= ====================================
 
-The PN511 and PN63 generators of section 2.2 were checked to give maximal-length
-sequences with the stated preloads. Their phase against the tables of the ATSC
-standard was not checked, because no copy of the standard was at hand, so a
-rotation of the sequences remains possible until it is.
+The PN511 and PN63 of section 2.2, and the reset value of MODE_SYMBOLS, rest
+on published tables of the standard's sequences, typed into the model's
+self-test and the testbench's standard run. They were not compared with the
+standard's own listing, which was not at hand.

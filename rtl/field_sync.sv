@@ -33,7 +33,7 @@ module field_sync (
     logic [8:0]    state;
     logic          feedback;
     table_bits = '0;
-    state      = 9'b010000000;
+    state      = 9'b000000010;
     for (int i = 0; i < 511; i++) begin
       table_bits[i + 4] = state[8];
       feedback          = state[1] ^ state[2] ^ state[4] ^ state[5] ^ state[7] ^ state[8];
@@ -48,7 +48,7 @@ module field_sync (
     logic [5:0]  state;
     logic        feedback;
     table_bits = '0;
-    state      = 6'b100111;
+    state      = 6'b111001;
     for (int i = 0; i < 63; i++) begin
       table_bits[i] = state[5];
       feedback      = state[4] ^ state[5];

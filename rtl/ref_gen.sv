@@ -53,9 +53,9 @@ module ref_gen (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pn511 <= 9'b010000000;
+      pn511 <= 9'b000000010;
     end else if (start) begin
-      pn511 <= 9'b010000000;
+      pn511 <= 9'b000000010;
     end else if (pn511_step) begin
       pn511 <= {pn511[7:0], pn511[1] ^ pn511[2] ^ pn511[4] ^ pn511[5] ^ pn511[7] ^ pn511[8]};
     end
@@ -63,9 +63,9 @@ module ref_gen (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pn63 <= 6'b100111;
+      pn63 <= 6'b111001;
     end else if (start) begin
-      pn63 <= 6'b100111;
+      pn63 <= 6'b111001;
     end else if (pn63_step) begin
       pn63 <= {pn63[4:0], pn63[4] ^ pn63[5]};
     end

@@ -137,7 +137,7 @@ module regs #(
       max_misses      <= 4'd2;
       echo_threshold  <= 25'h80000;
       rounds          <= 3'd4;
-      mode_symbols    <= 24'h0F0F0F;
+      mode_symbols    <= 24'h0A5F5A;
     end else if (write_event) begin
       case (request_address[3:0])
         4'h2: begin
