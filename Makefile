@@ -206,7 +206,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/synth.v power-sources
 CHECK_FLOORPLAN = scripts/check_floorplan.tcl
 CHECK_STAGE     = flow/check_stage.tcl
 
-.PHONY: ci-flow check-floorplan check-cases check-floorplan-case check-stage-case early
+.PHONY: ci-flow check-floorplan check-cases check-floorplan-case check-outline-case check-stage-case early
 
 # Synthesis through global placement, held to its constraints, macros and supplies
 ci-flow: $(BUILD)/2_1_global_place.odb
@@ -227,12 +227,16 @@ check-floorplan-case: $(BUILD)/2_place.odb
 	@$(call expect_fault,CHECK_DB=$(BUILD)/2_place.odb CHECK_STAGE=place CHECK_EDIT=tests/cases/floorplan_moved_pin.tcl \
 	    $(ROUTER_RUN) $(CHECK_FLOORPLAN),check_floorplan_case,FAULT: pin smp_data[0] lies on the north edge)
 
+check-outline-case: $(BUILD)/2_place.odb
+	@$(call expect_fault,CHECK_DB=$(BUILD)/2_place.odb CHECK_STAGE=place CHECK_EDIT=tests/cases/floorplan_wider_die.tcl \
+	    $(ROUTER_RUN) $(CHECK_FLOORPLAN),check_outline_case,FAULT: die is 0.00 0.00 1680.48 1205.82 um)
+
 check-stage-case: $(BUILD)/2_1_global_place.odb
 	@$(call expect_fault,CHECK_DB=$(BUILD)/2_1_global_place.odb CHECK_EDIT=tests/cases/stage_broken.tcl \
 	    $(ROUTER_RUN) $(CHECK_STAGE),check_stage_case,FAULT: constraints: [WARNING STA-0366])
 	@grep -F 'is not on VDD' $(LOGS)/check_stage_case.log
 
-check-cases: check-floorplan-case check-stage-case kit-update-case
+check-cases: check-floorplan-case check-outline-case check-stage-case kit-update-case
 
 # Sign-off's early run on the placed design
 early: $(BUILD)/2_place.odb

@@ -10,7 +10,7 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Core size
+# Outline
 # ----------------------------------------------------------------------------
 
 # Scan flops are swapped in after this step, so their extra area is counted
@@ -38,11 +38,9 @@ foreach lib [$db getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-set core_area   [expr {($cell_area + $scan_area + $macro_area) / $core_utilization}]
-set core_width  [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
-puts [format "Floorplan: cells %.0f um2, scan %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-          $cell_area $scan_area $macro_area $core_width $core_height]
+set netlist_utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Floorplan: cells %.0f um2, scan %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+          $cell_area $scan_area $macro_area $core_width $core_height [expr {100 * $netlist_utilization}]]
 
 set core_x0 $die_margin_x
 set core_y0 $die_margin_y

@@ -24,8 +24,12 @@ set func_sdc   constraints/vsb_sync.sdc
 # Floorplan settings
 # ----------------------------------------------------------------------------
 
+# The outline was sized at RTL freeze from a starting utilization of 53% at
+# 1.4:1 and is kept as numbers, so that a later netlist cannot move it
 set core_utilization 0.53
 set core_aspect      1.4
+set core_width       1664.64
+set core_height      1190.70
 set die_margin_x     7.68
 set die_margin_y     7.56
 set macro_spacing    40.0

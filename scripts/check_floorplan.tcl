@@ -11,6 +11,8 @@ set check_edit  [expr {[info exists ::env(CHECK_EDIT)] ? $::env(CHECK_EDIT) : ""
 # Targets of the specification
 # ----------------------------------------------------------------------------
 
+set target_core        {7.68 7.56 1672.32 1198.26}
+set target_die         {0.00 0.00 1680.00 1205.82}
 set target_utilization 0.53
 set utilization_margin 0.02
 set target_aspect      1.4
@@ -80,6 +82,16 @@ if {$signal_layers ne [list $signal_low $signal_high]}   { fault "setting signal
 # ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
+
+# The outline is frozen as numbers
+foreach {name box target} [list core $core $target_core die $die $target_die] {
+    foreach value $box expected $target {
+        if {![near $value $expected 0.005]} {
+            fault [format "%s is %.2f %.2f %.2f %.2f um, not %s" $name {*}$box $target]
+            break
+        }
+    }
+}
 
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set aspect    [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
