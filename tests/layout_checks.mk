@@ -1,0 +1,22 @@
+# ============================================================================
+# layout_checks.mk  Wire loops of the routed design
+# ============================================================================
+
+LOOPS_DEF   ?= $(BUILD)/final.def
+LOOPS_CASE   = tests/cases/loops_ring.def
+LOOPS_LEFS   = --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(foreach size,512x16 512x32,--lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+LOOPS_RUN    = python3 scripts/check_loops.py $(LOOPS_LEFS)
+
+.PHONY: loops loops-case
+
+# The DEF is named, not built, so that the check never starts a layout stage
+loops:
+	@test -f $(LOOPS_DEF) || { echo "loops: no $(LOOPS_DEF)"; exit 1; }
+	@$(call run_check,$(LOOPS_RUN) $(LOOPS_DEF),loops,LOOPS PASS)
+	@grep -h '^LOOPS' $(CHECKS_DIR)/loops.log
+
+# One ring closed by a diode's pin and one by wire alone
+loops-case:
+	@$(call expect_check_fault,$(LOOPS_RUN) $(LOOPS_CASE),loops_case,Loop data_in Metal1 (40.80, 8.40) through pad_diode/A)
+	@grep -F 'Loop ring Metal2 (30.24, 10.08) in wire alone' $(CHECKS_DIR)/loops_case.log
