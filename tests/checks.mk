@@ -102,6 +102,37 @@ lanes-check:
 	    echo "lanes-check: LANES $(lanes) +test=$(run) BENCH PASS" && )) true
 
 # ----------------------------------------------------------------------------
+# Model self-test
+# ----------------------------------------------------------------------------
+
+MODEL_SOURCE        = model/vsb_model_pkg.sv
+MODEL_TEST_BENCH    = tests/model_selftest.sv
+ROTATED_PN_CASE     = tests/cases/rotated_pn.sed
+ROTATED_DIR         = $(CHECKS_DIR)/rotated_pn
+ROTATED_MODEL       = $(ROTATED_DIR)/vsb_model_pkg.sv
+MODEL_ROTATED_FAULT = MISMATCH PN511 first 32 bits
+model_test_run      = $(CHECK_SIMULATE) $(1) $(MODEL_TEST_BENCH) $(CHECK_TOP) model_selftest
+
+# Copies of sources with the preloads of the rotated PN511 and PN63, each
+# checked to hold both of them
+rotated_copy = mkdir -p $(ROTATED_DIR) && for file in $(1); do \
+	    sed -f $(ROTATED_PN_CASE) $$file > $(ROTATED_DIR)/$$(basename $$file); \
+	    grep -qF "9'b010000000" $(ROTATED_DIR)/$$(basename $$file) && grep -qF "6'b100111" $(ROTATED_DIR)/$$(basename $$file) || \
+	        { echo "$$file: the PN preloads were not found"; exit 1; }; \
+	done
+
+.PHONY: model-test model-test-case
+
+model-test:
+	@$(call run_check,$(call model_test_run,$(MODEL_SOURCE)),model_test,MODEL SELFTEST PASS)
+	@grep -h '^MODEL SELFTEST' $(CHECKS_DIR)/model_test.log
+
+model-test-case:
+	@$(call rotated_copy,$(MODEL_SOURCE))
+	@$(call expect_check_fault,$(call model_test_run,$(ROTATED_MODEL)),model_test_case,$(MODEL_ROTATED_FAULT))
+	@grep -F 'MISMATCH PN63 all 63 bits' $(CHECKS_DIR)/model_test_case.log
+
+# ----------------------------------------------------------------------------
 # The README's test command
 # ----------------------------------------------------------------------------
 

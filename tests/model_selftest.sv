@@ -25,6 +25,112 @@ module model_selftest;
   endfunction
 
   // ==========================================================================
+  // Typed listing of the standard's field sync
+  // ==========================================================================
+
+  // Bit 31, 62 or 23 is the first bit sent, and 1 is the +5 level
+  localparam logic [31:0] PN511_FIRST        = 32'b0000_0001_0111_1111_1100_1010_1010_1110;
+  localparam logic [31:0] PN511_LAST         = 32'b1000_0011_0110_0000_0100_1000_0000_1110;
+  localparam logic [62:0] PN63_ALL           = 63'b1110_0100_1011_0111_0110_0110_1010_1111_1100_0001_0000_1100_0101_0011_1101_000;
+  localparam logic [23:0] MODE_8VSB          = 24'b0000_1010_0101_1111_0101_1010;
+  localparam logic [31:0] MODE_SYMBOLS_RESET = 32'h000A_5F5A;
+
+  function automatic string typed_bits(logic [62:0] value, int count);
+    string text;
+    text = "";
+    for (int n = count - 1; n >= 0; n--) text = {text, value[n] ? "1" : "0"};
+    return text;
+  endfunction
+
+  function automatic string sequence_bits(bit_array_t bits, int first, int count);
+    string text;
+    text = "";
+    for (int n = first; n < first + count; n++) text = {text, bits[n] ? "1" : "0"};
+    return text;
+  endfunction
+
+  // known symbols as 1 (+1), 0 (-1) or ? (0)
+  function automatic string symbol_bits(int first, int count, bit parity, logic [23:0] mode);
+    string text;
+    int    value;
+    text = "";
+    for (int k = first; k < first + count; k++) begin
+      value = vsb_model::known_symbol(k, parity, mode);
+      text  = {text, (value > 0) ? "1" : (value < 0) ? "0" : "?"};
+    end
+    return text;
+  endfunction
+
+  function automatic string inverted(string text);
+    string result;
+    result = text;
+    for (int n = 0; n < text.len(); n++) result[n] = (text[n] == "1") ? "0" : (text[n] == "0") ? "1" : text[n];
+    return result;
+  endfunction
+
+  function automatic void compare_bits(string what, string model_text, string typed_text);
+    check(model_text == typed_text, $sformatf("%s: model %s, typed %s", what, model_text, typed_text));
+  endfunction
+
+  task automatic test_typed_listing();
+    vsb_model    model;
+    bit_array_t  bits;
+    string       table_text;
+    string       pn511_first;
+    string       pn511_last;
+    string       pn63_all;
+    string       mode_all;
+    logic [31:0] mode_reset;
+
+    pn511_first = typed_bits(63'(PN511_FIRST), 32);
+    pn511_last  = typed_bits(63'(PN511_LAST), 32);
+    pn63_all    = typed_bits(PN63_ALL, 63);
+    mode_all    = typed_bits(63'(MODE_8VSB), 24);
+
+    // generators
+    bits = vsb_model::pn511_sequence(511);
+    compare_bits("PN511 first 32 bits", sequence_bits(bits, 0, 32), pn511_first);
+    compare_bits("PN511 last 32 bits", sequence_bits(bits, 479, 32), pn511_last);
+    bits = vsb_model::pn63_sequence(63);
+    compare_bits("PN63 all 63 bits", sequence_bits(bits, 0, 63), pn63_all);
+
+    // lookup tables
+    table_text = "";
+    for (int n = 0; n < 32; n++) table_text = {table_text, vsb_model::pn511_bit(n) ? "1" : "0"};
+    compare_bits("pn511_bit 0 to 31", table_text, pn511_first);
+    table_text = "";
+    for (int n = 479; n < 511; n++) table_text = {table_text, vsb_model::pn511_bit(n) ? "1" : "0"};
+    compare_bits("pn511_bit 479 to 510", table_text, pn511_last);
+    table_text = "";
+    for (int n = 0; n < 63; n++) table_text = {table_text, vsb_model::pn63_bit(n) ? "1" : "0"};
+    compare_bits("pn63_bit 0 to 62", table_text, pn63_all);
+
+    // field-sync segment, both parities
+    for (int parity = 0; parity < 2; parity++) begin
+      compare_bits($sformatf("symbols k = 4 to 35, parity %0d", parity),
+                   symbol_bits(4, 32, parity, MODE_8VSB), pn511_first);
+      compare_bits($sformatf("symbols k = 483 to 514, parity %0d", parity),
+                   symbol_bits(483, 32, parity, MODE_8VSB), pn511_last);
+      compare_bits($sformatf("symbols k = 515 to 577, parity %0d", parity),
+                   symbol_bits(515, 63, parity, MODE_8VSB), pn63_all);
+      compare_bits($sformatf("symbols k = 578 to 640, parity %0d", parity),
+                   symbol_bits(578, 63, parity, MODE_8VSB), parity ? inverted(pn63_all) : pn63_all);
+      compare_bits($sformatf("symbols k = 641 to 703, parity %0d", parity),
+                   symbol_bits(641, 63, parity, MODE_8VSB), pn63_all);
+      compare_bits($sformatf("symbols k = 704 to 727, parity %0d", parity),
+                   symbol_bits(704, 24, parity, MODE_8VSB), mode_all);
+    end
+
+    // MODE_SYMBOLS after reset, and the mode symbols that it gives
+    model      = new(48);
+    mode_reset = model.read_register('h01C);
+    check(mode_reset == MODE_SYMBOLS_RESET,
+          $sformatf("MODE_SYMBOLS reset: model %h, specified %h", mode_reset, MODE_SYMBOLS_RESET));
+    compare_bits("symbols k = 704 to 727 from the reset MODE_SYMBOLS", symbol_bits(704, 24, 1'b0, mode_reset[23:0]),
+                 mode_all);
+  endtask
+
+  // ==========================================================================
   // Sequence properties
   // ==========================================================================
 
@@ -79,7 +185,6 @@ module model_selftest;
 
     // PN511
     bits = vsb_model::pn511_sequence(3 * 511);
-    check(bits[0] == 0 && bits[1] == 1 && bits[2] == 0 && bits[8] == 0, "PN511 first bits from the preload");
     check(minimum_period(bits, 600) == 511, $sformatf("PN511 period %0d", minimum_period(bits, 600)));
     check(distinct_windows(bits, 511, 9) == 511, "PN511 windows of 9 bits all distinct");
     ones = 0;
@@ -96,8 +201,6 @@ module model_selftest;
 
     // PN63
     bits = vsb_model::pn63_sequence(3 * 63);
-    check(bits[0] == 1 && bits[1] == 0 && bits[2] == 0 && bits[3] == 1 && bits[4] == 1 && bits[5] == 1,
-          "PN63 first bits from the preload");
     check(minimum_period(bits, 100) == 63, $sformatf("PN63 period %0d", minimum_period(bits, 100)));
     check(distinct_windows(bits, 63, 6) == 63, "PN63 windows of 6 bits all distinct");
     worst = peak_sidelobe(bits, 63, 1'b1, minimum);
@@ -118,13 +221,6 @@ module model_selftest;
     check(vsb_model::known_symbol(1, 1'b0, mode) == -1, "segment sync 1");
     check(vsb_model::known_symbol(2, 1'b0, mode) == -1, "segment sync 2");
     check(vsb_model::known_symbol(3, 1'b0, mode) == 1, "segment sync 3");
-    check(vsb_model::known_symbol(4, 1'b0, mode) == -1, "PN511 first symbol");
-    check(vsb_model::known_symbol(5, 1'b0, mode) == 1, "PN511 second symbol");
-    check(vsb_model::known_symbol(515, 1'b0, mode) == 1, "first PN63 first symbol");
-    check(vsb_model::known_symbol(516, 1'b0, mode) == -1, "first PN63 second symbol");
-    check(vsb_model::known_symbol(578, 1'b0, mode) == 1, "middle PN63, parity 0");
-    check(vsb_model::known_symbol(578, 1'b1, mode) == -1, "middle PN63, parity 1");
-    check(vsb_model::known_symbol(641, 1'b1, mode) == 1, "last PN63 not inverted");
     check(vsb_model::known_symbol(704, 1'b0, mode) == 1, "mode bit 23");
     check(vsb_model::known_symbol(705, 1'b0, mode) == -1, "mode bit 22");
     check(vsb_model::known_symbol(727, 1'b0, mode) == 1, "mode bit 0");
@@ -183,17 +279,17 @@ module model_selftest;
   // Synthetic field
   // ==========================================================================
 
-  // Paths at lags 0, -31 and +422 with amplitudes 2000, 220 and 260. The PN511
-  // correlation of the known symbols is 0 at shifts -31 and +422, -13 at +31,
-  // +11 at -422, 0 at -453 and -1 at +453, so A(0) = 511 * 2000 exactly,
-  // A(-31) = 511 * 220 and A(422) = 511 * 260 - 220. The largest other lag is
-  // 106,080 at +369, below the threshold of 110,000. Round 1 picks both echoes
-  // exactly, the subtraction leaves a zero history, and round 2 finds nothing.
+  // Paths at lags 0, -50 and +330 with amplitudes 2000, 250 and 300. With the
+  // cross-correlations of the known symbols (mode 0x0A5F5A) this gives
+  // A(0) = 511 * 2000 - 150, A(-50) = 511 * 250 - 100 and A(330) = 511 * 300,
+  // so each amplitude comes out exact. The largest other lag is -102,000 at
+  // +444, below the threshold of 110,000. Round 1 picks both echoes exactly,
+  // the subtraction leaves a zero history, and round 2 finds nothing.
   task automatic test_field(int main_amplitude);
     vsb_model    model;
     int          history[HISTORY_SIZE];
-    int          lags[3] = '{0, -31, 422};
-    int          amplitudes[3] = '{2000, 220, 260};
+    int          lags[3] = '{0, -50, 330};
+    int          amplitudes[3] = '{2000, 250, 300};
     logic [31:0] beat;
     logic [31:0] word;
     int          nonzero;
@@ -202,17 +298,17 @@ module model_selftest;
     foreach (history[n]) begin
       history[n] = 0;
       foreach (lags[p]) history[n] += amplitudes[p] * vsb_model::known_symbol(n + HISTORY_FIRST - lags[p], 1'b0,
-                                                                              24'h0F0F0F);
+                                                                              MODE_8VSB);
     end
 
-    model.process_field(history, 1'b0, 25'd110000, 3'd4, 24'h0F0F0F);
+    model.process_field(history, 1'b0, 25'd110000, 3'd4, MODE_8VSB);
     check(model.expected_beats.size() == 3, $sformatf("beats %0d", model.expected_beats.size()));
     void'(model.pop_beat(beat));
     check(beat == {1'b0, 1'b1, 4'd0, 10'd0, 16'(main_amplitude)}, $sformatf("main beat %h", beat));
     void'(model.pop_beat(beat));
-    check(beat == {1'b0, 1'b0, 4'd0, 10'(-31), 16'd220}, $sformatf("echo beat at -31 %h", beat));
+    check(beat == {1'b0, 1'b0, 4'd0, 10'(-50), 16'd250}, $sformatf("echo beat at -50 %h", beat));
     void'(model.pop_beat(beat));
-    check(beat == {1'b1, 1'b0, 4'd0, 10'd422, 16'd260}, $sformatf("echo beat at +422 %h", beat));
+    check(beat == {1'b1, 1'b0, 4'd0, 10'd330, 16'd300}, $sformatf("echo beat at +330 %h", beat));
 
     word = model.read_register('h004);
     check(word[10:8] == 3'd2, $sformatf("rounds done %0d", word[10:8]));
@@ -223,19 +319,19 @@ module model_selftest;
     nonzero = 0;
     for (int n = 0; n < LAG_COUNT; n++) if (model.read_prof(n)[15:0] != 0) nonzero++;
     check(nonzero == 0, $sformatf("profile after the last round is zero (%0d words not)", nonzero));
-    check(model.read_prof(64 - 31) == {16'd220, 16'd0}, "estimate of -31 in prof");
+    check(model.read_prof(64 - 50) == {16'd250, 16'd0}, "estimate of -50 in prof");
 
     // one round only: the profile keeps the first sweep
-    model.process_field(history, 1'b0, 25'd110000, 3'd1, 24'h0F0F0F);
+    model.process_field(history, 1'b0, 25'd110000, 3'd1, MODE_8VSB);
     check(model.expected_beats.size() == 3, "beats with one round");
     model.expected_beats.delete();
     check(model.read_register('h004) >> 8 == 1, "rounds done with one round");
-    check(model.read_prof(64)[15:0] == 16'd2000 && model.read_prof(64 - 31)[15:0] == 16'd220 &&
-          model.read_prof(64 + 422)[15:0] == 16'd260 && model.read_prof(64 + 369)[15:0] == 16'd208,
+    check(model.read_prof(64)[15:0] == 16'd2000 && model.read_prof(64 - 50)[15:0] == 16'd250 &&
+          model.read_prof(64 + 330)[15:0] == 16'd300 && model.read_prof(64 + 444)[15:0] == 16'(-200),
           "profile of the first sweep");
 
     // a zero round count counts as one
-    model.process_field(history, 1'b0, 25'd110000, 3'd0, 24'h0F0F0F);
+    model.process_field(history, 1'b0, 25'd110000, 3'd0, MODE_8VSB);
     check(model.read_register('h004) >> 8 == 1, "ROUNDS 0 runs one round");
     model.expected_beats.delete();
   endtask
@@ -250,9 +346,9 @@ module model_selftest;
   // and 949 (parity 1), none in segment 323, and the signal stops at 1,000.
   function automatic int stream_symbol(int segment, int k, int random);
     if (segment >= 1000) return 0;
-    if (k < 4) return 5 * vsb_model::known_symbol(k, 1'b0, 24'h0F0F0F);
-    if (k < 728 && (segment == 10 || segment == 949)) return 5 * vsb_model::known_symbol(k, 1'b1, 24'h0F0F0F);
-    if (k < 728 && segment == 636) return 5 * vsb_model::known_symbol(k, 1'b0, 24'h0F0F0F);
+    if (k < 4) return 5 * vsb_model::known_symbol(k, 1'b0, MODE_8VSB);
+    if (k < 728 && (segment == 10 || segment == 949)) return 5 * vsb_model::known_symbol(k, 1'b1, MODE_8VSB);
+    if (k < 728 && segment == 636) return 5 * vsb_model::known_symbol(k, 1'b0, MODE_8VSB);
     return 2 * ((random >>> 16) & 7) - 7;
   endfunction
 
@@ -349,7 +445,7 @@ module model_selftest;
     check(model.read_register('h010) == 32'h0201_0000, "FIELD_CONFIG reset");
     check(model.read_register('h014) == 32'h0008_0000, "ECHO_THRESHOLD reset");
     check(model.read_register('h018) == 32'h0000_0004, "ROUNDS reset");
-    check(model.read_register('h01C) == 32'h000F_0F0F, "MODE_SYMBOLS reset");
+    check(model.read_register('h01C) == MODE_SYMBOLS_RESET, "MODE_SYMBOLS reset");
     model.write_register('h010, 32'hFFFF_FFFF, 4'b1010);
     check(model.read_register('h010) == 32'h0F01_FF00, "FIELD_CONFIG byte strobes and mask");
     model.write_register('h000, 32'h0, 4'hF);
@@ -368,6 +464,7 @@ module model_selftest;
     int main_amplitude;
     if (!$value$plusargs("main_amplitude=%d", main_amplitude)) main_amplitude = 2000;
 
+    test_typed_listing();
     test_sequences();
     test_known_symbols();
     test_amplitude();
