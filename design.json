@@ -68,7 +68,8 @@
       "+test=clk_reset",
       "+test=axi_reset",
       "+test=axi_windows",
-      "+test=config"
+      "+test=config",
+      "+test=standard_sync"
     ]
   },
   "spec": "doc/spec.rst",

@@ -121,7 +121,7 @@ rotated_copy = mkdir -p $(ROTATED_DIR) && for file in $(1); do \
 	        { echo "$$file: the PN preloads were not found"; exit 1; }; \
 	done
 
-.PHONY: model-test model-test-case
+.PHONY: model-test model-test-case standard-sync-case
 
 model-test:
 	@$(call run_check,$(call model_test_run,$(MODEL_SOURCE)),model_test,MODEL SELFTEST PASS)
@@ -131,6 +131,18 @@ model-test-case:
 	@$(call rotated_copy,$(MODEL_SOURCE))
 	@$(call expect_check_fault,$(call model_test_run,$(ROTATED_MODEL)),model_test_case,$(MODEL_ROTATED_FAULT))
 	@grep -F 'MISMATCH PN63 all 63 bits' $(CHECKS_DIR)/model_test_case.log
+
+# The design and the model, both with the rotated preloads, agree with each
+# other, so only the run whose field sync is typed from the standard fails
+ROTATED_RTL         = rtl/ref_gen.sv rtl/field_sync.sv
+STANDARD_SYNC_FAULT = typed field sync 1 (parity 0): no sync_field
+rotated_rtl_files   = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ROTATED_RTL)),$(ROTATED_DIR)/$(notdir $(file)),$(file)))
+STANDARD_SYNC_CASE  = $(CHECK_SIMULATE) $(CHECK_KIT_MODELS) $(rotated_rtl_files) $(ROTATED_MODEL) \
+                      $(filter-out $(MODEL_SOURCE),$(LANES_BENCH_FILES)) $(CHECK_TOP) vsb_sync_tb +test=standard_sync
+
+standard-sync-case:
+	@$(call rotated_copy,$(ROTATED_RTL) $(MODEL_SOURCE))
+	@$(call expect_check_fault,$(STANDARD_SYNC_CASE),standard_sync_case,$(STANDARD_SYNC_FAULT))
 
 # ----------------------------------------------------------------------------
 # The README's test command
