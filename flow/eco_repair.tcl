@@ -1,0 +1,95 @@
+# ============================================================================
+# eco_repair.tcl  Timing repair at the updated kit
+# ============================================================================
+
+source flow/eco_setup.tcl
+load_eco_stage $build/1_swap.odb
+read_eco_constraints $func_sdc
+
+# scan_en is left free, as in the frozen flow, so that the shift paths get
+# their hold repair too
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Timing before repair
+# ----------------------------------------------------------------------------
+
+# The wires are estimated from the placement with the updated layer RC. The
+# global router would leave every net that still has its detailed wires
+# without parasitics, which reads too well.
+estimate_parasitics -placement
+report_corners $reports/eco_repair_before_corners.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+              > $reports/eco_repair_before_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+              > $reports/eco_repair_before_hold.txt
+
+set cells_before [placed_cells]
+set nets_before  [net_terms]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+
+# Sizes and buffers only. Logic is not rebuilt, cloned or pin-swapped, so that
+# each banned instance stays as exactly one a21oi and one helper gate, on the
+# pins of the cell that it replaced.
+repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_pin_swap -skip_gate_cloning \
+              -skip_cell_moves -skip_size_down
+repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The repair gives way to its new and larger cells by moving neighbours; the
+# cells whose size is kept go back to where they stood, and only the others
+# are legalized around them. The orientation goes first, since the location
+# is that of the turned cell.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master} continue
+    $inst setOrient $orient
+    $inst setLocation $x $y
+}
+legalize_changed $cells_before
+
+# ----------------------------------------------------------------------------
+# Timing after repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_corners $reports/eco_repair_after_corners.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+              > $reports/eco_repair_after_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+              > $reports/eco_repair_after_hold.txt
+
+set cells_after [placed_cells]
+set changes [compare_cells $cells_before $cells_after]
+set touched [touched_nets $cells_before $nets_before]
+write_list $build/eco_touched_repair.txt $touched
+
+set summary [open $reports/eco_repair.txt w]
+foreach {label file} [list before $reports/eco_repair_before_corners.txt after $reports/eco_repair_after_corners.txt] {
+    set in [open $file]
+    foreach line [lrange [split [read $in] \n] 1 2] { puts $summary "$label $line" }
+    close $in
+}
+puts $summary [format "%-28s %d" "banned" [banned_count]]
+puts $summary [format "%-28s %d" "instances after" [dict size $cells_after]]
+dict for {kind count} $changes {
+    puts $summary [format "%-28s %d" "instances $kind" $count]
+}
+puts $summary [format "%-28s %d" "nets touched" [llength $touched]]
+close $summary
+puts [read [set file [open $reports/eco_repair.txt]]][close $file]
+
+write_db  $build/2_repair.odb
+write_def $build/2_repair.def

@@ -1,0 +1,57 @@
+# ============================================================================
+# eco_route.tcl  Incremental routing of the changed nets
+# ============================================================================
+
+source flow/eco_setup.tcl
+load_eco_stage $build/2_repair.odb
+read_eco_constraints $func_sdc
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The nets whose pins the swap or the repair changed or moved lose their
+# wires and are routed again; all other wires stay
+set touched [lsort -unique [concat [read_list $build/eco_touched_swap.txt] \
+                                   [read_list $build/eco_touched_repair.txt]]]
+set_layer_adjustments
+global_route -start_incremental
+set destroyed 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr destroyed
+}
+global_route -end_incremental -congestion_report_file $reports/eco_route_congestion.rpt
+puts "Route: $destroyed of [llength $touched] changed nets unwired"
+
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $reports/eco_route_antennas.txt]
+if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $reports/eco_route_antennas.txt]
+}
+set violations [router_markers $reports/eco_route_drc.rpt]
+puts "Route: $violations router violations, $antennas antenna violations"
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $filler_cells
+connect_supplies
+check_placement
+
+write_db  $build/3_route.odb
+write_def $build/3_route.def
