@@ -4,9 +4,14 @@
 
 ECO_CHECKS_DIR     = build/eco_checks
 ECO_CHECKS_LOGS    = $(ECO_CHECKS_DIR)/logs
-CHECK_KIT_UPDATE   = scripts/check_kit_update.py
+FROZEN_BUILD      ?= $(BUILD)
+ECO_BUILD         ?= $(or $(BUILD_ECO),build/vsb_sync_eco)
 
-.PHONY: kit-update-test kit-update-test-case
+CHECK_KIT_UPDATE   = scripts/check_kit_update.py
+CHECK_ECO          = scripts/check_eco.py
+UPDATED_LIBERTY    = $(KIT_UPDATE_OUT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: kit-update-test kit-update-test-case eco-check eco-check-standin eco-check-case
 
 # A bad case must fail and name its fault
 expect_eco_fault = mkdir -p $(ECO_CHECKS_LOGS) && \
@@ -41,3 +46,55 @@ kit-update-test-case: kit-update
 	@$(call kit_update_case,resistance_scaled,,FAULT: setRC.tcl:6: -resistance 7.0719488E-04 differs from 6.31424E-04)
 	@$(call kit_update_case,unparsed_value,,FAULT: sg13g2_tech.lef layer TopMetal2 EDGECAPACITANCE: unparsed value)
 	@$(call kit_update_case,rule_gap,--original liberty_slow_1p08V_125C=$(RULE_GAP_LIBERTY),$(RULE_GAP_FAULT))
+
+# ----------------------------------------------------------------------------
+# ECO level against the frozen level
+# ----------------------------------------------------------------------------
+
+eco_check_run = python3 $(CHECK_ECO) $(1) --frozen $(FROZEN_BUILD) --eco $(2) --liberty $(UPDATED_LIBERTY)
+
+# Banned cells, the ECO share and the frozen macros, each run even when one
+# before it fails
+eco-check: kit-update
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@status=0; \
+	$(call eco_check_run,banned,$(ECO_BUILD)) || status=1; \
+	$(call eco_check_run,share,$(ECO_BUILD)) --list $(ECO_CHECKS_DIR)/eco_share_changes.txt || status=1; \
+	$(call eco_check_run,macros,$(ECO_BUILD)) || status=1; \
+	exit $$status
+
+# A stand-in of known changes, made from the frozen level, must give exactly
+# those counts
+ECO_STANDIN        = $(ECO_CHECKS_DIR)/standin
+ECO_STANDIN_SHARE  = 610 changed of
+ECO_STANDIN_COUNTS = (removed 10, added 300, resized 200, moved 100)
+
+eco-check-standin: kit-update
+	@python3 tests/cases/eco_standin.py $(FROZEN_BUILD) $(ECO_STANDIN)
+	@mkdir -p $(ECO_CHECKS_LOGS)
+	@$(call eco_check_run,banned,$(ECO_STANDIN)) > $(ECO_CHECKS_LOGS)/standin_banned.log || \
+	    { cat $(ECO_CHECKS_LOGS)/standin_banned.log; exit 1; }
+	@$(call eco_check_run,share,$(ECO_STANDIN)) > $(ECO_CHECKS_LOGS)/standin_share.log || \
+	    { cat $(ECO_CHECKS_LOGS)/standin_share.log; exit 1; }
+	@$(call eco_check_run,macros,$(ECO_STANDIN)) > $(ECO_CHECKS_LOGS)/standin_macros.log || \
+	    { cat $(ECO_CHECKS_LOGS)/standin_macros.log; exit 1; }
+	@cat $(ECO_CHECKS_LOGS)/standin_banned.log $(ECO_CHECKS_LOGS)/standin_share.log $(ECO_CHECKS_LOGS)/standin_macros.log
+	@grep -qF '$(ECO_STANDIN_SHARE)' $(ECO_CHECKS_LOGS)/standin_share.log && \
+	 grep -qF '$(ECO_STANDIN_COUNTS)' $(ECO_CHECKS_LOGS)/standin_share.log && \
+	 grep -qF '(5 swapped in place,' $(ECO_CHECKS_LOGS)/standin_share.log || \
+	    { echo "eco-check-standin: the share check did not count the stand-in's changes"; exit 1; }
+
+# Small wrong edits of a copy of the ECO's final views. The stand-in serves
+# while the ECO level is not built: ECO_CASE_BUILD=$(ECO_BUILD) runs them on it.
+ECO_CASE_BUILD    ?= $(ECO_STANDIN)
+ECO_CASES          = $(ECO_CHECKS_DIR)/cases
+eco_case = python3 tests/cases/eco_bad_edits.py $(1) $(ECO_CASE_BUILD) $(ECO_CASES)/$(1) && \
+	$(call expect_eco_fault,$(call eco_check_run,$(2),$(ECO_CASES)/$(1)),eco_$(1),$(3))
+
+eco-check-case: kit-update $(if $(filter $(ECO_STANDIN),$(ECO_CASE_BUILD)),eco-check-standin)
+	@$(call eco_case,plain_names,share,FAULT: ECO share)
+	@$(call eco_case,banned_left,banned,FAULT: final.def: 1 instance of banned cell sg13g2_a22oi_1)
+	@grep -F 'FAULT: final.v: 1 instance of banned cell sg13g2_a22oi_1' $(ECO_CHECKS_LOGS)/eco_banned_left.log
+	@$(call eco_case,unknown_master,banned,FAULT: final.def: master sg13g2_inv_3 of 1 instance)
+	@$(call eco_case,macro_moved,macros,FAULT: macro u_hist0.u_macro is)
+	@$(call eco_case,pin_moved,macros,FAULT: pin smp_data[0]: placement)
