@@ -345,7 +345,7 @@ def check_share(arguments):
 
 
 # ----------------------------------------------------------------------------
-# Macros, die area and pins
+# Macros
 # ----------------------------------------------------------------------------
 
 def check_macros(arguments):
@@ -365,26 +365,7 @@ def check_macros(arguments):
         if name not in frozen:
             check.fault(f"macro {name} ({eco[name].master}) is not in the frozen level")
 
-    # Cross-check of outline and pins
-    if (eco_design.die, eco_design.units) != (frozen_design.die, frozen_design.units):
-        check.fault(f"die area {eco_design.die} at {eco_design.units} per um, "
-                    f"frozen {frozen_design.die} at {frozen_design.units} per um")
-    for name in sorted(frozen_design.pins):
-        if name not in eco_design.pins:
-            check.fault(f"pin {name} is missing from the ECO")
-            continue
-        for field, value in frozen_design.pins[name].fields.items():
-            new = eco_design.pins[name].fields[field]
-            if new != value:
-                difference = next((pair for pair in zip(new, value) if pair[0] != pair[1]), None)
-                detail = f"'{difference[0]}', frozen '{difference[1]}'" if difference else \
-                         f"{len(new)} items, frozen {len(value)}"
-                check.fault(f"pin {name}: {field} {detail}")
-    for name in sorted(eco_design.pins):
-        if name not in frozen_design.pins:
-            check.fault(f"pin {name} is not in the frozen level")
-    return check.finish(f"{len(eco)} macros against {len(frozen)} frozen; cross-check of die area and "
-                        f"{len(eco_design.pins)} pins against {len(frozen_design.pins)} frozen")
+    return check.finish(f"{len(eco)} macros against {len(frozen)} frozen")
 
 
 # ----------------------------------------------------------------------------

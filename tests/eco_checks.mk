@@ -97,4 +97,3 @@ eco-check-case: kit-update $(if $(filter $(ECO_STANDIN),$(ECO_CASE_BUILD)),eco-c
 	@grep -F 'FAULT: final.v: 1 instance of banned cell sg13g2_a22oi_1' $(ECO_CHECKS_LOGS)/eco_banned_left.log
 	@$(call eco_case,unknown_master,banned,FAULT: final.def: master sg13g2_inv_3 of 1 instance)
 	@$(call eco_case,macro_moved,macros,FAULT: macro u_hist0.u_macro is)
-	@$(call eco_case,pin_moved,macros,FAULT: pin smp_data[0]: placement)

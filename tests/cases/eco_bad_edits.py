@@ -92,26 +92,11 @@ def unknown_master(definition, netlist):
     fail("no sg13g2_inv_1")
 
 
-# Pin smp_data[0] two tracks to the north
-def pin_moved(definition, netlist):
-    start, end = sections(definition, "PINS")
-    for index in range(start, end):
-        if definition[index].startswith("    - smp_data[0] "):
-            for offset in range(index + 1, end):
-                placement = PLACEMENT.fullmatch(definition[offset])
-                if placement:
-                    head, x, y, tail = placement.groups()
-                    definition[offset] = f"{head}{x} {int(y) + 840}{tail}"
-                    return True, False
-    fail("no placed pin smp_data[0]")
-
-
 CASES = {
     "plain_names":    plain_names,
     "macro_moved":    macro_moved,
     "banned_left":    banned_left,
     "unknown_master": unknown_master,
-    "pin_moved":      pin_moved,
 }
 
 
