@@ -13,6 +13,11 @@ set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 source flow/corners.tcl
 set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
 
+# A later level, such as the kit-update ECO, names its own views here
+if {[info exists ::env(HANDOFF_VIEWS)]} {
+    source $::env(HANDOFF_VIEWS)
+}
+
 # One corner a session, with its own Liberty and parasitics, so that no view
 # takes another corner's delays. The parasitics are read again after the
 # constraints, whose port loads are timed only from then on.
