@@ -35,11 +35,17 @@ set nets_before  [net_terms]
 
 repair_design
 
-# Sizes and buffers only. Logic is not rebuilt, cloned or pin-swapped, so that
-# each banned instance stays as exactly one a21oi and one helper gate, on the
-# pins of the cell that it replaced.
+# Sizes and buffers first. The two-cell replacements leave each of the echo
+# picker's five 25-bit comparators a ripple chain of about 44 gates, which
+# sizing alone brings to about 0.15 ns short of the clock, so the second
+# pass may also rebuild logic. A replacement that it rebuilds loses its
+# _eco_ names, and its new cells count as added.
+proc repair_setup {args} {
+    repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves -skip_size_down -skip_gate_cloning {*}$args
+}
 repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_pin_swap -skip_gate_cloning \
               -skip_cell_moves -skip_size_down
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------
@@ -50,21 +56,32 @@ repair_timing -hold -hold_margin $hold_margin
 # cells whose size is kept go back to where they stood, and only the others
 # are legalized around them. The orientation goes first, since the location
 # is that of the turned cell.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} continue
-    lassign [dict get $cells_before $name] master x y orient
-    if {[[$inst getMaster] getName] ne $master} continue
-    $inst setOrient $orient
-    $inst setLocation $x $y
+proc settle_cells {cells_before} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        lassign [dict get $cells_before $name] master x y orient
+        if {[[$inst getMaster] getName] ne $master} continue
+        $inst setOrient $orient
+        $inst setLocation $x $y
+    }
+    legalize_changed $cells_before
+    estimate_parasitics -placement
 }
-legalize_changed $cells_before
+settle_cells $cells_before
+report_corners $reports/eco_repair_settled_corners.txt
+
+# Legalizing the larger cells away from their places costs up to 0.2 ns, so
+# the repair runs once more on the legal rows. It keeps the buffers there:
+# taking them out let it rebuild the scan_en tree into 1.7 ns slews.
+repair_setup -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+settle_cells $cells_before
 
 # ----------------------------------------------------------------------------
 # Timing after repair
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
 report_corners $reports/eco_repair_after_corners.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
               > $reports/eco_repair_after_setup.txt
