@@ -16,6 +16,9 @@ set block [ord::get_db_block]
 # wires and are routed again; all other wires stay
 set touched [lsort -unique [concat [read_list $build/eco_touched_swap.txt] \
                                    [read_list $build/eco_touched_repair.txt]]]
+# The layer range does not travel in the DEF, so it is set again: signals
+# stay on Metal1 to Metal5, under the grid's TopMetal1
+set_routing_layers -signal [join $signal_layers -]
 set_layer_adjustments
 global_route -start_incremental
 set destroyed 0
