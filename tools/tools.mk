@@ -14,7 +14,7 @@ SYNTHESIS_SUMMARY = grep -E '^Note: \[FLOW-04[02]\]'
 # Place and route
 ROUTER            = laypnr
 ROUTER_VERSION    = $(shell $(ROUTER) -version 2>&1 | head -1)
-ROUTER_RUN        = $(ROUTER) -threads $(THREADS) -no_splash -exit
+ROUTER_RUN        = ROUTER_STEPS=tools/router_steps.tcl $(ROUTER) -threads $(THREADS) -no_splash -exit
 
 # Pictures, which the router does not draw
 PICTURE_RUN       = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
