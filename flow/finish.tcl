@@ -22,7 +22,7 @@ set placement [expr {[catch {check_placement -verbose -report_file_name $reports
 set antennas  [check_antennas -report_file $reports/final_antennas.txt]
 
 set violations [router_markers $reports/final_drc.rpt]
-set loops      [check_wiring]
+set loops      [count_wire_rings]
 
 foreach net {VDD VSS} {
     check_power_grid -net $net

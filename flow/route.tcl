@@ -17,17 +17,17 @@ file mkdir $reports
 # Input antennas
 # ----------------------------------------------------------------------------
 
-# The chip's wires reach the block's inputs on layers that the block's
-# abstract does not describe, so each input gets a diode beside its pin,
-# where the chip's antenna check cannot see it. The diodes' names carry no
-# brackets, which the parasitics of a bus bit's net would otherwise lose.
+# A chip wire on an input charges the gate behind the pin, and the block's
+# own antenna check cannot see that wire, so each input that reaches a gate
+# gets a diode beside its pin. The diodes' names carry no brackets, which the
+# parasitics of a bus bit's net would otherwise lose.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
 set diodes 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
     set net [$bterm getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
     lassign [$bterm getFirstPinLocation] found x y
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
@@ -86,18 +86,18 @@ check_placement
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-finish_route
+mend_routing
 set antennas [check_antennas -report_file $reports/route_antennas.txt]
 
 # Antennas that the router's own cure left get diodes and one more route
 if {$antennas > 0} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-    finish_route
+    mend_routing
     set antennas [check_antennas -report_file $reports/route_antennas.txt]
 }
 set violations [router_markers $reports/route_drc.rpt]
-set loops      [check_wiring]
+set loops      [count_wire_rings]
 puts "Route: $violations router violations, $loops wire rings, $antennas antenna violations"
 
 # ----------------------------------------------------------------------------

@@ -103,6 +103,12 @@ set dont_use_cells    [list sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 # Loading
 # ----------------------------------------------------------------------------
 
+# Steps after detailed routing that the team's router names its own way. A
+# session that only reads a layout, such as a picture, has none.
+if {[info exists ::env(ROUTER_STEPS)]} {
+    source $::env(ROUTER_STEPS)
+}
+
 proc um  {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
 proc dbu {value} { expr {round($value * [[ord::get_db_block] getDefUnits])} }
 
