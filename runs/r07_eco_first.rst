@@ -57,7 +57,7 @@ sizes only, routed                  -0.370     +0.226     +2.247     +0.075
 sizes only, sign-off timing         -0.264     n/a        n/a        +0.084 (1)
 rebuilt logic, signals on TopMetal1 +0.042     +0.236     +2.252     +0.065
 rebuilt logic, Metal1 to Metal5     -0.110     +0.267     +2.280     +0.075
-same, sign-off timing               -0.007     n/a        n/a        n/a
+same, sign-off timing               -0.007     n/a        n/a        +0.083 (1)
 =================================== ========== ========== ========== ==========
 
 (1) the worst hold of both corners.
@@ -67,10 +67,10 @@ Shift mode meets by 9.5 ns (setup) and 0.075 ns (hold). The last layout has
 a legal placement. The share check counts 1,713 changed frozen instances
 (4.63%): 110 removed, 616 added and 987 resized, none moved.
 
-Sign-off's checks frozen, electrical and slack ran on that layout
+Sign-off's checks frozen, electrical, routing and slack ran on that layout
 (``signoff run signoff/vsb_sync_eco.toml --only frozen,slack,electrical,routing
--D frozen=build/frozen_r06``). Frozen (ports, pins, pin order, outline) and
-electrical passed, and slack failed at one endpoint:
+-D frozen=build/frozen_r06``). Frozen (ports, pins, pin order, outline),
+electrical and routing passed, and slack failed at one endpoint:
 
 .. code-block:: text
 
