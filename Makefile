@@ -28,6 +28,7 @@ FUNC_SDC        = constraints/vsb_sync.sdc
 SHIFT_SDC       = constraints/vsb_sync_shift.sdc
 SDC_ARRIVAL     = /opt/signoff/sdc.tcl
 SIGNOFF_CONFIG  = signoff/vsb_sync.toml
+ECO_SIGNOFF_CONFIG = signoff/vsb_sync_eco.toml
 
 PLATFORM_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -38,6 +39,9 @@ SLOW_LIBS       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 include tools/tools.mk
 include flow/kit_update.mk
 include tests/checks.mk
+include tests/layout_checks.mk
+include tests/eco_checks.mk
+include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -195,9 +199,28 @@ power-sources: $(BUILD)/final.odb
 	$(call run_logged,POWER_SOURCES=$(POWER_SOURCES) $(ROUTER_RUN) flow/power_sources.tcl,power_sources)
 	@grep -E '^Power:' $(LOGS)/power_sources.log
 
-# The whole sign-off of the routed design
-signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/synth.v power-sources
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS, the kit update and the ECO included, the own
+# checks run on the routed netlists, and then the sign-off command runs on
+# each level in turn. SIGNOFF OPEN also exits 0, so the verdict line is read.
+SIGNOFF_THREADS    = 12
+SIGNOFF_LOGS       = build/signoff_logs
+
+signoff_level = mkdir -p $(SIGNOFF_LOGS) && \
+	signoff run -j $(SIGNOFF_THREADS) $(1) --record 2>&1 | tee $(SIGNOFF_LOGS)/$(2).log && \
+	tail -1 $(SIGNOFF_LOGS)/$(2).log | grep -q '^SIGNOFF PASS' || { echo "signoff: level $(2) is not signed off"; exit 1; }
+
+signoff:
+	$(MAKE) gds handoff power-sources pin-order
+	$(MAKE) eco eco-handoff
+	$(MAKE) check-floorplan xcheck kit-update-test eco-check
+	$(MAKE) xcheck-netlist scan-shift NETLIST=$(BUILD)/final.v
+	$(MAKE) xcheck-netlist scan-shift NETLIST=$(BUILD_ECO)/final.v
+	$(call signoff_level,$(SIGNOFF_CONFIG),vsb_sync)
+	$(call signoff_level,$(ECO_SIGNOFF_CONFIG),vsb_sync_eco)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -206,7 +229,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/synth.v power-sources
 CHECK_FLOORPLAN = scripts/check_floorplan.tcl
 CHECK_STAGE     = flow/check_stage.tcl
 
-.PHONY: ci-flow check-floorplan check-cases check-floorplan-case check-outline-case check-stage-case early
+.PHONY: early-eco ci-flow check-floorplan check-cases check-floorplan-case check-outline-case check-stage-case early
 
 # Synthesis through global placement, held to its constraints, macros and supplies
 ci-flow: $(BUILD)/2_1_global_place.odb
@@ -238,10 +261,14 @@ check-stage-case: $(BUILD)/2_1_global_place.odb
 
 check-cases: check-floorplan-case check-outline-case check-stage-case kit-update-case
 
-# Sign-off's early run on the placed design
+# Sign-off's early run on the placed design, and on the ECO's layout
 early: $(BUILD)/2_place.odb
 	@test -f $(SIGNOFF_CONFIG) || { echo "No $(SIGNOFF_CONFIG)"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def
+
+early-eco: eco
+	@test -f $(ECO_SIGNOFF_CONFIG) || { echo "No $(ECO_SIGNOFF_CONFIG)"; exit 1; }
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(BUILD_ECO)/final.def
 
 .PHONY: clean
 clean:
