@@ -104,3 +104,83 @@ The block's input registers sit at the pins, behind a clock tree of about
 inputs for some time after the clock reaches the clk pin (smp_data about
 0.78 ns at the slow corner). The block's own hold checks take an input delay of
 0 against the mean clock arrival at its registers.
+
+9 Input diodes
+==============
+
+Every input pin that reaches a gate has an antenna diode (sg13g2_antennanp,
+2.0154 um2 of diffusion) placed beside it inside the block, 89 in all. Each is
+named after its port with the brackets replaced, such as
+``smp_data_3_diode``. The diodes protect the buffer behind each input pin
+against the chip's own wire to that pin, which the block's antenna check
+cannot see and which can be far longer than the block's own wire. Without a
+diode, the kit's cumulative metal-to-gate ratio of 200 would let a buffer of
+0.18 um2 of gate (sg13g2_buf_1) carry only about 36 um2 of chip metal, about
+180 um of minimum-width wire. With the diode the chip may add about
+7,300 um2.
+
+The abstract gives the diode as ANTENNADIFFAREA on each of these input pins,
+next to the gate area (ANTENNAGATEAREA) and the block's own metal areas, so
+the chip's antenna check takes the diode into account, and the chip needs no
+diode of its own on these nets. The block's own antenna check passes without
+the diodes (runs/r08), so they serve only the chip's wires. The eight unused
+inputs (axil_araddr[1:0], axil_awaddr[1:0] and axil_wdata[31:28]) reach no
+gate and have no diode.
+
+The inputs and the load behind their pins are listed in the following table.
+
+===================================================== ===== ==============================
+Inputs                                                Count Load behind the pin
+===================================================== ===== ==============================
+smp_data, smp_valid                                   11    sg13g2_buf_1 or buf_2
+axil_* in use (address, data, strobes, handshakes)    61    sg13g2_buf_1
+est_ready                                             1     sg13g2_buf_2
+clk                                                   1     sg13g2_inv_8 (clock tree)
+axi_aclk                                              1     sg13g2_buf_2 (clock tree)
+rst_n, axi_aresetn                                    2     sg13g2_buf_1, sg13g2_buf_8
+scan_en, test_mode                                    2     sg13g2_buf_8, sg13g2_buf_1
+scan_in[9:0]                                          10    sg13g2_buf_1, buf_2 or buf_16
+===================================================== ===== ==============================
+
+Each diode adds about 1.1 fF, which the pin capacitances of the Liberty views
+include.
+
+10 Metal fill
+=============
+
+The block contains no metal, Activ or GatPoly fill, and its SPEF and timing
+views are extracted without fill. The chip fills the block: its fill must be
+drawn over the block's area, in the merged GDS, on Activ, GatPoly, Metal1 to
+Metal5 and TopMetal1. Fill that stays outside the block's outline is not
+enough, because the block is larger than the kit's 800 x 800 um density
+window, so windows lie wholly inside it. The densities of the block alone are
+given in the following table (the kit's density rules on the GDS of run r06,
+runs/r08).
+
+========== ============================ =========== ======================
+Layer      Global (minimum, maximum)    Block alone 800 um windows
+========== ============================ =========== ======================
+Activ      35%, 55%                     33.3%       25% to 65%: met
+GatPoly    15%                          23.6%       no window rule
+Metal1     35%, 60%                     27.2%       25% to 75%: met
+Metal2     35%, 60%                     13.0%       8.2% to 13.5%
+Metal3     35%, 60%                     15.2%       10.4% to 15.8%
+Metal4     35%, 60%                     12.7%       5.3% to 13.4%
+Metal5     35%, 60%                     5.5%        3.6% to 5.6%
+TopMetal1  25%, 70%                     7.9%        no window rule
+TopMetal2  25%, 70%                     0%          no window rule
+========== ============================ =========== ======================
+
+Fill brings every window within the rules only if it is drawn close to the
+block's wires. By the estimate of runs/r08, fill at 1.0 um from the block's
+metal gives every window at least 30% on Metal1 to Metal5, while the kit
+filler's default distances (1.5 um on Metal1 and Metal2, 2.0 um above) leave
+windows in the middle of the block below 25% on Metal2, Metal3 and Metal4.
+The chip's fill must therefore keep a distance of 1.0 um or less from the
+block's metal on Metal1 to Metal4.
+
+The SRAMs need no fill, because their own Metal1 to Metal4 are 37% to 48%
+dense. They have no Metal5, so Metal5 fill may cover them. Fill adds
+capacitance to the block's wires that its timing views leave out, so the
+chip's extraction must include it, most of all on the sample and timing
+error ports (section 5).

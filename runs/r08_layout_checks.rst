@@ -132,8 +132,20 @@ unloaded skipped    89         +1.379 ns  +0.076 ns  2       36,954
 =================== ========== ========== ========== ======= ==========
 
 Both ended with 0 router violations and 0 antenna violations. The change was
-not committed, because it moves the routing of the whole block, and only a
-rebuild of the frozen level with its sign-off can take it.
+then taken into the flow (commit acd0a06), and the frozen level was rebuilt
+with it on the fixed RTL. Its route stage placed 89 diodes and left 0 router
+and 0 antenna violations. ``make loops`` on that rebuilt DEF lists two rings,
+one of the same form on a diode pin and one through a cell's output pin:
+
+.. code-block:: text
+
+    Loop _07512_ Metal1 (323.04, 440.16) through _33341_/Y
+    Loop axil_wdata[8] Metal1 (962.88, 1192.38) through axil_wdata_8_diode/A
+    LOOPS: 2 loops on 2 of 37875 routed nets
+
+``make loops`` therefore fails on the design and is not part of CI or of
+``make signoff``. The rings stay as a listed weakness, with the reasons of
+section 1 for taking them as harmless.
 
 3 Metal density
 ===============
