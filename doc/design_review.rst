@@ -78,4 +78,14 @@ C7   low      The reset value of MODE_SYMBOLS (0x0F0F0F)    Reset value 0x0A5F5A
 C8   low      The outline was derived from the netlist's    Core and die are fixed as numbers in the flow;  make check-floorplan,
               cell area at each run, so an RTL fix or the   the floorplan check fails on any other          make check-outline-case
               ECO could move it after it was frozen.        outline.
+C9   low      Four Metal1 wire rings, two on input diode    Rings are within one net, over the pin's own    runs/r08 (make loops,
+              nets, that no check flagged.                  metal, and pass DRC, LVS and antenna; the       make loops-case)
+                                                            router closes them through pin metal. Kept as
+                                                            a listed weakness (two in the rebuilt level).
+C10  low      97 input diodes, eight of them on inputs      Diodes only on inputs that reach a gate (89);   runs/r08, route stage
+              that reach no gate, with no stated reason.    the integration notes give the chip-wire        log of the rebuilt level
+                                                            antenna reason.
+C11  low      Metal density was never checked.              The kit's density rules ran on the GDS; the     runs/r08
+                                                            integration notes require the chip's fill
+                                                            over the block within 1.0 um of its metal.
 ==== ======== ============================================= =============================================== ============================

@@ -476,6 +476,34 @@ axil_slave     330      88
 wrappers, top  1,058    460
 ============== ======== ==========
 
+11.1 Outline
+------------
+
+The outline was sized once, at RTL freeze, from the starting utilization of
+53% at an aspect ratio of 1.4:1, and is fixed as numbers in the flow
+(``flow/setup.tcl``). The floorplan check fails on any other outline, so an
+RTL fix or the ECO cannot move it. The derivation is given in the following
+table.
+
+=================================== ==================================================
+Quantity                            Value
+=================================== ==================================================
+standard cells of the netlist       541,996 um2
+scan flops' extra area              86,162 um2
+seven SRAMs                         420,397 um2
+core area at 53%                    1,048,555 / 0.53 = 1,978,406 um2
+core width                          sqrt(1,978,406 x 1.4) = 1,664.26 um, rounded up to
+                                    3,468 sites of 0.48 um = 1,664.64 um
+core height                         1,664.64 / 1.4 = 1,189.03 um, rounded up to
+                                    315 rows of 3.78 um = 1,190.70 um
+core                                1,664.64 x 1,190.70 um (1.398:1), origin (7.68, 7.56)
+die                                 1,680.00 x 1,205.82 um = 2,025,778 um2
+=================================== ==================================================
+
+The die adds a margin of 7.68 um (16 sites) on the west and east and 7.56 um
+(two rows) on the south and north. The netlist of the fixed RTL fills the
+same core to 52.9% at the floorplan.
+
 12 Measured figures
 ===================
 
