@@ -7,6 +7,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/parasitics.tcl
+set frozen_slow_libs $slow_libs
 source flow/eco_views.tcl
 
 set frozen_build [expr {[info exists ::env(FROZEN_BUILD)] ? $::env(FROZEN_BUILD) : "build/vsb_sync"}]
