@@ -292,7 +292,9 @@ def check_banned(arguments):
 # ECO share
 # ----------------------------------------------------------------------------
 
-REPLACEMENT = re.compile(r"(.+)_eco_[ab]")
+# A banned instance NAME is replaced by its output gate NAME_eco_a and one
+# or two helpers, NAME_eco_b and NAME_eco_c
+REPLACEMENT = re.compile(r"(.+)_eco_[abc]")
 
 
 def check_share(arguments):
@@ -334,14 +336,15 @@ def check_share(arguments):
                     listing.write(f"{kind:<8} {name}  {before.master + ' ' + before.place() if before else '-'}  "
                                   f"{after.master + ' ' + after.place() if after else '-'}\n")
 
-    ab = [sum(1 for name in replacements if name.endswith(suffix)) for suffix in ("_eco_a", "_eco_b")]
+    by_suffix = [sum(1 for name in replacements if name.endswith(suffix)) for suffix in ("_eco_a", "_eco_b", "_eco_c")]
     return check.finish(
         f"share {share:.2f}% = {grouped(changed)} changed of {grouped(len(frozen))} frozen placed instances "
         f"(removed {grouped(len(removed))}, added {grouped(len(added))}, resized {grouped(len(resized))}, "
         f"moved {grouped(len(moved))}); not counted: {grouped(len(banned))} banned instances "
         f"({grouped(len(swapped))} swapped in place, {grouped(len(banned) - len(swapped) - len(kept))} removed, "
         f"{grouped(len(kept))} unchanged) and {grouped(len(replacements))} replacements "
-        f"({grouped(ab[0])} _eco_a, {grouped(ab[1])} _eco_b), fill and decap")
+        f"({grouped(by_suffix[0])} _eco_a, {grouped(by_suffix[1])} _eco_b, {grouped(by_suffix[2])} _eco_c), "
+        f"fill and decap")
 
 
 # ----------------------------------------------------------------------------

@@ -43,12 +43,12 @@ def plain_names(definition, netlist):
     renamed = 0
     for index in range(start, end):
         match = COMPONENT.fullmatch(definition[index])
-        if match and re.search(r"_eco_[ab]$", match.group(2)):
+        if match and re.search(r"_eco_[abc]$", match.group(2)):
             name = f"{match.group(2)[:-6]}_fix_{match.group(2)[-1]}"
             definition[index] = f"{match.group(1)}{name} {match.group(3)} {match.group(4)}"
             renamed += 1
     if not renamed:
-        fail("no replacement named NAME_eco_a or NAME_eco_b")
+        fail("no replacement named NAME_eco_a, NAME_eco_b or NAME_eco_c")
     return True, False
 
 

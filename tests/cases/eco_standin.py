@@ -15,13 +15,13 @@ REMOVED = 10
 ADDED = 300
 SWAPPED_IN_PLACE = 5
 
-# A banned cell becomes NAME_eco_a, and an a221oi also NAME_eco_b, on the
-# banned cell's place. A few a22oi keep their names and take the first
+# A banned cell becomes NAME_eco_a, and an a221oi also NAME_eco_b and
+# NAME_eco_c, on the banned cell's place. A few a22oi keep their names and take the first
 # replacement's master. The stand-in is for the ECO checks alone, so overlaps,
 # connections and the sections after PINS are left out.
 SWAP = {
     "sg13g2_a22oi_1":  ["sg13g2_a21oi_1"],
-    "sg13g2_a221oi_1": ["sg13g2_a21oi_1", "sg13g2_nand2_1"],
+    "sg13g2_a221oi_1": ["sg13g2_nor3_1", "sg13g2_and2_1", "sg13g2_and2_1"],
 }
 COMPONENT = re.compile(r"    - (\S+) (\S+) (.*)")
 PLACEMENT = re.compile(r"(.*\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) \S+ ;)")
@@ -65,7 +65,7 @@ def main():
             written.append(f"    - {escaped} {SWAP[master][0]} {rest}")
         elif master in SWAP:
             swaps[name] = SWAP[master]
-            for suffix, replacement in zip("ab", SWAP[master]):
+            for suffix, replacement in zip("abc", SWAP[master]):
                 written.append(f"    - {escaped}_eco_{suffix} {replacement} {rest}")
         elif name in remove:
             continue
@@ -98,8 +98,8 @@ def main():
             first = swaps[name][0]
             netlist.append(line.replace(f" {match.group(1)} {match.group(2)}",
                                         f" {first} {verilog_name(name + '_eco_a')}", 1))
-            for replacement in swaps[name][1:]:
-                netlist.insert(len(netlist) - 1, f" {replacement} {verilog_name(name + '_eco_b')} ();")
+            for suffix, replacement in zip("bc", swaps[name][1:]):
+                netlist.insert(len(netlist) - 1, f" {replacement} {verilog_name(name + '_eco_' + suffix)} ();")
         elif name in remove:
             skipping = not line.rstrip().endswith(");")
         elif name in resize:
