@@ -35,16 +35,13 @@ set nets_before  [net_terms]
 
 repair_design
 
-# Sizes and buffers first. The two-cell replacements leave each of the echo
-# picker's five 25-bit comparators a ripple chain of about 44 gates, which
-# sizing alone brings to about 0.15 ns short of the clock, so the second
-# pass may also rebuild logic. A replacement that it rebuilds loses its
-# _eco_ names, and its new cells count as added.
+# Sizes, buffers and pin swaps only. The swap keeps every ripple chain at
+# one gate a bit, and a repair that rebuilt logic would break up the
+# replacement groups that the ECO checks find by name.
 proc repair_setup {args} {
-    repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves -skip_size_down -skip_gate_cloning {*}$args
+    repair_timing -setup -setup_margin $::setup_margin -skip_remap -skip_gate_cloning -skip_cell_moves \
+                  -skip_size_down {*}$args
 }
-repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_pin_swap -skip_gate_cloning \
-              -skip_cell_moves -skip_size_down
 repair_setup
 repair_timing -hold -hold_margin $hold_margin
 
