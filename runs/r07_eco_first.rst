@@ -83,3 +83,6 @@ Not met: slow setup in functional mode, by 0.007 ns in sign-off's timing and
 0.110 ns in the flow's extraction, which reads about 0.1 ns worse. Not run: a
 whole sign-off of the ECO level, and equivalence of its netlist with the
 frozen synthesized netlist, which the rebuilt cones now need.
+
+Record r10 takes up the cause in the swap itself, after which the repair no
+longer rebuilds logic.
