@@ -21,8 +21,13 @@ set_thread_count $threads
 # Libraries
 # ----------------------------------------------------------------------------
 
-# The standard cells come first, since the first library sets the units
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The standard cells come first, since the first library sets the units. The
+# kit-update ECO names its updated Liberty in SYNTH_STDCELL_LIB.
+set stdcell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {[info exists ::env(SYNTH_STDCELL_LIB)] && $::env(SYNTH_STDCELL_LIB) ne ""} {
+    set stdcell_lib $::env(SYNTH_STDCELL_LIB)
+}
+read_liberty $stdcell_lib
 read_liberty $sram_dir/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram_dir/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
