@@ -113,11 +113,26 @@ $(ECO_HANDOFF)/manifest.txt: $(ECO_STAMPS)/handoff | $(BUILD_ECO)/final.gds
 	cd $(ECO_HANDOFF) && sha256sum * > manifest.txt
 	@cat $@
 
-.PHONY: eco eco-swap eco-repair eco-route eco-finish eco-gds eco-handoff
+# The unchanged RTL synthesized with the updated Liberty, as the reference
+# netlist of the ECO level, whose cells the frozen synthesis no longer has
+ECO_SYNTH_DIR    = $(BUILD_ECO)/synthesis
+ECO_SYNTH_LIB    = $(ECO_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTHESIS_SCRIPT) $(FUNC_SDC) $(SDC_ARRIVAL) $(ECO_SYNTH_LIB)
+
+$(ECO_STAMPS)/synth: FORCE | kit-update
+	$(call eco_stamp,$(ECO_SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(RTL_FILES) $(RTL_PARAMETERS))
+
+$(ECO_SYNTH_DIR)/synth.v: $(ECO_STAMPS)/synth
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(call eco_logged,$(SYNTH_ENV) SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_STDCELL_LIB=$(ECO_SYNTH_LIB) $(SYNTHESIS_RUN),synth)
+	@$(SYNTHESIS_SUMMARY) $(ECO_LOGS)/synth.log
+
+.PHONY: eco eco-synth eco-swap eco-repair eco-route eco-finish eco-gds eco-handoff
+eco-synth:   $(ECO_SYNTH_DIR)/synth.v
 eco-swap:    $(BUILD_ECO)/1_swap.odb
 eco-repair:  $(BUILD_ECO)/2_repair.odb
 eco-route:   $(BUILD_ECO)/3_route.odb
 eco-finish:  $(BUILD_ECO)/final.odb $(BUILD_ECO)/final.v
 eco-gds:     $(BUILD_ECO)/final.gds
-eco:         eco-finish eco-gds
+eco:         eco-finish eco-gds eco-synth
 eco-handoff: $(ECO_HANDOFF)/manifest.txt

@@ -15,10 +15,11 @@ kit    = "build/kit_update"
 # ------------------------------------------------------------------------------
 # Build results
 # ------------------------------------------------------------------------------
-# The RTL is unchanged by the ECO, so the frozen level's synthesized netlist
-# stays the reference
+# The RTL is unchanged by the ECO. Its synthesized netlist is the same RTL
+# synthesized with the updated Liberty, since the frozen level's holds banned
+# cells that the updated kit has no view of.
 [files]
-synth = "$frozen/synth.v"
+synth = "$eco/synthesis/synth.v"
 def   = "$eco/final.def"
 gds   = "$eco/final.gds"
 
