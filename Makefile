@@ -180,6 +180,16 @@ PIN_ORDER       = doc/pin_order.csv
 pin-order: $(BUILD)/final.odb
 	python3 scripts/pin_order.py $(BUILD)/final.def --out $(PIN_ORDER)
 
+# Layout pictures of both routed levels, kept in doc/ for the README
+.PHONY: pictures
+pictures: $(REPORTS)/final.png $(BUILD_ECO)/reports/final.png
+	cp $(REPORTS)/final.png doc/layout.png
+	cp $(BUILD_ECO)/reports/final.png doc/layout_eco.png
+
+$(BUILD_ECO)/reports/final.png: $(BUILD_ECO)/final.odb
+	@mkdir -p $(BUILD_ECO)/reports
+	$(call run_logged,PICTURE_DEF=$(BUILD_ECO)/final.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl,eco_final_picture)
+
 # IR feed points where the chip's TopMetal2 rails cross the block's stripes
 POWER_SOURCES   = signoff/vsb_sync_power.toml
 
@@ -214,8 +224,8 @@ signoff_level = mkdir -p $(SIGNOFF_LOGS) && \
 	tail -1 $(SIGNOFF_LOGS)/$(2).log | grep -q '^SIGNOFF PASS' || { echo "signoff: level $(2) is not signed off"; exit 1; }
 
 signoff:
-	$(MAKE) gds handoff power-sources pin-order
-	$(MAKE) eco eco-handoff
+	$(MAKE) finish gds handoff power-sources pin-order
+	$(MAKE) eco eco-handoff pictures
 	$(MAKE) check-floorplan xcheck kit-update-test eco-check
 	$(MAKE) xcheck-netlist scan-shift NETLIST=$(BUILD)/final.v
 	$(MAKE) xcheck-netlist scan-shift NETLIST=$(BUILD_ECO)/final.v
