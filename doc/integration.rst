@@ -6,9 +6,13 @@ vsb_sync integration notes
 =======
 
 vsb_sync is one flat hard block with seven SRAM macros inside. It is delivered
-as GDS, LEF, Liberty (slow, typical and fast), the routed netlist, SPEF and the
-constraints of both modes (functional and scan shift), built by ``make
-handoff``. Its signals use Metal1 to Metal5. The supply pins are the vertical
+at two levels: the frozen level, on the kit as installed, and the kit-update
+ECO level (vsb_sync_eco), on the kit after the foundry's update (section 11).
+Each level is delivered as GDS, LEF, Liberty (slow, typical and fast), the
+routed netlist, SPEF of each corner and the constraints of both modes
+(functional and scan shift), built by ``make handoff`` into
+``build/vsb_sync/handoff/`` and by ``make eco-handoff`` into
+``build/vsb_sync_eco/handoff/``. Its signals use Metal1 to Metal5. The supply pins are the vertical
 TopMetal1 stripes of VDD and VSS. TopMetal2 belongs to the chip.
 
 2 Clocks
@@ -184,3 +188,31 @@ dense. They have no Metal5, so Metal5 fill may cover them. Fill adds
 capacitance to the block's wires that its timing views leave out, so the
 chip's extraction must include it, most of all on the sample and timing
 error ports (section 5).
+
+11 Kit-update ECO level
+=======================
+
+The ECO level is the frozen level's routed database after the foundry's late
+update, taken by an ECO (specification, section 13). Its outline, macros,
+pins and pin order are those of the frozen level, so ``doc/pin_order.csv``
+serves both. Its Liberty views are written from the updated Liberty of each
+corner, and its SPEF from the updated extraction rules. The chip must use the
+updated kit with this level.
+
+The ECO is made by the scripts of the following table, which ``make eco`` runs
+on the frozen level's routed database after ``make kit-update``.
+
+================================ ==============================================
+File                             Content
+================================ ==============================================
+scripts/kit_update.py            the updated kit views, outside the repository
+flow/eco.mk                      the ECO's stages, stamps and hand-off views
+flow/eco_views.tcl               the updated views that each stage reads
+flow/eco_setup.tcl               settings and procedures of the stages
+flow/eco_swap.tcl                replacement of the banned cells
+flow/eco_repair.tcl              repair at the updated kit
+flow/eco_route.tcl               incremental routing
+flow/eco_finish.tcl              fill, supplies, checks and extraction
+flow/eco_timing.tcl              extracted timing of each mode
+signoff/vsb_sync_eco.toml        sign-off configuration of the level
+================================ ==============================================

@@ -530,3 +530,98 @@ The PN511 and PN63 of section 2.2, and the reset value of MODE_SYMBOLS, rest
 on published tables of the standard's sequences, typed into the model's
 self-test and the testbench's standard run. They were not compared with the
 standard's own listing, which was not at hand.
+
+13 Kit update by ECO
+====================
+
+The foundry's late update bans sg13g2_mux4_1, sg13g2_dlygate4sd2_1,
+sg13g2_dlygate4sd3_1, sg13g2_a22oi_1 and sg13g2_a221oi_1, which are the
+four-input multiplexer, the two longer delay gates and the AND-OR-invert cells
+of four or more inputs that the kit has at one drive strength only. It also
+raises wire capacitance per unit length by 12% on Metal1 to Metal5 and by 8%
+on TopMetal1 and TopMetal2, in the Liberty of every corner, the technology
+LEF, the layer RC of placement and repair, and the extraction rules. These
+views are written by ``make kit-update`` and held to the update by ``make
+kit-update-test``.
+
+The update is met by an ECO on the frozen level's routed database (level
+vsb_sync_eco). The RTL, constraints and frozen flow are unchanged. The ECO
+runs as the stages of the following table.
+
+=========== ========================= ================================================
+Stage       Script                    Work
+=========== ========================= ================================================
+synthesis   tools/synth.tcl           the unchanged RTL with the updated Liberty, as
+                                      the level's reference netlist
+swap        flow/eco_swap.tcl         each banned cell replaced beside its place,
+                                      unchanged cells locked during legalization
+repair      flow/eco_repair.tcl       electrical, setup and hold repair at the updated
+                                      kit, both corners, by sizes, buffers and pin
+                                      order only
+route       flow/eco_route.tcl        incremental global and detailed routing of the
+                                      changed nets, Metal1 to Metal5
+finish      flow/eco_finish.tcl       fill, supplies, checks and extraction at the
+                                      updated rules
+timing      flow/eco_timing.tcl       extracted timing of each mode
+=========== ========================= ================================================
+
+13.1 Replacement cells
+----------------------
+
+No other drive strength of a banned cell exists, so each is replaced by two
+or three allowed cells of the same function. Before the swap, the frozen
+layout is timed with the frozen Liberty and its own slow-corner parasitics,
+and the input of each banned instance with the worst setup slack is found.
+Its pair of inputs then drives the output gate directly, so that a ripple
+chain passes one gate a bit. The rule is given in the following table.
+
+=================== ================= ===============================================
+Banned cell         Critical input    Replacement
+=================== ================= ===============================================
+sg13g2_a22oi_1      A1 or A2          a21oi(A1, A2, and2(B1, B2))
+sg13g2_a22oi_1      B1 or B2          a21oi(B1, B2, and2(A1, A2))
+sg13g2_a221oi_1     A1 or A2          a21oi(A1, A2, a21o(B1, B2, C1))
+sg13g2_a221oi_1     B1 or B2          a21oi(B1, B2, a21o(A1, A2, C1))
+sg13g2_a221oi_1     C1                nor3(and2(A1, A2), and2(B1, B2), C1)
+=================== ================= ===============================================
+
+For a banned instance NAME, the output gate is named NAME_eco_a, the helper
+gates NAME_eco_b and NAME_eco_c, and the nets between them NAME_eco_n and
+NAME_eco_m. The ECO's netlist and DEF contain no instance of a banned cell,
+clock tree and hold buffers included. Each cell master is in the updated
+Liberty, is a physical-only cell of the kit (fill, decap, antenna) or is one
+of the two SRAM macros (``make eco-check``).
+
+13.2 Share of changed instances
+-------------------------------
+
+Beyond the banned cells, the ECO changes at most 5.0% of the frozen level's
+placed instances. The placed instances are the components of the frozen final
+DEF other than fill and decap (sg13g2_fill_*, sg13g2_decap_*), so macros, tie
+cells and antenna cells are included. Instances are matched by name, with the
+DEF's escape characters removed. A change is counted once for each instance,
+as given in the following table.
+
+======== ====================================================================
+Change   Counted when
+======== ====================================================================
+removed  a frozen placed instance is not in the ECO
+added    a placed instance of the ECO is not in the frozen level
+resized  an instance keeps its name and takes another master
+moved    an instance keeps its name and master, and its location or
+         orientation differs
+======== ====================================================================
+
+The share is the sum of these counts divided by the number of frozen placed
+instances. Fill and decap are not counted. Neither is a frozen instance of a
+banned cell, whether it is removed or swapped in place under its own name, nor
+its replacements NAME_eco_a, NAME_eco_b and NAME_eco_c. A new cell under any
+other name is counted as added, hold and clock buffers included. A change of
+placement status alone is not counted.
+
+13.3 Frozen placement
+---------------------
+
+Each macro keeps its name, master, location, orientation and placement status
+(``make eco-check``). The ports, pin shapes, pin order and outline are kept
+against the frozen database by the sign-off configuration of the ECO level.
