@@ -19,7 +19,20 @@ r04   a069bcd   global route     +1.424   0.000    +0.065   0          n/a   681
 r04   a069bcd   routed           +1.302   0.000    +0.072   0          0     681,369   r04_clock_tree_and_routing.rst
 r05   a069bcd   routed, new kit  +1.133   0.000    +0.082   0          0     681,369   r05_kit_update_trial.rst
 r06   a2791e0   sign-off         +1.380   0.000    +0.075   0          0     681,369   r06_first_signoff.rst
+r07   81c5c0d   ECO routed       -0.110   n/a      +0.075   0          0     n/a       r07_eco_first.rst
+r07   81c5c0d   ECO sign-off (1) -0.007   n/a      +0.083   n/a        0     n/a       r07_eco_first.rst
+r08   a2791e0   density, loops   n/a      n/a      n/a      n/a        n/a   681,369   r08_layout_checks.rst
+r09   6a9e5ea   placement        +0.584   0.000    -0.569   n/a        n/a   660,402   r09_frozen_rebuild.rst
+r09   6a9e5ea   routed           +1.131   0.000    +0.060   0          0     683,866   r09_frozen_rebuild.rst
+r09   6a9e5ea   sign-off         +1.207   0.000    +0.058   0          0     683,866   r09_frozen_rebuild.rst
+r10   c16ea9b   ECO placement    +0.724   0.000    +0.056   n/a        n/a   722,412   r10_eco_chains.rst
+r10   c16ea9b   ECO routed       +0.920   0.000    +0.048   n/a        0     722,412   r10_eco_chains.rst
+r10   c16ea9b   ECO sign-off (1) +1.030   0.000    +0.044   n/a        0     722,412   r10_eco_chains.rst
 ===== ========= ================ ======== ======== ======== ========== ===== ========= ===============================
 
 Hold is the worst of the slow and fast corners. The mutant runs of the
-testbench are recorded in r03_mutants.rst.
+testbench are recorded in r03_mutants.rst. Rows marked (1) come from sign-off
+runs with ``--only`` (timing and routing checks), not from a whole run. The
+ECO rows of r07 start from the frozen level of r06, those of r10 from the
+frozen level rebuilt on the fixed RTL; the ECO's incremental route prints no
+final overflow figure.
