@@ -180,11 +180,12 @@ PIN_ORDER       = doc/pin_order.csv
 pin-order: $(BUILD)/final.odb
 	python3 scripts/pin_order.py $(BUILD)/final.def --out $(PIN_ORDER)
 
-# Layout pictures of both routed levels, kept in doc/ for the README
+# Layout pictures of both routed levels, kept small in doc/ for the README
 .PHONY: pictures
+SMALL_PICTURE = convert $(1) -resize 900x -colors 128 $(2)
 pictures: $(REPORTS)/final.png $(BUILD_ECO)/reports/final.png
-	cp $(REPORTS)/final.png doc/layout.png
-	cp $(BUILD_ECO)/reports/final.png doc/layout_eco.png
+	$(call SMALL_PICTURE,$(REPORTS)/final.png,doc/layout.png)
+	$(call SMALL_PICTURE,$(BUILD_ECO)/reports/final.png,doc/layout_eco.png)
 
 $(BUILD_ECO)/reports/final.png: $(BUILD_ECO)/final.odb
 	@mkdir -p $(BUILD_ECO)/reports
