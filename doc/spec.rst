@@ -507,24 +507,31 @@ same core to 52.9% at the floorplan.
 12 Measured figures
 ===================
 
-The RTL is frozen at commit 7646a26. A later change to it needs a reason from
-a report, a review finding or a failing test. The figures measured on the
-frozen RTL are given in the following table, with the run that made each.
+The RTL is frozen. It was last changed for the standard's field-sync
+sequences (design review C6 and C7), and a later change needs a reason from a
+report, a review finding or a failing test. The figures of both levels are
+given in the following table, from the whole sign-off of each level in one
+``make signoff`` from a clean checkout (runs/r11) unless another source is
+named.
 
-=================================== ================= ====================================
-Figure                              Value             Source
-=================================== ================= ====================================
-estimate latency, four rounds       47,196 cycles     bench +test=workload (limit 54,900)
-estimate latency, one round         29,576 cycles     bench +test=main_path
-estimate latency at LANES 64, 96    39,575, 34,887    make lanes-check, +test=workload
-timing error latency                6 cycles          every bench run (limit 9)
-worst setup slack, slow corner      +1.380 ns         sign-off, runs/r06
-worst hold slack, fast corner       +0.075 ns         sign-off, runs/r06
-power on the workload               19.7 mW           sign-off, runs/r06
-static IR drop                      0.044%            sign-off, runs/r06
-core                                1,664.64 x        runs/r06
+=================================== ================= ================= ==========================
+Figure                              vsb_sync          vsb_sync_eco      Source
+=================================== ================= ================= ==========================
+estimate latency, four rounds       47,196 cycles     same RTL          bench +test=workload
+                                                                        (limit 54,900)
+estimate latency, one round         29,576 cycles     same RTL          bench +test=main_path
+estimate latency at LANES 64, 96    39,575, 34,887    same RTL          make lanes-check
+timing error latency                6 cycles          same RTL          every bench run (limit 9)
+worst setup slack, slow corner      +1.207 ns         +1.030 ns         sign-off
+worst hold slack, fast corner       +0.058 ns         +0.044 ns         sign-off
+synthesized cells                   31,791            30,359            sign-off (limit 46,500)
+placed cells without fill           37,715            43,090            sign-off
+standard-cell area                  683,866 um2       722,412 um2       sign-off
+power on the workload               19.3 mW           19.6 mW           sign-off
+static IR drop                      0.042%            0.043%            sign-off
+core                                1,664.64 x        the same          section 11.1
                                     1,190.70 um
-=================================== ================= ====================================
+=================================== ================= ================= ==========================
 
 The PN511 and PN63 of section 2.2, and the reset value of MODE_SYMBOLS, rest
 on published tables of the standard's sequences, typed into the model's

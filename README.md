@@ -7,53 +7,96 @@ field strobes, field parity and lock to the equalizer, and once per field sends
 a channel estimate (main path and up to sixteen echoes) as a valid/ready
 stream. It is one flat block on IHP SG13G2 at 118.4 MHz with 48 correlator
 lanes, about 32,000 cells and seven SRAM macros, configured over AXI4-Lite.
+It exists at two levels: the frozen level (vsb_sync) on the kit as installed,
+and the kit-update ECO level (vsb_sync_eco), the same routed layout after the
+foundry's late update.
 
-![Routed vsb_sync](doc/layout.png)
+![Routed vsb_sync_eco](doc/layout_eco.png)
 
-The picture shows the routed design: the accumulator banks in the west
+The picture shows the routed ECO level: the accumulator banks in the west
 corners, the history SRAMs at the south-east and the profile SRAM at the
-north-east, with the pins of each interface on its edge.
+north-east, with the pins of each interface on its edge. The frozen level
+looks the same (`doc/layout.png`).
 
 ## Status
 
-The frozen design (level vsb_sync) gave SIGNOFF PASS in its first whole
-sign-off run (runs/r06, commit a2791e0). The design as a whole is **not signed
-off**: the late kit update (level vsb_sync_eco) has not been taken by ECO yet.
-Its kit views are written by `make kit-update`, and the routed design loses
-0.169 ns of setup slack at the updated capacitance and holds 5,235 banned
-cells (runs/r05). The RTL is frozen at commit 7646a26, and later RTL changes
-need a reason from a report, a review or a failing test.
+Both levels are signed off. One `make signoff` from a clean checkout of
+commit 129adab, which is release 1.0, rebuilt both levels from the RTL to
+GDS, took the kit update and the ECO, passed every own check and gave
+SIGNOFF PASS for vsb_sync (28 checks passed) and for vsb_sync_eco (29 checks
+passed) in 93 minutes (runs/r11). The lock check had nothing to compare in
+that clean checkout, which stands outside the project's folder; in the
+checkout itself `signoff lock` passes and the lock check passed in the whole
+run of runs/r09. Later commits change only documents, run records and the
+size of the layout pictures. The RTL was last changed for the standard's
+field-sync sequences (commit 7b1c190).
 
-The targets against the measured figures are given in the following table.
+The targets against the measured figures of both levels are given in the
+following table. Slack is in ns, at the slow corner (1.08 V, 125 C) for setup
+and at the fast corner for hold, with 5% OCV and the specification's
+uncertainties. The ECO level is timed with the updated kit's Liberty and
+capacitance.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | vsb_sync (frozen) | vsb_sync_eco (updated kit) |
 |---|---|---|---|
-| Clock, slow corner with OCV | 8.445 ns, no negative slack | +1.380 ns setup, +0.245 ns hold | sign-off, r06 (a2791e0) |
-| Hold, fast corner | no negative slack | +0.075 ns | sign-off, r06 (a2791e0) |
-| Scan shift at 25 MHz | no negative slack | +10.399 ns setup, +0.075 ns hold | sign-off, r06 (a2791e0) |
-| Port budgets (65%, 50%, 45%, 40%) | the specification's | met (sdc, slack, clocks pass) | sign-off, r06 (a2791e0) |
-| Estimate latency | 54,900 cycles | 47,196 cycles, four rounds | bench +test=workload, r06 (a2791e0) |
-| Timing error latency | 9 cycles | 6 cycles | every bench run, r06 (a2791e0) |
-| Placed timing, ideal clocks | within 5% of the period | +0.698 ns setup | runs/r04 (a069bcd) |
-| Cells | about 31,000 | 31,955 synthesized at LANES 48 | sign-off, r06 (a2791e0) |
-| Starting utilization | 53% | 52.9% at floorplan, 55.6% routed | runs/r04, r06 (a2791e0) |
-| Outline | 1.4:1, wider than tall | core 1,664.64 x 1,190.70 um, die 1,680.00 x 1,205.82 um | sign-off, r06 (a2791e0) |
-| Static IR drop | 3% per rail | 0.044% (0.53 mV) at 19.7 mW | sign-off, r06 (a2791e0) |
-| DRC and LVS | clean | 0 markers, LVS clean | sign-off, r06 (a2791e0) |
-| Scan | chains of at most 1,000 flops | 10 chains, longest 650, shifted through on the routed netlist | make scan-shift NETLIST=build/vsb_sync/final.v (a2791e0) |
-| No control output unknown after reset | four-state run | none unknown, on RTL and on the routed netlist | make xcheck, make xcheck-netlist (a2791e0) |
-| ECO at the updated kit | every target | not run | |
+| Setup, clk 8.445 ns, slow corner | no negative slack | +1.207 | +1.030 |
+| Hold, fast corner | no negative slack | +0.058 | +0.044 |
+| Scan shift at 25 MHz (setup, hold) | no negative slack | +10.892, +0.075 | +9.528, +0.044 |
+| Port budgets (65%, 50%, 45%, 40%) and skew | the specification's | met (sdc, slack, clocks pass) | met (sdc, slack, clocks pass) |
+| Estimate latency | 54,900 cycles | 47,196 cycles | 47,196 cycles (same RTL) |
+| Timing error latency | 9 cycles | 6 cycles | 6 cycles (same RTL) |
+| Cells | about 31,000 (synthesis at most 46,500) | 31,791 synthesized | 30,359 synthesized at the updated kit |
+| Starting utilization | 53% | 52.9% at floorplan, 55.7% routed | 57.7% routed |
+| Outline | 1.4:1, die at most 2,026,000 um2 | core 1,664.64 x 1,190.70 um, die 2,025,778 um2 | the same (frozen check) |
+| Static IR drop | 3% per rail | 0.042% at 19.3 mW | 0.043% at 19.6 mW |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Scan | chains of at most 1,000 flops | 10 chains, longest 650, shifted through | the same chains, shifted through |
+| No control output unknown after reset | four-state run | none unknown (RTL, routed netlist) | none unknown (routed netlist) |
+| Banned cells | none in the ECO, clock and hold buffers included | 4,960 before the ECO | 0 of 43,090 placed cells (4,960 replaced) |
+| ECO changes beyond banned cells | at most 5% of placed instances | | 0.31% (117 of 37,722: 78 added, 39 resized) |
+| Macros and pins | kept by the ECO | | 7 macros, ports, pins, pin order and outline as frozen |
 
-The open items stand in `signoff/pending`. Not checked so far: metal density
-(the flow draws no metal fill), and the phase of the PN511 and PN63 generators
-against the tables of the ATSC standard. The scan shift simulation runs
-without delays, so it shows the chains' order and length, not their timing,
-which the sign-off's shift mode covers.
-The mutant score stands exactly at its bar (26 of 30), with four survivors
-that change no specified output (runs/r03). The reference model keeps writing
-its history ring while the design's capture is stopped, so a field detected
-within about 600 symbols after the engine releases the history would be judged
-against other old symbols than the design holds; no run makes such a field.
+Coverage is 97.5% of lines and 95.2% of branches, and the mutants caught are 26
+of 30 (bar 26) and 20 of 20 in control logic, on the shared RTL. Every figure
+comes from one `make signoff` from a clean checkout of commit 129adab
+(runs/r11): the sign-off command's whole run of each level (with `--record`,
+runs/signoff.csv) and the own checks that it runs.
+
+Closed: the field-sync sequences now follow the standard's PN511 and PN63
+(design review C6), MODE_SYMBOLS resets to the 8-VSB mode (C7), the outline is
+fixed as numbers (C8), the input diodes stand only where a gate is behind the
+pin (C10), and the ECO level replaces every banned cell and meets every target
+at the updated kit.
+
+Open and listed (`signoff/pending` is empty, since no check fails):
+
+- The PN sequences and the 8-VSB mode bits were typed from published tables of
+  the standard's sequences, not from the standard's own listing, which was not
+  at hand (doc/spec.rst, sections 2.2 and 12).
+- Metal density is met only once the chip fills the block within 1.0 um of
+  its metal. The block carries no fill, and the density after fill is an
+  estimate (runs/r08, doc/integration.rst section 10).
+- Two wire rings remain in the frozen level's routing, each within one net
+  over a pin's own metal. They pass DRC, LVS and the antenna check
+  (runs/r08), and `make loops` lists them, so that target fails by design
+  and runs in neither CI nor `make signoff`.
+- The mutant score stands exactly at its bar (26 of 30), with four survivors
+  that change no specified output (runs/r03).
+- axi_aclk arrives 0.13 ns (frozen level) and 0.11 ns (ECO level) after the
+  mean of clk at the slow corner (sign-off's clock arrivals), within the
+  clock checks' limits.
+- The reference model keeps writing its history ring while the design's
+  capture is stopped, so a field detected within about 600 symbols after the
+  engine releases the history would be judged against other old symbols than
+  the design holds. No run makes such a field.
+- `+test=standard_sync` finds each typed field sync from an unlocked state.
+  Finding it again one field later while locked is run only with the model's
+  sequence (`+test=flywheel`).
+- The kit update writes only the views that the flow and sign-off read (the
+  three corners' Liberty, the technology LEF, the layer RC and the
+  extraction rules). The banned cells are still in the kit's cell LEF, GDS,
+  Verilog models and the other voltages' Liberty; the ECO's own banned-cell
+  check covers the design instead.
 
 ## Layout of the repository
 
@@ -61,23 +104,25 @@ against other old symbols than the design holds; no run makes such a field.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `vsb_sync` |
 | `model/` | bit-accurate reference model used by the testbench |
-| `tb/` | self-checking top-level testbench (ten runs) |
-| `tests/` | own checks: four-state reset, scan shift, lane counts, model self-test, and their bad cases in `tests/cases/` |
+| `tb/` | self-checking top-level testbench (eleven runs) |
+| `tests/` | own checks: model self-test, four-state reset, scan shift, lane counts, kit update, ECO checks, wire rings, and their bad cases in `tests/cases/` |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | layout flow in Tcl, one file per stage, and the GDS merge |
-| `scripts/` | floorplan check and the kit-update script |
-| `signoff/` | sign-off configuration, locked limits, IR feed points and the pending list |
-| `doc/` | specification, interface, integration notes and design review |
+| `flow/` | layout flow in Tcl, one file per stage, the ECO stages (`eco_*.tcl`, `eco.mk`) and the GDS merge |
+| `scripts/` | floorplan, kit-update, ECO and wire-ring checks, the kit-update script and the pin order writer |
+| `signoff/` | sign-off configuration of both levels, locked limits, IR feed points and the pending list |
+| `doc/` | specification, interface, integration notes, design review, pin order and layout pictures |
 | `runs/` | run table, sign-off figures and the records of the runs that decided something |
-| `tools/` | commands of the tools and the synthesis script |
+| `tools/` | commands of the tools, the synthesis script and the router's own steps |
 
 ## Tools
 
 The project needs the installed synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, which also gives their versions
 and the step each one runs, and the sign-off command `signoff`, whose verdict
-is the project's sign-off. OpenROAD draws the layout pictures, KLayout merges
-the GDS, and Python 3, GNU make and tclsh run the scripts.
+is the project's sign-off. OpenROAD draws the layout pictures and ImageMagick
+(`convert`) scales them down, KLayout merges the GDS, and Python 3, GNU make
+and tclsh run the scripts. The kit is IHP
+SG13G2 as installed under `$PDK_ROOT` and `$FLOW_HOME`.
 
 ## Commands
 
@@ -87,18 +132,25 @@ The test command, which CI runs on every landing, is
 
 It runs the sign-off command on the locked limits, the design rules, the
 testbench on the RTL, its coverage and its mutants. CI (`.ci/run`) also runs
-the four-state reset check and the other lane counts, the flow through global
+the model self-test against the typed standard sequences and its bad cases,
+the four-state reset check, the other lane counts, the flow through global
 placement with its checks (`make ci-flow`), the equivalence of the placed
-netlist with the RTL (`make equivalence`), the sign-off command's early run on
-the placed design (`make early`), the floorplan and scan check with its bad
-cases (`make check-floorplan check-cases`) and the scan shift simulation.
+netlist with the RTL, the sign-off command's early run on the placed design,
+the floorplan, outline and scan checks with their bad cases, the scan shift
+simulation, the kit-update test, and then the routed frozen level, the ECO,
+its checks with their bad cases and the early run of the ECO level
+(`make early-eco`).
 
-`make signoff` builds the routed design, its GDS and the IR feed points and
-runs the whole sign-off (about 50 minutes). Other targets: `make synth
-floorplan place cts route finish gds` (layout stages, each redone only when
-the content of its inputs changes), `make handoff` (GDS, LEF, Liberty per
-corner, netlist, SPEF and SDC in `build/vsb_sync/handoff/`), `make xcheck`
-(four-state reset check), `make scan-shift` (scan shift through every chain),
-`make lanes-check` (testbench at LANES 64 and 96), `make kit-update` (the
-updated kit views, in `build/kit_update/`) and `make eco-trial` (the routed
-design timed at the updated capacitance).
+`make signoff` rebuilds both levels from the RTL to GDS with their hand-off
+views, the kit update and the ECO included, runs the own checks (floorplan,
+four-state reset and scan shift on both routed netlists, kit update, banned
+cells, ECO share, macros) and then the whole sign-off of each level in turn,
+and fails unless each gives SIGNOFF PASS (about two hours). Other targets:
+`make synth floorplan place cts route finish gds` (frozen layout stages, each
+redone only when the content of its inputs changes), `make handoff` and
+`make eco-handoff` (GDS, LEF, Liberty per corner, netlist, SPEF per corner and
+SDC per mode of each level), `make kit-update` (the updated kit views, in
+`build/kit_update/`), `make eco` (the ECO stages `eco-synth eco-swap
+eco-repair eco-route eco-finish eco-gds`), `make eco-check`, `make
+pin-order`, `make pictures`, `make xcheck`, `make scan-shift`, `make
+lanes-check` and `make loops`.
