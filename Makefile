@@ -204,7 +204,7 @@ cts:          $(BUILD)/3_cts.odb
 route:        $(BUILD)/4_route.odb
 finish:       $(BUILD)/final.odb $(BUILD)/final.v $(REPORTS)/final.png
 gds:          $(BUILD)/final.gds
-handoff:      $(HANDOFF)/manifest.txt
+handoff:      $(HANDOFF)/manifest.txt eco-handoff
 
 power-sources: $(BUILD)/final.odb
 	$(call run_logged,POWER_SOURCES=$(POWER_SOURCES) $(ROUTER_RUN) flow/power_sources.tcl,power_sources)

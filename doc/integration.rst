@@ -11,8 +11,7 @@ ECO level (vsb_sync_eco), on the kit after the foundry's update (section 11).
 Each level is delivered as GDS, LEF, Liberty (slow, typical and fast), the
 routed netlist, SPEF of each corner and the constraints of both modes
 (functional and scan shift), built by ``make handoff`` into
-``build/vsb_sync/handoff/`` and by ``make eco-handoff`` into
-``build/vsb_sync_eco/handoff/``. Its signals use Metal1 to Metal5. The supply pins are the vertical
+``build/vsb_sync/handoff/`` and ``build/vsb_sync_eco/handoff/``. Its signals use Metal1 to Metal5. The supply pins are the vertical
 TopMetal1 stripes of VDD and VSS. TopMetal2 belongs to the chip.
 
 2 Clocks

@@ -27,8 +27,9 @@ SIGNOFF PASS for vsb_sync (28 checks passed) and for vsb_sync_eco (29 checks
 passed) in 93 minutes (runs/r11). The lock check had nothing to compare in
 that clean checkout, which stands outside the project's folder; in the
 checkout itself `signoff lock` passes and the lock check passed in the whole
-run of runs/r09. Later commits change only documents, run records and the
-size of the layout pictures. The RTL was last changed for the standard's
+run of runs/r09. Later commits change only documents, run records, the
+size of the layout pictures and the grouping of `make handoff`, which now
+builds both levels' views. The RTL was last changed for the standard's
 field-sync sequences (commit 7b1c190).
 
 The targets against the measured figures of both levels are given in the
@@ -147,9 +148,10 @@ four-state reset and scan shift on both routed netlists, kit update, banned
 cells, ECO share, macros) and then the whole sign-off of each level in turn,
 and fails unless each gives SIGNOFF PASS (about two hours). Other targets:
 `make synth floorplan place cts route finish gds` (frozen layout stages, each
-redone only when the content of its inputs changes), `make handoff` and
-`make eco-handoff` (GDS, LEF, Liberty per corner, netlist, SPEF per corner and
-SDC per mode of each level), `make kit-update` (the updated kit views, in
+redone only when the content of its inputs changes), `make handoff` (GDS,
+LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both
+levels, in `build/vsb_sync/handoff/` and `build/vsb_sync_eco/handoff/`; `make
+eco-handoff` alone for the ECO level), `make kit-update` (the updated kit views, in
 `build/kit_update/`), `make eco` (the ECO stages `eco-synth eco-swap
 eco-repair eco-route eco-finish eco-gds`), `make eco-check`, `make
 pin-order`, `make pictures`, `make xcheck`, `make scan-shift`, `make
