@@ -74,7 +74,8 @@ C6   high     PN511 and PN63 were the standard's            Preloads 9'b00000001
               -1/511 of the peak at every lag, so a real    model, spec 2.2).                               the typed listing)
               transmitter's field sync was never found.
 C7   low      The reset value of MODE_SYMBOLS (0x0F0F0F)    Reset value 0x0A5F5A, the 8-VSB mode bits of    make model-test,
-              was not the standard's 8-VSB mode.            published tables of the standard (spec 2.2).    +test=config
+              was not the standard's 8-VSB mode.            published tables of the standard (spec 2.2).    +test=axi_reset,
+                                                                                                            +test=standard_sync
 C8   low      The outline was derived from the netlist's    Core and die are fixed as numbers in the flow;  make check-floorplan,
               cell area at each run, so an RTL fix or the   the floorplan check fails on any other          make check-outline-case
               ECO could move it after it was frozen.        outline.
