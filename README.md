@@ -69,7 +69,8 @@ fixed as numbers (C8), the input diodes stand only where a gate is behind the
 pin (C10), and the ECO level replaces every banned cell and meets every target
 at the updated kit.
 
-Open and listed (`signoff/pending` is empty, since no check fails):
+Open and listed (`tb/pending`, the one list of open items that sign-off
+allows, holds no row, since no check fails):
 
 - The PN sequences and the 8-VSB mode bits were typed from published tables of
   the standard's sequences, not from the standard's own listing, which was not
@@ -105,12 +106,12 @@ Open and listed (`signoff/pending` is empty, since no check fails):
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `vsb_sync` |
 | `model/` | bit-accurate reference model used by the testbench |
-| `tb/` | self-checking top-level testbench (eleven runs) |
+| `tb/` | self-checking top-level testbench (eleven runs), locked, and `tb/pending`, the list of open items |
 | `tests/` | own checks: model self-test, four-state reset, scan shift, lane counts, kit update, ECO checks, wire rings, and their bad cases in `tests/cases/` |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | layout flow in Tcl, one file per stage, the ECO stages (`eco_*.tcl`, `eco.mk`) and the GDS merge |
 | `scripts/` | floorplan, kit-update, ECO and wire-ring checks, the kit-update script and the pin order writer |
-| `signoff/` | sign-off configuration of both levels, locked limits, IR feed points and the pending list |
+| `signoff/` | sign-off configuration of both levels, locked limits and IR feed points |
 | `doc/` | specification, interface, integration notes, design review, pin order and layout pictures |
 | `runs/` | run table, sign-off figures and the records of the runs that decided something |
 | `tools/` | commands of the tools, the synthesis script and the router's own steps |
