@@ -42,6 +42,7 @@ include tests/checks.mk
 include tests/layout_checks.mk
 include tests/eco_checks.mk
 include flow/eco.mk
+include tests/power.mk
 
 # ----------------------------------------------------------------------------
 # Stage stamps
