@@ -400,8 +400,8 @@ clk (118.4 MHz) clocks every unit except axil_slave, which runs on axi_aclk
 on every other rising edge of clk, so the two are synchronous and the crossings
 have no synchronizer. A request from the axi_aclk domain is seen by clk for two
 cycles, so every write and every read with a side effect is reduced to one clk
-cycle. Clock gates stop the lanes (in groups of eight), ghost_sub and echo_pick
-outside the sweeps and subtraction passes.
+cycle. Clock gates stop each register group of both clocks in the cycles in
+which it holds its value (section 9.5).
 
 9.2 Resets
 ----------
@@ -439,6 +439,249 @@ run at 25 MHz, scan_en and test_mode are 1, every clock gate is open, each
 reset_sync is bypassed, and every macro's A_MEN is held low so that shifting
 writes no memory. Ten scan chains of at most 1,000 flops are stitched in the
 layout flow, chains 0 to 8 on clk and chain 9 on axi_aclk.
+
+9.5 Clock gating
+----------------
+
+Every register group that holds its value in most cycles is clocked through
+its own clock gate (clock_gate, on the kit's sg13g2_slgcp_1). The gate passes
+the rising edge that ends a cycle in which its enable is high, and scan_en on
+its test_enable pin opens it. Each gate serves one group, is instantiated in the
+file of the group's unit and drives only that group. Release 1.0 gates the lane
+array, echo_pick and ghost_sub. Release 1.1 adds 29 gates, in every other unit
+and in the seven SRAM wrappers, and changes no function.
+
+The groups are given in the following table. Cycle n of the sample path is the
+n-th cycle after a sample is registered at the input, so accepted is high in
+cycle 0, symbol_strobe in cycle 2 and ted_valid in cycle 6. The share is the
+fraction of clk cycles (axi_aclk cycles for axil_slave) in which the enable is
+high on the workload run of the testbench (+test=workload, 177,542 clk cycles,
+32,177 samples, 519 reads and one write on AXI4-Lite, one field processed in
+four rounds). It is the static probability of the enable's registers in the
+switching activity of the release 1.0 sign-off (runs/r11). The shares of the
+regs reply group and of axil_rdata are estimated from the 519 transfers. The
+saving (mW) is estimated with 4.8 uW for a flop clocked in every cycle of clk
+(2.5 uW on axi_aclk) and 0.15 uW plus 4.8 uW times the share for a gated flop.
+Flop counts are taken from the RTL at LANES 48.
+
+============ ============================== ===== =========== =============================== ============ ====== ======
+Unit         Registers                      Flops Strobe      Gate enable                     Rises in     Share  Saving
+============ ============================== ===== =========== =============================== ============ ====== ======
+seg_corr     phase_q, sample_phase_q,       118   sample      accepted                        cycle 0      18.1%  0.45
+             history_q, configuration
+             snapshot
+seg_corr     leaked_q, pattern_q            28    sample      valid3                          cycle 3      18.1%  0.11
+seg_corr     updated_q, updated_prev1_q,    48    sample      valid4                          cycle 4      18.1%  0.18
+             updated_prev2_q
+seg_corr     candidate_value_q,             59    sample      valid5                          cycle 5      18.1%  0.22
+             candidate_phase_q, peak_phase,
+             peak_value, lock_counter_q,
+             seg_lock_q
+seg_corr     bank_address (four banks)      36    sample,     clear_active | accepted |       cycles 0, 4  36.5%  0.10
+                                                  clear, read valid4 | axi_pending_q
+seg_corr     axi_phase_q, acc_read_data     27    AXI read    acc_read_start | axi_stage_q[2] request,     < 0.1% 0.13
+                                                                                              return
+field_sync   threshold_q, max_misses_q      24    sample      sample_accepted                 cycle 0      18.1%  0.09
+field_sync   last_index_q, sum511_q,        45    symbol      symbol_strobe & symbol_on_time  cycle 2      9.1%   0.19
+             sum63_q
+field_sync   locked_q, segment_q,           18    segment     lost3 | start3 | end511_3 |     cycle 3      10.3%  0.08
+             misses_q, detected_q,                            end63_3
+             measured_parity, sync_parity
+capture      index_q, capture_address_q,    31    symbol      symbol_on_time                  cycle 2      9.1%   0.13
+             capture_high_q,
+             capture_symbol_q
+capture      stop_index_q, field_rounds,    63    field       field_detect                    cycle 4      < 0.1% 0.29
+             field_echo_threshold,
+             field_mode_symbols
+sweep_seq    clear_address, clear_active,   11    clear pass  phase == CLEAR                  reset        0.3%   0.05
+             clear_done
+sweep_seq    base, parity, round,           117   sweep       field_start | pick_done |       its event    < 0.1% 0.54
+             round_limit, main_address,                       next_round
+             main_value, main_sum_b,
+             rounds_done, parity_mismatch,
+             main_lag, main_estimate,
+             main_b
+sweep_seq    prof_mask, prof_write_data     64    field       engine_busy | ~clear_done |     field_start  20%    0.24
+                                                              prof_enable                     + 1
+sweep_seq    hist_mask, hist_write_data     64    pass        subtract_clock_on_q (new)       pass start   2.1%   0.29
+                                                                                              + 1
+lane_feed    every register, u_ref_gen      101   field       engine_busy                     field_start  19.5%  0.38
+             included                                                                         + 1
+est_out      every register                 99    field       scanning | start                output_start 0.3%   0.46
+regs         leak, ted_shift, lock_count,   102   AXI write   request_write &                 request      < 0.1% 0.47
+             seg_threshold,                                   (request_tag != served_tag_q)   arrival
+             field_threshold, max_misses,
+             echo_threshold, rounds,
+             mode_symbols
+regs         sent_count_q, skipped_count_q  32    field       estimate_sent | field_skipped   its flag     < 0.1% 0.15
+regs         reply_data, reply_tag,         55    AXI         (request_tag != served_tag_q) | request      1.0%   0.25
+             reply_error, acc_read_phase,         transfer    prof_read_valid |               arrival
+             prof_read_address                                acc_read_valid
+axil_slave   request_tag, request_write,    47    AXI         state_q is ACCEPT_WRITE or      handshake    0.6%   0.11
+             request_address,                     transfer    ACCEPT_READ
+             request_data, request_strobe
+axil_slave   axil_rdata                     32    AXI         state_q == WAIT_REPLY           handshake    3%     0.07
+                                                  transfer                                    + 1
+acc_bank0..3 read_data_q (one gate each)    64    read        read_issued_q (new)             read + 1     4.5%   0.28
+hist0, hist1 read_data_q (one gate each)    64    read        read_issued_q (new)             read + 1     4.8%   0.28
+prof         read_data_q                    32    read        read_issued_q (new)             read + 1     0.6%   0.15
+lane_array   lanes and boundary registers   3,339 sweep step  feed_run (g = 0),               step + 1     17%    in 1.0
+             of eight-lane group g                            stage_run[g] (g > 0)
+             (release 1.0)
+echo_pick    every register (release 1.0)   544   sweep       pick_clock_on                   sweep_start  17.1%  in 1.0
+ghost_sub    every register and its five    479   pass        subtract_clock_on               pass start   2.1%   in 1.0
+             ref_gen copies (release 1.0)
+total        29 new gates                   1,381                                                                 5.70
+============ ============================== ===== =========== =============================== ============ ====== ======
+
+The new gates save about 5.70 mW. The 29 new gates and the eight new registers
+(read_issued_q in each wrapper and subtract_clock_on_q) are clocked in every
+cycle and are taken at 4.8 uW each, 0.18 mW in all, so the net saving is about
+5.52 mW. The workload's 19.35 mW (runs/r11) must fall by 3.85 mW to reach the
+goal of 15.5 mW, and is expected at about 13.8 mW. The part of the clock tree's
+5.3 mW that the new gates stop is not counted. All these figures are estimates
+until the gated layout has been signed off.
+
+Each gated register keeps the update condition of its own always_ff, so a gate
+only removes edges at which the register would have kept its value. The enable
+must be high in every cycle that ends with a change of any register of its
+group, and it may be high in more. The asynchronous resets act on a gated
+register whether its gate is open or not. In the groups of accepted, valid3,
+valid4, valid5, sample_accepted, acc_read_start | axi_stage_q[2],
+estimate_sent | field_skipped and the two axil_slave groups, every assignment
+sits under the enable or under a condition that contains it. The other groups
+are covered as follows.
+
+- seg_corr bank_address: a bank address loads only for the clear pass
+  (clear_active), a sample read (accepted), a sample write (valid4) or a
+  readback (axi_pending_q), and holds otherwise. One gate serves the four banks,
+  so a bank is also clocked for the accesses of the other three.
+- seg_corr peak: the candidate changes under valid5. peak_phase, peak_value,
+  lock_counter_q and seg_lock_q change only at the window end, so valid5 is a
+  superset for them. A gate of their own would need a new window-end flag and
+  would save about 0.02 mW more.
+- field_sync: last_index_q loads under symbol_strobe & symbol_on_time, and both
+  sums under new_symbol, which contains it. Every assignment of the flywheel
+  group (including sync_lock and sync_parity) sits under lost3, start3,
+  end511_3 or end63_3.
+- capture: the ring registers load under write_symbol, which is symbol_on_time
+  in the WRITING and FILLING states, so the enable adds only the symbols that
+  arrive while the ring is stopped. The hand-over registers load only under
+  detect_free, which contains field_detect.
+- sweep_seq: the clear registers are assigned only in the CLEAR phase,
+  clear_done at the edge that leaves it. In the round group, base, parity and
+  round_limit load under field_start, main_address, main_value and main_sum_b
+  under pick_done, round under field_start or next_round, and the status
+  registers (rounds_done to main_b) under next_round.
+- sweep_seq prof_mask and prof_write_data load engine_mask and engine_data in
+  every cycle. Both are zero in the IDLE and OUTPUT phases, so the registers can
+  change only in a cycle of the CLEAR phase (clear_done low), of a field
+  (engine_busy), or in the first IDLE cycle after the clear pass, in which
+  prof_enable is high from the pass's last write.
+- sweep_seq hist_mask and hist_write_data load ghost_sub's word_mask and
+  word_data in every cycle. These change only at an edge of ghost_sub's gated
+  clock, which needs subtract_clock_on high in the cycle before that edge, so
+  the copies change only in a cycle after one with subtract_clock_on high. The
+  new register subtract_clock_on_q holds subtract_clock_on of the previous cycle
+  and is reset to 1, as subtract_clock_on is.
+- lane_feed and its u_ref_gen leave IDLE only on sweep_start, which is high only
+  while engine_busy is. After a sweep the delay and feed registers are constant
+  within four cycles, and feed_symbol follows hist_read_data, which changes only
+  after the engine's own history reads. The last of these ends more than 512
+  cycles (the estimate scan) before engine_busy falls, so engine_busy covers
+  every change. lane_feed gets it as a new input.
+- est_out: scan_address, holding, the beat and pending registers and est_valid
+  change only from start until scanning falls, which happens in the cycle that
+  accepts the last beat. By then return_valid is 0 and every return_address
+  stage equals scan_address[8:0], so the loads that these registers make in every
+  cycle change nothing while the gate is closed. The same holds from reset to
+  the first start.
+- regs reply: reply_tag, acc_read_phase and prof_read_address load under
+  new_request, and reply_data and reply_error under new_request or the return
+  of a readback (prof_read_valid or acc_read_valid). new_request contains
+  request_tag != served_tag_q.
+
+The configuration registers of regs load under write_event, which is
+new_request & request_write & in_registers, and new_request contains
+request_tag != served_tag_q. The gate's enable, request_write & (request_tag !=
+served_tag_q), is therefore a superset of a write to any configuration word,
+taken two gate levels from registers where write_event needs four. One gate
+serves all six words (SEG_CONFIG to MODE_SYMBOLS). A gate per word would save
+nothing measurable, because the group is clocked only while a write request
+waits, and each further gate is clocked in every cycle. Reset values are
+unchanged.
+
+The read data register of each SRAM wrapper loads the macro's A_DOUT in every
+cycle. In the kit's behavioural model of the macro, A_DOUT is a register that
+the macro loads only at a rising A_CLK with A_MEN and A_REN high (a read, or a
+write-through with A_WEN also high). A write with A_REN low, a cycle with A_MEN
+low and test mode, in which the wrapper holds A_MEN low, leave it unchanged, as
+does a write in the timing diagrams of the kit's SRAM datasheet. The BIST port is
+tied off. The wrappers drive A_REN with enable & ~write, so a write-through
+never occurs. A_DOUT therefore changes only at the edge that ends a read cycle,
+and read_data_q only at the edge after it. Each wrapper gets a new register
+read_issued_q, loaded in every cycle with enable & ~write & ~test_mode (A_MEN &
+A_REN), and its gate's enable is read_issued_q, high in exactly the cycle after
+each read. read_issued_q is set by the clk domain's reset, so the gate is open
+during a reset, in which read_data_q loaded A_DOUT in every cycle in release
+1.0. The wrappers get the clk domain's reset and scan_en as new ports.
+
+scan_en drives the test_enable (SCE) pin of every gate, so every gate is open
+while shifting, as in release 1.0. seg_corr, field_sync, capture, lane_feed,
+est_out, regs, axil_slave and both wrappers get scan_en as a new port. The
+gates are latch cells and not part of a chain. The eight new registers join the
+chains, which stay ten chains of at most 1,000 flops. With scan_en low each gate
+follows its enable, in test mode as well, where read_issued_q stays low.
+
+A gate latches its enable while its clock is low and needs it before the rising
+edge at its own clock pin, which comes earlier than the edge at the group's
+registers by the delay of the group's buffers. Every enable is a register
+output or at most three gate levels from registers of clk or of the
+synchronous axi_aclk (the deepest are next_round and the regs enables), and
+none comes from an input port.
+
+The following registers stay on the free-running clock, 201 flops or about
+0.95 mW.
+
+- seg_corr: smp_valid_q and smp_data_q (smp_data_q loads in every cycle), and
+  ted_error and ted_valid, so that the ports of the timing loop keep the clock
+  latency of release 1.0. valid1 to valid5, bank_enable, bank_write,
+  axi_pending_q, axi_stage_q and acc_read_valid load in every cycle. The stage 1
+  registers (sync_seg, symbol_on_time, symbol_index, symbol_data,
+  symbol_seg_lock) load in every cycle, and symbol_index and symbol_seg_lock
+  also change in the cycle after the window end, which no register marks.
+- field_sync: lost3, start3, end511_3, end63_3, field_detect and sync_field,
+  which load in every cycle.
+- capture: capture_enable0_q, capture_enable1_q, state_q, field_start,
+  field_skipped, field_parity, read_high_q and read_high_d2_q (9 flops).
+- sweep_seq: phase, update_step, update_wait, update_waiting, engine_busy, the
+  start, release and sent strobes, and the gate enables pick_clock_on,
+  subtract_clock_on and subtract_clock_on_q. The strobes of the prof port
+  (prof_enable, prof_write, prof_read_grant, readback_sent, prof_read_valid)
+  and of the history port (hist_enable, hist_write) load in every cycle, as do
+  hist_word and prof_address, which follows prof_read_address of regs while the
+  engine is idle.
+- regs: state_q, served_tag_q, linked_q, discard_q, link_ack, reply_valid,
+  acc_read_start and prof_read_request.
+- axil_slave: link_request, state_q, write_ready_q, axil_arready, axil_bvalid,
+  axil_rvalid and error_q.
+- lane_array: the 47 step flags (stage_run to stage_result), which shift in
+  every cycle.
+- both reset_sync wrappers, which sample the reset pins and must be clocked
+  while a reset is held, and the seven read_issued_q.
+
+Each gate is placed beside the cluster of its group's registers, and the clock
+tree of the group is built below it, so that the group's buffers stop with the
+gate. The gate takes its clock from the main tree above those buffers. The read
+data gates sit at the A_DOUT pins of their macros (acc_bank0 and acc_bank1 at
+the west end of the north edge, acc_bank2 and acc_bank3 at the west end of the
+south edge, prof at the east end of the north edge, hist0 and hist1 at the east
+end of the south edge). The prof data gate of sweep_seq sits next to prof and
+its history data gate next to hist0 and hist1. The gates of est_out and of the
+field_sync flywheel sit next to the registers of the estimate and sync outputs
+on the east side, whose port budgets are checked as before, and the gates of
+regs and axil_slave next to the AXI4-Lite pins on the north edge. The placer
+places every gate, and no gate is fixed by coordinate.
 
 10 Configuration timing
 =======================
