@@ -50,3 +50,6 @@ source flow/report.tcl
 
 puts [format "Final: placement %s, %d router violations, %d wire rings, %d antenna violations, signal wire %.0f um" \
           $placement $violations $loops $antennas $wire_length]
+
+source flow/reset_tree.tcl
+report_reset_depth

@@ -13,9 +13,14 @@ buffer_ports
 # analysis, so its buffer is put in by name
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_1 -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+source flow/reset_tree.tcl
+build_reset_tree [reset_tree_net u_reset_sync_clk.stage2_n*]
+
 repair_design -case_ports
+freeze_reset_tree [reset_tree_net u_reset_sync_clk.stage2_n*]
 detailed_placement
 check_placement -verbose
+report_reset_depth
 
 estimate_parasitics -placement
 source flow/report.tcl
