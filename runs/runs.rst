@@ -30,6 +30,7 @@ r10   c16ea9b   ECO routed       +0.920   0.000    +0.048   n/a        0     722
 r10   c16ea9b   ECO sign-off (1) +1.030   0.000    +0.044   n/a        0     722,412   r10_eco_chains.rst
 r11   129adab   sign-off         +1.207   0.000    +0.058   0          0     683,866   r11_release.rst
 r11   129adab   ECO sign-off     +1.030   0.000    +0.044   n/a        0     722,412   r11_release.rst
+r12   129adab   power windows    n/a      n/a      n/a      n/a        n/a   683,866   r12_power_release_1_0.rst
 ===== ========= ================ ======== ======== ======== ========== ===== ========= ===============================
 
 Hold is the worst of the slow and fast corners. The mutant runs of the
