@@ -86,3 +86,8 @@ reason = "no writable register has a field above bit 27"
 # ------------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# Release 1.1: 20% below release 1.0 on the whole workload
+[[goal]]
+figure = "power_mw"
+max = 15.5
