@@ -26,6 +26,8 @@ set groups [list \
     "AXI4-Lite out"      [list -to [get_ports axil_*]] \
     "SRAM reads"         [list -through [get_pins -hierarchical */A_DOUT*]] \
     "SRAM inputs"        [list -to [get_pins -hierarchical {*/A_ADDR* */A_DIN* */A_BM* */A_WEN */A_REN */A_MEN}]] \
+    "clock gate enables" [list -to [get_pins -hierarchical */GATE]] \
+    "flop resets"        [list -to [get_pins -hierarchical */RESET_B]] \
     "clk to axi_aclk"    [list -from [get_clocks clk] -to [get_clocks axi_aclk]] \
     "axi_aclk to clk"    [list -from [get_clocks axi_aclk] -to [get_clocks clk]]]
 set ends [open $reports/${stage}_ends.txt w]
@@ -59,12 +61,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# worst setup slack at the clock gates' enables
+set gate_slack ""
+foreach pin [get_pins -hierarchical */GATE] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && ($gate_slack eq "" || $slack < $gate_slack)} { set gate_slack $slack }
+}
+
 set summary [open $reports/${stage}_summary.txt w]
 foreach {label value} [list \
         "worst setup slack ns"  [format %.3f [sta::worst_slack -max]] \
         "total setup slack ns"  [format %.3f [sta::total_negative_slack -max]] \
         "worst hold slack ns"   [format %.3f [sta::worst_slack -min]] \
         "total hold slack ns"   [format %.3f [sta::total_negative_slack -min]] \
+        "gate enable slack ns"  [expr {$gate_slack eq "" ? "none" : [format %.3f $gate_slack]}] \
         "cells"                 $cells \
         "cell area um2"         [format %.0f $cell_area] \
         "macro area um2"        [format %.0f $macro_area] \
