@@ -32,7 +32,7 @@ XCHECK_BENCH       = tests/xcheck_tb.sv
 XCHECK_RESET_CASE  = tests/cases/xcheck_reset_off.sv
 XCHECK_CLEAR_CASE  = tests/cases/xcheck_no_clear.sv
 XCHECK_RESET_FAULT = XCHECK: sync_lock is unknown
-XCHECK_CLEAR_FAULT = XCHECK: ted_error is unknown
+XCHECK_CLEAR_FAULT = XCHECK: sync_seg is unknown
 XCHECK_RUN         = $(CHECK_SIMULATE) $(CHECK_KIT_MODELS) $(RTL_FILES) $(XCHECK_BENCH) $(CHECK_TOP) xcheck_tb
 XCHECK_NETLIST_RUN = $(CHECK_SIMULATE) $(CHECK_NO_DELAYS) $(CHECK_KIT_MODELS) $(NETLIST) $(XCHECK_BENCH) \
                      $(CHECK_TOP) xcheck_tb
@@ -47,7 +47,7 @@ xcheck-netlist: $(NETLIST)
 	@grep -h '^XCHECK PASS' $(CHECKS_DIR)/xcheck_netlist.log
 
 # With the clk domain's reset held off its outputs stay unknown, and with the
-# clear pass kept from the accumulator banks the timing error does
+# clear pass kept from the accumulator banks the segment strobe does
 xcheck-case:
 	@$(call expect_check_fault,$(XCHECK_RUN) $(XCHECK_RESET_CASE) $(CHECK_TOP) xcheck_reset_off,xcheck_reset_off,$(XCHECK_RESET_FAULT))
 	@$(call expect_check_fault,$(XCHECK_RUN) $(XCHECK_CLEAR_CASE) $(CHECK_TOP) xcheck_no_clear,xcheck_no_clear,$(XCHECK_CLEAR_FAULT))
