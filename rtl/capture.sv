@@ -5,6 +5,7 @@
 module capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        symbol_on_time,
   input  logic [9:0]  symbol_data,
@@ -55,6 +56,12 @@ module capture (
   logic           write_symbol;
   logic           last_write;
 
+  // A flop that sees no falling reset edge at power-up is reset only at a
+  // clock edge, so every gate is held open while the reset is asserted.
+  logic gate_open;
+
+  assign gate_open = scan_en | ~rst_n;
+
   // ==========================================================================
   // Ring writes
   // ==========================================================================
@@ -65,21 +72,36 @@ module capture (
   logic        capture_high_q;
   logic [9:0]  capture_symbol_q;
   logic [15:0] ring_symbol;
+  logic        ring_clk;
 
   assign write_symbol = symbol_on_time & ((state_q == WRITING) | (state_q == FILLING));
   assign last_write   = write_symbol & (state_q == FILLING) & (index_q == stop_index_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      index_q           <= '0;
       capture_enable0_q <= 1'b0;
       capture_enable1_q <= 1'b0;
+    end else begin
+      capture_enable0_q <= write_symbol & ~index_q[10];
+      capture_enable1_q <= write_symbol & index_q[10];
+    end
+  end
+
+  // ring write clock
+  clock_gate u_gate_ring (
+    .clk         (clk),
+    .enable      (symbol_on_time),
+    .test_enable (gate_open),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_q           <= '0;
       capture_address_q <= '0;
       capture_high_q    <= 1'b0;
       capture_symbol_q  <= '0;
     end else begin
-      capture_enable0_q <= write_symbol & ~index_q[10];
-      capture_enable1_q <= write_symbol & index_q[10];
       if (write_symbol) begin
         index_q           <= index_q + 11'd1;
         capture_address_q <= index_q[9:1];
@@ -97,6 +119,7 @@ module capture (
   // ==========================================================================
 
   logic detect_free;
+  logic handover_clk;
 
   // When the detection arrives, index_q has already passed the k = 514 symbol
   // and the next on-time symbol is at least 10 cycles away. index_q is then
@@ -105,31 +128,17 @@ module capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q              <= WRITING;
-      stop_index_q         <= '0;
-      field_start          <= 1'b0;
-      field_skipped        <= 1'b0;
-      field_parity         <= 1'b0;
-      field_echo_threshold <= '0;
-      field_rounds         <= '0;
-      field_mode_symbols   <= '0;
+      state_q       <= WRITING;
+      field_start   <= 1'b0;
+      field_skipped <= 1'b0;
+      field_parity  <= 1'b0;
     end else begin
       field_start   <= 1'b0;
       field_skipped <= field_detect & ~detect_free;
       case (state_q)
         WRITING: begin
           if (detect_free) begin
-            state_q              <= FILLING;
-            stop_index_q         <= index_q + 11'd635;
-            field_echo_threshold <= echo_threshold;
-            field_mode_symbols   <= mode_symbols;
-            if (rounds == 3'd0) begin
-              field_rounds <= 3'd1;
-            end else if (rounds > 3'd4) begin
-              field_rounds <= 3'd4;
-            end else begin
-              field_rounds <= rounds;
-            end
+            state_q <= FILLING;
           end
         end
         FILLING: begin
@@ -148,6 +157,34 @@ module capture (
           end
         end
       endcase
+    end
+  end
+
+  // hand-over clock
+  clock_gate u_gate_handover (
+    .clk         (clk),
+    .enable      (field_detect),
+    .test_enable (gate_open),
+    .gated_clk   (handover_clk)
+  );
+
+  always_ff @(posedge handover_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_index_q         <= '0;
+      field_echo_threshold <= '0;
+      field_rounds         <= '0;
+      field_mode_symbols   <= '0;
+    end else if (detect_free) begin
+      stop_index_q         <= index_q + 11'd635;
+      field_echo_threshold <= echo_threshold;
+      field_mode_symbols   <= mode_symbols;
+      if (rounds == 3'd0) begin
+        field_rounds <= 3'd1;
+      end else if (rounds > 3'd4) begin
+        field_rounds <= 3'd4;
+      end else begin
+        field_rounds <= rounds;
+      end
     end
   end
 

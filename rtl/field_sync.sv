@@ -5,6 +5,7 @@
 module field_sync (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        sample_accepted,
   input  logic [19:0] field_threshold,
@@ -60,14 +61,29 @@ module field_sync (
   localparam logic [1023:0] PN511 = pn511_by_symbol();
   localparam logic [63:0]   PN63  = pn63_bits();
 
+  // A flop that sees no falling reset edge at power-up is reset only at a
+  // clock edge, so every gate is held open while the reset is asserted.
+  logic gate_open;
+
+  assign gate_open = scan_en | ~rst_n;
+
   // ==========================================================================
   // Configuration snapshot
   // ==========================================================================
 
   logic [19:0] threshold_q;
   logic [3:0]  max_misses_q;
+  logic        sample_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sample clock
+  clock_gate u_gate_sample (
+    .clk         (clk),
+    .enable      (sample_accepted),
+    .test_enable (gate_open),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_q  <= '0;
       max_misses_q <= '0;
@@ -114,20 +130,28 @@ module field_sync (
   assign base511 = (backward | (symbol_index <= 10'd4)) ? 19'sd0 : sum511_q;
   assign base63  = (backward | (symbol_index <= 10'd578)) ? 16'sd0 : sum63_q;
 
+  logic       symbol_clock_on;
+  logic       symbol_clk;
   logic       lost3;
   logic       start3;
   logic       end511_3;
   logic       end63_3;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // symbol clock
+  assign symbol_clock_on = symbol_strobe & symbol_on_time;
+
+  clock_gate u_gate_symbol (
+    .clk         (clk),
+    .enable      (symbol_clock_on),
+    .test_enable (gate_open),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_index_q <= '1;
       sum511_q     <= '0;
       sum63_q      <= '0;
-      lost3        <= 1'b0;
-      start3       <= 1'b0;
-      end511_3     <= 1'b0;
-      end63_3      <= 1'b0;
     end else begin
       if (symbol_strobe & symbol_on_time) begin
         last_index_q <= symbol_index;
@@ -144,6 +168,17 @@ module field_sync (
           sum63_q <= base63;
         end
       end
+    end
+  end
+
+  // segment events, one cycle behind the symbol
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost3    <= 1'b0;
+      start3   <= 1'b0;
+      end511_3 <= 1'b0;
+      end63_3  <= 1'b0;
+    end else begin
       lost3    <= symbol_strobe & ~symbol_seg_lock;
       start3   <= new_symbol & backward & symbol_seg_lock;
       end511_3 <= new_symbol & (symbol_index == 10'd514) & symbol_seg_lock;
@@ -164,24 +199,43 @@ module field_sync (
   logic       detect;
   logic       tested;
   logic       miss_limit;
+  logic       segment_clock_on;
+  logic       segment_clk;
 
   assign detect     = $signed({{2{sum511_q[18]}}, sum511_q}) > $signed({1'b0, threshold_q});
   assign tested     = ~locked_q | (segment_q == '0);
   assign miss_limit = (misses_q + 5'd1) > {1'b0, max_misses_q};
 
+  // detection strobes
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_detect <= 1'b0;
+      sync_field   <= 1'b0;
+    end else begin
+      field_detect <= ~lost3 & end511_3 & tested & detect;
+      sync_field   <= ~lost3 & end63_3 & (detected_q | (locked_q & (segment_q == '0)));
+    end
+  end
+
+  // flywheel clock
+  assign segment_clock_on = lost3 | start3 | end511_3 | end63_3;
+
+  clock_gate u_gate_segment (
+    .clk         (clk),
+    .enable      (segment_clock_on),
+    .test_enable (gate_open),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk or negedge rst_n) begin
     if (!rst_n) begin
       locked_q        <= 1'b0;
       segment_q       <= '0;
       misses_q        <= '0;
       detected_q      <= 1'b0;
-      field_detect    <= 1'b0;
-      sync_field      <= 1'b0;
       sync_parity     <= 1'b0;
       measured_parity <= 1'b0;
     end else begin
-      field_detect <= 1'b0;
-      sync_field   <= 1'b0;
       if (end63_3) begin
         measured_parity <= sum63_q[15];
       end
@@ -199,11 +253,10 @@ module field_sync (
         end
         if (end511_3 & tested) begin
           if (detect) begin
-            locked_q     <= 1'b1;
-            segment_q    <= '0;
-            misses_q     <= '0;
-            detected_q   <= 1'b1;
-            field_detect <= 1'b1;
+            locked_q   <= 1'b1;
+            segment_q  <= '0;
+            misses_q   <= '0;
+            detected_q <= 1'b1;
           end else if (locked_q) begin
             misses_q <= misses_q + 5'd1;
             if (miss_limit) begin
@@ -213,10 +266,8 @@ module field_sync (
         end
         if (end63_3) begin
           if (detected_q) begin
-            sync_field  <= 1'b1;
             sync_parity <= sum63_q[15];
           end else if (locked_q & (segment_q == '0)) begin
-            sync_field  <= 1'b1;
             sync_parity <= ~sync_parity;
           end
         end

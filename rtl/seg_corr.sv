@@ -5,6 +5,7 @@
 module seg_corr (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [9:0]       smp_data,
   input  logic             smp_valid,
@@ -68,6 +69,12 @@ module seg_corr (
   assign accepted        = smp_valid_q & ready;
   assign sample_accepted = accepted;
 
+  // A flop that sees no falling reset edge at power-up is reset only at a
+  // clock edge, so every gate is held open while the reset is asserted.
+  logic gate_open;
+
+  assign gate_open = scan_en | ~rst_n;
+
   // ==========================================================================
   // Phase counter, sample delay line, configuration snapshot
   // ==========================================================================
@@ -82,8 +89,17 @@ module seg_corr (
   logic [2:0]       ted_shift_q;
   logic [3:0]       lock_count_q;
   logic [15:0]      seg_threshold_q;
+  logic             sample_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sample clock
+  clock_gate u_gate_sample (
+    .clk         (clk),
+    .enable      (accepted),
+    .test_enable (gate_open),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q         <= '0;
       sample_phase_q  <= '0;
@@ -184,6 +200,7 @@ module seg_corr (
   logic signed [15:0] leaked;
   logic signed [15:0] leaked_q;
   logic signed [11:0] pattern_q;
+  logic               stage3_clk;
 
   assign pattern_sum = 12'($signed(history_q[0])) - 12'($signed(history_q[2]))
                      - 12'($signed(history_q[4])) + 12'($signed(history_q[6]));
@@ -191,7 +208,15 @@ module seg_corr (
   assign stored = $signed(bank_read_data[sample_phase_q[1:0]]);
   assign leaked = stored - (stored >>> leak_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // stage 3 clock
+  clock_gate u_gate_stage3 (
+    .clk         (clk),
+    .enable      (valid3),
+    .test_enable (gate_open),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk or negedge rst_n) begin
     if (!rst_n) begin
       leaked_q  <= '0;
       pattern_q <= '0;
@@ -210,6 +235,7 @@ module seg_corr (
   logic signed [15:0] updated_q;
   logic signed [15:0] updated_prev1_q;
   logic signed [15:0] updated_prev2_q;
+  logic               stage4_clk;
 
   assign update_sum = 17'(leaked_q) + 17'(pattern_q);
 
@@ -223,9 +249,17 @@ module seg_corr (
     end
   end
 
+  // stage 4 clock
+  clock_gate u_gate_stage4 (
+    .clk         (clk),
+    .enable      (valid4),
+    .test_enable (gate_open),
+    .gated_clk   (stage4_clk)
+  );
+
   // updated_q is also the write data of every bank. It is zero from reset
   // through the clear pass, because no sample is accepted before the pass ends.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage4_clk or negedge rst_n) begin
     if (!rst_n) begin
       updated_q       <= '0;
       updated_prev1_q <= '0;
@@ -286,6 +320,7 @@ module seg_corr (
   logic               window_near;
   logic               window_hit;
   logic [3:0]         counter_next;
+  logic               peak_clk;
 
   assign update_wins  = updated_q > candidate_value_q;
   assign window_value = update_wins ? updated_q : candidate_value_q;
@@ -305,9 +340,17 @@ module seg_corr (
     end
   end
 
+  // peak search clock
+  clock_gate u_gate_peak (
+    .clk         (clk),
+    .enable      (valid5),
+    .test_enable (gate_open),
+    .gated_clk   (peak_clk)
+  );
+
   // seg_lock is a flag of the window end, so a write of lock_count acts at
   // the next window end and not at once
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_value_q <= '0;
       candidate_phase_q <= '0;
@@ -362,6 +405,8 @@ module seg_corr (
   logic [3:0]        sample_write;
   logic [3:0]        axi_read;
   logic              axi_grant;
+  logic              bank_clock_on;
+  logic              bank_clk;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -376,30 +421,53 @@ module seg_corr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_enable  <= '0;
-      bank_write   <= '0;
+      bank_enable <= '0;
+      bank_write  <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (clear_active) begin
+          bank_enable[b] <= 1'b1;
+          bank_write[b]  <= 1'b1;
+        end else if (sample_write[b]) begin
+          bank_enable[b] <= 1'b1;
+          bank_write[b]  <= 1'b1;
+        end else if (sample_read[b]) begin
+          bank_enable[b] <= 1'b1;
+          bank_write[b]  <= 1'b0;
+        end else if (axi_read[b]) begin
+          bank_enable[b] <= 1'b1;
+          bank_write[b]  <= 1'b0;
+        end else begin
+          bank_enable[b] <= 1'b0;
+          bank_write[b]  <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // bank address clock
+  assign bank_clock_on = clear_active | accepted | valid4 | axi_pending_q;
+
+  clock_gate u_gate_bank (
+    .clk         (clk),
+    .enable      (bank_clock_on),
+    .test_enable (gate_open),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bank_address <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         if (clear_active) begin
-          bank_enable[b]  <= 1'b1;
-          bank_write[b]   <= 1'b1;
           bank_address[b] <= clear_address;
         end else if (sample_write[b]) begin
-          bank_enable[b]  <= 1'b1;
-          bank_write[b]   <= 1'b1;
           bank_address[b] <= sample_phase_q[10:2];
         end else if (sample_read[b]) begin
-          bank_enable[b]  <= 1'b1;
-          bank_write[b]   <= 1'b0;
           bank_address[b] <= phase_q[10:2];
         end else if (axi_read[b]) begin
-          bank_enable[b]  <= 1'b1;
-          bank_write[b]   <= 1'b0;
           bank_address[b] <= axi_phase_q[10:2];
-        end else begin
-          bank_enable[b]  <= 1'b0;
-          bank_write[b]   <= 1'b0;
         end
       end
     end
@@ -410,23 +478,43 @@ module seg_corr (
   // ==========================================================================
 
   logic [2:0] axi_stage_q;
+  logic       readback_clock_on;
+  logic       readback_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_pending_q  <= 1'b0;
-      axi_phase_q    <= '0;
       axi_stage_q    <= '0;
       acc_read_valid <= 1'b0;
-      acc_read_data  <= '0;
     end else begin
       if (acc_read_start) begin
         axi_pending_q <= 1'b1;
-        axi_phase_q   <= acc_read_phase;
       end else if (axi_grant) begin
         axi_pending_q <= 1'b0;
       end
       axi_stage_q    <= {axi_stage_q[1:0], axi_grant};
       acc_read_valid <= axi_stage_q[2];
+    end
+  end
+
+  // readback clock
+  assign readback_clock_on = acc_read_start | axi_stage_q[2];
+
+  clock_gate u_gate_readback (
+    .clk         (clk),
+    .enable      (readback_clock_on),
+    .test_enable (gate_open),
+    .gated_clk   (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_phase_q   <= '0;
+      acc_read_data <= '0;
+    end else begin
+      if (acc_read_start) begin
+        axi_phase_q <= acc_read_phase;
+      end
       if (axi_stage_q[2]) begin
         acc_read_data <= bank_read_data[axi_phase_q[1:0]];
       end

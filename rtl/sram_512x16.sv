@@ -4,6 +4,8 @@
 
 module sram_512x16 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
@@ -16,6 +18,9 @@ module sram_512x16 (
   logic [15:0] read_data_q;
   logic        macro_enable;
   logic        read_enable;
+  logic        read_issued_q;
+  logic        gate_open;
+  logic        read_clk;
 
   // A_MEN is held low in test mode so that scan shifting writes nothing
   assign macro_enable = enable & ~test_mode;
@@ -41,8 +46,28 @@ module sram_512x16 (
     .A_BIST_BM   (16'd0)
   );
 
+  // A_DOUT changes only at the edge that ends a read, so read_data_q is
+  // clocked only in the cycle after one, and throughout a reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued_q <= 1'b1;
+    end else begin
+      read_issued_q <= macro_enable & read_enable;
+    end
+  end
+
+  // read data clock
+  assign gate_open = scan_en | ~rst_n;
+
+  clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_issued_q),
+    .test_enable (gate_open),
+    .gated_clk   (read_clk)
+  );
+
   // read data register at the macro pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     read_data_q <= macro_read_data;
   end
 

@@ -185,6 +185,7 @@ module vsb_sync #(
   seg_corr u_seg_corr (
     .clk             (clk),
     .rst_n           (rst_clk_n),
+    .scan_en         (scan_en),
     .smp_data        (smp_data),
     .smp_valid       (smp_valid),
     .ready           (clear_done),
@@ -219,6 +220,8 @@ module vsb_sync #(
 
   sram_512x16 u_acc_bank0 (
     .clk        (clk),
+    .rst_n      (rst_clk_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
@@ -229,6 +232,8 @@ module vsb_sync #(
 
   sram_512x16 u_acc_bank1 (
     .clk        (clk),
+    .rst_n      (rst_clk_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
@@ -239,6 +244,8 @@ module vsb_sync #(
 
   sram_512x16 u_acc_bank2 (
     .clk        (clk),
+    .rst_n      (rst_clk_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
@@ -249,6 +256,8 @@ module vsb_sync #(
 
   sram_512x16 u_acc_bank3 (
     .clk        (clk),
+    .rst_n      (rst_clk_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
@@ -264,6 +273,7 @@ module vsb_sync #(
   field_sync u_field_sync (
     .clk             (clk),
     .rst_n           (rst_clk_n),
+    .scan_en         (scan_en),
     .sample_accepted (sample_accepted),
     .field_threshold (field_threshold),
     .max_misses      (max_misses),
@@ -282,6 +292,7 @@ module vsb_sync #(
   capture u_capture (
     .clk                  (clk),
     .rst_n                (rst_clk_n),
+    .scan_en              (scan_en),
     .symbol_on_time       (symbol_on_time),
     .symbol_data          (symbol_data),
     .field_detect         (field_detect),
@@ -316,6 +327,8 @@ module vsb_sync #(
 
   sram_512x32 u_hist0 (
     .clk        (clk),
+    .rst_n      (rst_clk_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (ring_enable[0]),
     .write      (ring_write[0]),
@@ -327,6 +340,8 @@ module vsb_sync #(
 
   sram_512x32 u_hist1 (
     .clk        (clk),
+    .rst_n      (rst_clk_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (ring_enable[1]),
     .write      (ring_write[1]),
@@ -387,6 +402,8 @@ module vsb_sync #(
 
   sram_512x32 u_prof (
     .clk        (clk),
+    .rst_n      (rst_clk_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (prof_enable),
     .write      (prof_write),
