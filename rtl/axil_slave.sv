@@ -5,6 +5,7 @@
 module axil_slave (
   input  logic        axi_aclk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [13:0] axil_awaddr,
   input  logic        axil_awvalid,
@@ -51,6 +52,11 @@ module axil_slave (
   logic         error_q;
   logic         can_accept;
   logic         reply_match;
+  logic         gate_open;
+  logic         request_clock_on;
+  logic         request_clk;
+  logic         read_data_clock_on;
+  logic         read_data_clk;
 
   // Bits 1:0 of a byte address are ignored, and no register has a field above
   // bit 27.
@@ -60,6 +66,9 @@ module axil_slave (
 
   assign can_accept  = core_ready & ~link_request & ~link_ack;
   assign reply_match = reply_valid & (reply_tag == request_tag);
+
+  // open in shift and during reset
+  assign gate_open = scan_en | ~rst_n;
 
   // ==========================================================================
   // Link to the clk domain
@@ -84,18 +93,12 @@ module axil_slave (
 
   always_ff @(posedge axi_aclk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q         <= IDLE;
-      write_ready_q   <= 1'b0;
-      axil_arready    <= 1'b0;
-      axil_bvalid     <= 1'b0;
-      axil_rvalid     <= 1'b0;
-      error_q         <= 1'b0;
-      axil_rdata      <= '0;
-      request_tag     <= '0;
-      request_write   <= 1'b0;
-      request_address <= '0;
-      request_data    <= '0;
-      request_strobe  <= '0;
+      state_q       <= IDLE;
+      write_ready_q <= 1'b0;
+      axil_arready  <= 1'b0;
+      axil_bvalid   <= 1'b0;
+      axil_rvalid   <= 1'b0;
+      error_q       <= 1'b0;
     end else begin
       case (state_q)
         IDLE: begin
@@ -108,20 +111,12 @@ module axil_slave (
           end
         end
         ACCEPT_WRITE: begin
-          state_q         <= WAIT_REPLY;
-          write_ready_q   <= 1'b0;
-          request_tag     <= request_tag + 2'd1;
-          request_write   <= 1'b1;
-          request_address <= axil_awaddr[13:2];
-          request_data    <= axil_wdata[27:0];
-          request_strobe  <= axil_wstrb;
+          state_q       <= WAIT_REPLY;
+          write_ready_q <= 1'b0;
         end
         ACCEPT_READ: begin
-          state_q         <= WAIT_REPLY;
-          axil_arready    <= 1'b0;
-          request_tag     <= request_tag + 2'd1;
-          request_write   <= 1'b0;
-          request_address <= axil_araddr[13:2];
+          state_q      <= WAIT_REPLY;
+          axil_arready <= 1'b0;
         end
         WAIT_REPLY: begin
           if (!core_ready) begin
@@ -129,13 +124,11 @@ module axil_slave (
             error_q     <= 1'b1;
             axil_bvalid <= request_write;
             axil_rvalid <= ~request_write;
-            axil_rdata  <= '0;
           end else if (reply_match) begin
             state_q     <= RESPOND;
             error_q     <= reply_error;
             axil_bvalid <= request_write;
             axil_rvalid <= ~request_write;
-            axil_rdata  <= reply_data;
           end
         end
         default: begin
@@ -149,6 +142,58 @@ module axil_slave (
           end
         end
       endcase
+    end
+  end
+
+  // request to the clk domain
+  assign request_clock_on = (state_q == ACCEPT_WRITE) | (state_q == ACCEPT_READ);
+
+  clock_gate u_gate_request (
+    .clk         (axi_aclk),
+    .enable      (request_clock_on),
+    .test_enable (gate_open),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_tag     <= '0;
+      request_write   <= 1'b0;
+      request_address <= '0;
+      request_data    <= '0;
+      request_strobe  <= '0;
+    end else if (state_q == ACCEPT_WRITE) begin
+      request_tag     <= request_tag + 2'd1;
+      request_write   <= 1'b1;
+      request_address <= axil_awaddr[13:2];
+      request_data    <= axil_wdata[27:0];
+      request_strobe  <= axil_wstrb;
+    end else if (state_q == ACCEPT_READ) begin
+      request_tag     <= request_tag + 2'd1;
+      request_write   <= 1'b0;
+      request_address <= axil_araddr[13:2];
+    end
+  end
+
+  // read data
+  assign read_data_clock_on = (state_q == WAIT_REPLY);
+
+  clock_gate u_gate_read_data (
+    .clk         (axi_aclk),
+    .enable      (read_data_clock_on),
+    .test_enable (gate_open),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axil_rdata <= '0;
+    end else if (state_q == WAIT_REPLY) begin
+      if (!core_ready) begin
+        axil_rdata <= '0;
+      end else if (reply_match) begin
+        axil_rdata <= reply_data;
+      end
     end
   end
 

@@ -5,6 +5,7 @@
 module est_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [8:0]  main_address,
   input  logic [15:0] main_estimate,
@@ -35,6 +36,9 @@ module est_out (
   logic [15:0] beat_amplitude;
   logic        load_next;
   logic        load_last;
+  logic        gate_open;
+  logic        output_clock_on;
+  logic        output_clk;
 
   // ==========================================================================
   // Scan of the estimate
@@ -53,7 +57,21 @@ module est_out (
   assign prof_read_address = scan_address[8:0];
   assign scan_end          = scanning && scan_address[9] && (return_valid == 3'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open in shift and during reset
+  assign gate_open = scan_en | ~rst_n;
+
+  // Outside a scan every return stage equals scan_address[8:0] and nothing is
+  // pending, so the loads made in every cycle change nothing.
+  assign output_clock_on = scanning | start;
+
+  clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (output_clock_on),
+    .test_enable (gate_open),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       scanning          <= 1'b0;
       holding           <= 1'b0;
@@ -99,7 +117,7 @@ module est_out (
   assign load_next = return_hit && output_free;
   assign load_last = scan_end && pending_valid && output_free;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid     <= 1'b0;
       pending_main      <= 1'b0;
@@ -120,7 +138,7 @@ module est_out (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       est_valid      <= 1'b0;
       beat_last      <= 1'b0;

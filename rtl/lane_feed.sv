@@ -7,6 +7,8 @@ module lane_feed #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        engine_busy,
   input  logic        start,
   input  logic [10:0] field_base,
   output logic        hist_read,
@@ -55,6 +57,26 @@ module lane_feed #(
   logic [7:0]  delay2;
   logic [7:0]  delay3;
 
+  logic        gate_open;
+  logic        feed_clk;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  // Every register here, the generator's included, changes only while the
+  // engine is busy. The delay and feed registers settle within four cycles of
+  // the last entry, and the history read data changes only after the engine's
+  // own reads, which end at least 512 cycles before engine_busy falls.
+
+  assign gate_open = scan_en | ~rst_n;
+
+  clock_gate u_gate_feed (
+    .clk         (clk),
+    .enable      (engine_busy),
+    .test_enable (gate_open),
+    .gated_clk   (feed_clk)
+  );
+
   // ==========================================================================
   // Entry sequence
   // ==========================================================================
@@ -63,7 +85,7 @@ module lane_feed #(
   // every lane holds h(k + its lag). After the last batch, LANES flush
   // entries shift the last results out.
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge feed_clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
       count      <= '0;
@@ -143,7 +165,7 @@ module lane_feed #(
   assign reference_advance = (state == STEPS);
 
   ref_gen u_ref_gen (
-    .clk          (clk),
+    .clk          (feed_clk),
     .rst_n        (rst_n),
     .start        (reference_start),
     .start_index  (11'sd4),
@@ -158,7 +180,7 @@ module lane_feed #(
   // Alignment with the history read data
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge feed_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay1 <= '0;
       delay2 <= '0;
@@ -171,7 +193,7 @@ module lane_feed #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge feed_clk or negedge rst_n) begin
     if (!rst_n) begin
       feed_run       <= 1'b0;
       feed_shift     <= 1'b0;

@@ -7,6 +7,7 @@ module regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        link_request,
   output logic        link_ack,
@@ -81,6 +82,7 @@ module regs #(
   logic        in_prof;
   logic        in_acc;
   logic [27:0] strobe_mask;
+  logic        gate_open;
 
   assign new_request  = linked_q & ~link_request & (state_q == IDLE) & (request_tag != served_tag_q);
   assign in_registers = request_address < 12'd12;
@@ -88,6 +90,9 @@ module regs #(
   assign in_acc       = request_address[11] & (request_address[10:0] < 11'd1664);
   assign strobe_mask  = {{4{request_strobe[3]}}, {8{request_strobe[2]}},
                          {8{request_strobe[1]}}, {8{request_strobe[0]}}};
+
+  // open in shift and during reset
+  assign gate_open = scan_en | ~rst_n;
 
   // ==========================================================================
   // Configuration registers
@@ -127,7 +132,20 @@ module regs #(
 
   assign written = (current_word & ~strobe_mask) | (request_data & strobe_mask);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The enable is wider than write_event and two gate levels shallower.
+  logic config_clock_on;
+  logic config_clk;
+
+  assign config_clock_on = request_write & (request_tag != served_tag_q);
+
+  clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (config_clock_on),
+    .test_enable (gate_open),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       leak            <= 3'd4;
       ted_shift       <= 3'd4;
@@ -173,8 +191,19 @@ module regs #(
 
   logic [15:0] sent_count_q;
   logic [15:0] skipped_count_q;
+  logic        count_clock_on;
+  logic        count_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign count_clock_on = estimate_sent | field_skipped;
+
+  clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (count_clock_on),
+    .test_enable (gate_open),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       sent_count_q    <= '0;
       skipped_count_q <= '0;
@@ -219,6 +248,11 @@ module regs #(
 
   // A link request drops the pending reply. A readback already issued still
   // returns, and its data is then discarded.
+  logic readback_return;
+
+  assign readback_return = ((state_q == PROF_WAIT) & prof_read_valid)
+                         | ((state_q == ACC_WAIT) & acc_read_valid);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q           <= IDLE;
@@ -227,13 +261,8 @@ module regs #(
       discard_q         <= 1'b0;
       link_ack          <= 1'b0;
       reply_valid       <= 1'b0;
-      reply_tag         <= '0;
-      reply_error       <= 1'b0;
-      reply_data        <= '0;
       acc_read_start    <= 1'b0;
-      acc_read_phase    <= '0;
       prof_read_request <= 1'b0;
-      prof_read_address <= '0;
     end else begin
       acc_read_start <= 1'b0;
       link_ack       <= link_request;
@@ -249,25 +278,16 @@ module regs #(
 
       if (new_request) begin
         served_tag_q <= request_tag;
-        reply_tag    <= request_tag;
-        if (request_write | (~in_registers & ~in_prof & ~in_acc)) begin
+        if (request_write | in_registers | (~in_prof & ~in_acc)) begin
           reply_valid <= 1'b1;
-          reply_error <= ~in_registers;
-          reply_data  <= '0;
-        end else if (in_registers) begin
-          reply_valid <= 1'b1;
-          reply_error <= 1'b0;
-          reply_data  <= register_value;
         end else if (in_prof) begin
           reply_valid       <= 1'b0;
           state_q           <= PROF_WAIT;
           prof_read_request <= 1'b1;
-          prof_read_address <= request_address[8:0];
         end else begin
           reply_valid    <= 1'b0;
           state_q        <= ACC_WAIT;
           acc_read_start <= 1'b1;
-          acc_read_phase <= request_address[10:0];
         end
       end
 
@@ -275,17 +295,58 @@ module regs #(
         prof_read_request <= 1'b0;
       end
 
-      if (((state_q == PROF_WAIT) & prof_read_valid) | ((state_q == ACC_WAIT) & acc_read_valid)) begin
+      if (readback_return) begin
         state_q   <= IDLE;
         discard_q <= 1'b0;
         if (!discard_q & !link_request) begin
           reply_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // reply and readback address
+  logic reply_clock_on;
+  logic reply_clk;
+
+  assign reply_clock_on = (request_tag != served_tag_q) | prof_read_valid | acc_read_valid;
+
+  clock_gate u_gate_reply (
+    .clk         (clk),
+    .enable      (reply_clock_on),
+    .test_enable (gate_open),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_tag         <= '0;
+      reply_error       <= 1'b0;
+      reply_data        <= '0;
+      acc_read_phase    <= '0;
+      prof_read_address <= '0;
+    end else begin
+      if (new_request) begin
+        reply_tag <= request_tag;
+        if (request_write | (~in_registers & ~in_prof & ~in_acc)) begin
+          reply_error <= ~in_registers;
+          reply_data  <= '0;
+        end else if (in_registers) begin
           reply_error <= 1'b0;
-          if (state_q == PROF_WAIT) begin
-            reply_data <= prof_read_return;
-          end else begin
-            reply_data <= {{16{acc_read_data[15]}}, acc_read_data};
-          end
+          reply_data  <= register_value;
+        end else if (in_prof) begin
+          prof_read_address <= request_address[8:0];
+        end else begin
+          acc_read_phase <= request_address[10:0];
+        end
+      end
+
+      if (readback_return & !discard_q & !link_request) begin
+        reply_error <= 1'b0;
+        if (state_q == PROF_WAIT) begin
+          reply_data <= prof_read_return;
+        end else begin
+          reply_data <= {{16{acc_read_data[15]}}, acc_read_data};
         end
       end
     end

@@ -70,11 +70,22 @@ module sweep_seq #(
   logic              pick_clock_on;
   logic              subtract_start;
   logic              subtract_clock_on;
+  logic              subtract_clock_on_q;
   logic              output_start;
   logic [2:0]        update_step;
   logic [1:0]        update_wait;
   logic              update_waiting;
   logic [1:0]        echo_select;
+
+  // clock gates
+  logic              gate_open;
+  logic              clear_clock_on;
+  logic              clear_clk;
+  logic              round_clock_on;
+  logic              round_clk;
+  logic              prof_data_clock_on;
+  logic              prof_data_clk;
+  logic              hist_data_clk;
 
   // lane stream
   logic              feed_read;
@@ -141,6 +152,9 @@ module sweep_seq #(
     end
   endfunction
 
+  // open in shift and during reset
+  assign gate_open = scan_en | ~rst_n;
+
   // ==========================================================================
   // Units
   // ==========================================================================
@@ -150,6 +164,8 @@ module sweep_seq #(
   ) u_lane_feed (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .engine_busy    (engine_busy),
     .start          (sweep_start),
     .field_base     (base),
     .hist_read      (feed_read),
@@ -251,6 +267,7 @@ module sweep_seq #(
   est_out u_est_out (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .start              (output_start),
     .main_address       (main_address),
     .main_estimate      (main_value),
@@ -276,39 +293,26 @@ module sweep_seq #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase             <= CLEAR;
-      clear_active      <= 1'b0;
-      clear_address     <= '0;
-      clear_done        <= 1'b0;
-      base              <= '0;
-      parity            <= 1'b0;
-      round             <= 3'd1;
-      round_limit       <= 3'd1;
-      main_address      <= '0;
-      main_value        <= '0;
-      main_sum_b        <= '0;
-      engine_busy       <= 1'b0;
-      sweep_start       <= 1'b0;
-      pick_clock_on     <= 1'b1;
-      subtract_start    <= 1'b0;
-      subtract_clock_on <= 1'b1;
-      output_start      <= 1'b0;
-      history_release   <= 1'b0;
-      estimate_sent     <= 1'b0;
-      update_step       <= '0;
-      update_wait       <= '0;
-      update_waiting    <= 1'b0;
-      rounds_done       <= '0;
-      parity_mismatch   <= 1'b0;
-      main_lag          <= '0;
-      main_estimate     <= '0;
-      main_b            <= '0;
+      phase               <= CLEAR;
+      engine_busy         <= 1'b0;
+      sweep_start         <= 1'b0;
+      pick_clock_on       <= 1'b1;
+      subtract_start      <= 1'b0;
+      subtract_clock_on   <= 1'b1;
+      subtract_clock_on_q <= 1'b1;
+      output_start        <= 1'b0;
+      history_release     <= 1'b0;
+      estimate_sent       <= 1'b0;
+      update_step         <= '0;
+      update_wait         <= '0;
+      update_waiting      <= 1'b0;
     end else begin
-      sweep_start     <= 1'b0;
-      subtract_start  <= 1'b0;
-      output_start    <= 1'b0;
-      history_release <= 1'b0;
-      estimate_sent   <= 1'b0;
+      sweep_start         <= 1'b0;
+      subtract_start      <= 1'b0;
+      output_start        <= 1'b0;
+      history_release     <= 1'b0;
+      estimate_sent       <= 1'b0;
+      subtract_clock_on_q <= subtract_clock_on;
 
       if (subtract_done) begin
         subtract_clock_on <= 1'b0;
@@ -321,23 +325,13 @@ module sweep_seq #(
         CLEAR: begin
           pick_clock_on     <= 1'b0;
           subtract_clock_on <= 1'b0;
-          if (!clear_active) begin
-            clear_active <= 1'b1;
-          end else if (clear_address == 9'd511) begin
-            clear_active <= 1'b0;
-            clear_done   <= 1'b1;
-            phase        <= IDLE;
-          end else begin
-            clear_address <= clear_address + 9'd1;
+          if (clear_active && (clear_address == 9'd511)) begin
+            phase <= IDLE;
           end
         end
 
         IDLE: begin
           if (field_start) begin
-            base          <= field_base;
-            parity        <= field_parity;
-            round         <= 3'd1;
-            round_limit   <= (rounds == 3'd0) ? 3'd1 : ((rounds > 3'd4) ? 3'd4 : rounds);
             engine_busy   <= 1'b1;
             sweep_start   <= 1'b1;
             pick_clock_on <= 1'b1;
@@ -351,13 +345,6 @@ module sweep_seq #(
             update_step    <= '0;
             update_waiting <= 1'b0;
             phase          <= UPDATE;
-            if (round_first) begin
-              main_address <= pick_main_address;
-              main_value   <= pick_main_amplitude;
-              main_sum_b   <= pick_main_b;
-            end else begin
-              main_value <= add_saturated(main_value, pick_main_amplitude);
-            end
             if (more_rounds) begin
               subtract_start    <= 1'b1;
               subtract_clock_on <= 1'b1;
@@ -386,18 +373,12 @@ module sweep_seq #(
             end
           end else if (next_round) begin
             if (more_rounds) begin
-              round         <= round + 3'd1;
               sweep_start   <= 1'b1;
               pick_clock_on <= 1'b1;
               phase         <= SWEEP;
             end else begin
-              rounds_done     <= round;
-              parity_mismatch <= main_sum_b[21] != parity;
-              main_lag        <= {1'b0, main_address} - 10'd64;
-              main_estimate   <= main_value;
-              main_b          <= main_sum_b;
-              output_start    <= 1'b1;
-              phase           <= OUTPUT;
+              output_start <= 1'b1;
+              phase        <= OUTPUT;
             end
           end
         end
@@ -412,6 +393,100 @@ module sweep_seq #(
 
         default: begin
           phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // clear pass counter
+  assign clear_clock_on = (phase == CLEAR);
+
+  clock_gate u_gate_clear (
+    .clk         (clk),
+    .enable      (clear_clock_on),
+    .test_enable (gate_open),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_active  <= 1'b0;
+      clear_address <= '0;
+      clear_done    <= 1'b0;
+    end else if (phase == CLEAR) begin
+      if (!clear_active) begin
+        clear_active <= 1'b1;
+      end else if (clear_address == 9'd511) begin
+        clear_active <= 1'b0;
+        clear_done   <= 1'b1;
+      end else begin
+        clear_address <= clear_address + 9'd1;
+      end
+    end
+  end
+
+  // field, main path and status
+  assign round_clock_on = field_start | pick_done | next_round;
+
+  clock_gate u_gate_round (
+    .clk         (clk),
+    .enable      (round_clock_on),
+    .test_enable (gate_open),
+    .gated_clk   (round_clk)
+  );
+
+  always_ff @(posedge round_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base            <= '0;
+      parity          <= 1'b0;
+      round           <= 3'd1;
+      round_limit     <= 3'd1;
+      main_address    <= '0;
+      main_value      <= '0;
+      main_sum_b      <= '0;
+      rounds_done     <= '0;
+      parity_mismatch <= 1'b0;
+      main_lag        <= '0;
+      main_estimate   <= '0;
+      main_b          <= '0;
+    end else begin
+      case (phase)
+        IDLE: begin
+          if (field_start) begin
+            base        <= field_base;
+            parity      <= field_parity;
+            round       <= 3'd1;
+            round_limit <= (rounds == 3'd0) ? 3'd1 : ((rounds > 3'd4) ? 3'd4 : rounds);
+          end
+        end
+
+        SWEEP: begin
+          if (pick_done) begin
+            if (round_first) begin
+              main_address <= pick_main_address;
+              main_value   <= pick_main_amplitude;
+              main_sum_b   <= pick_main_b;
+            end else begin
+              main_value <= add_saturated(main_value, pick_main_amplitude);
+            end
+          end
+        end
+
+        UPDATE: begin
+          if (!update_waiting && next_round) begin
+            if (more_rounds) begin
+              round <= round + 3'd1;
+            end else begin
+              rounds_done     <= round;
+              parity_mismatch <= main_sum_b[21] != parity;
+              main_lag        <= {1'b0, main_address} - 10'd64;
+              main_estimate   <= main_value;
+              main_b          <= main_sum_b;
+            end
+          end
+        end
+
+        default: begin
         end
       endcase
     end
@@ -486,8 +561,6 @@ module sweep_seq #(
       prof_enable     <= 1'b0;
       prof_write      <= 1'b0;
       prof_address    <= '0;
-      prof_mask       <= '0;
-      prof_write_data <= '0;
       prof_read_grant <= 1'b0;
       readback_sent   <= 1'b0;
       prof_read_valid <= 1'b0;
@@ -495,11 +568,30 @@ module sweep_seq #(
       prof_enable     <= engine_enable || readback_grant;
       prof_write      <= engine_enable && engine_write;
       prof_address    <= engine_enable ? engine_address : prof_read_address;
-      prof_mask       <= engine_mask;
-      prof_write_data <= engine_data;
       prof_read_grant <= readback_grant;
       readback_sent   <= prof_read_grant;
       prof_read_valid <= readback_sent;
+    end
+  end
+
+  // Mask and data are zero in IDLE and OUTPUT. They change in a field, in the
+  // clear pass, or in the first IDLE cycle after it, when prof_enable is high.
+  assign prof_data_clock_on = engine_busy | ~clear_done | prof_enable;
+
+  clock_gate u_gate_prof_data (
+    .clk         (clk),
+    .enable      (prof_data_clock_on),
+    .test_enable (gate_open),
+    .gated_clk   (prof_data_clk)
+  );
+
+  always_ff @(posedge prof_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prof_mask       <= '0;
+      prof_write_data <= '0;
+    end else begin
+      prof_mask       <= engine_mask;
+      prof_write_data <= engine_data;
     end
   end
 
@@ -511,15 +603,30 @@ module sweep_seq #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hist_enable     <= 1'b0;
-      hist_write      <= 1'b0;
-      hist_word       <= '0;
+      hist_enable <= 1'b0;
+      hist_write  <= 1'b0;
+      hist_word   <= '0;
+    end else begin
+      hist_enable <= subtract_clock_on ? subtract_enable : feed_read;
+      hist_write  <= subtract_clock_on && subtract_write;
+      hist_word   <= subtract_clock_on ? subtract_word : feed_word;
+    end
+  end
+
+  // ghost_sub's mask and data change only on its own clock, so the copies
+  // change only in the cycle after one with subtract_clock_on high.
+  clock_gate u_gate_hist_data (
+    .clk         (clk),
+    .enable      (subtract_clock_on_q),
+    .test_enable (gate_open),
+    .gated_clk   (hist_data_clk)
+  );
+
+  always_ff @(posedge hist_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       hist_mask       <= '0;
       hist_write_data <= '0;
     end else begin
-      hist_enable     <= subtract_clock_on ? subtract_enable : feed_read;
-      hist_write      <= subtract_clock_on && subtract_write;
-      hist_word       <= subtract_clock_on ? subtract_word : feed_word;
       hist_mask       <= subtract_mask;
       hist_write_data <= subtract_data;
     end

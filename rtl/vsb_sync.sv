@@ -403,6 +403,7 @@ module vsb_sync #(
   axil_slave u_axil_slave (
     .axi_aclk        (axi_aclk),
     .rst_n           (rst_axi_n),
+    .scan_en         (scan_en),
     .axil_awaddr     (axil_awaddr),
     .axil_awvalid    (axil_awvalid),
     .axil_awready    (axil_awready),
@@ -439,6 +440,7 @@ module vsb_sync #(
   ) u_regs (
     .clk               (clk),
     .rst_n             (rst_clk_n),
+    .scan_en           (scan_en),
     .link_request      (link_request),
     .link_ack          (link_ack),
     .request_tag       (request_tag),
