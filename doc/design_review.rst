@@ -3,7 +3,9 @@ vsb_sync design review
 ======================
 
 The plan was reviewed against the requirements before design work started, and
-again when later cases were raised against it. Each finding below was shown on
+again when later cases were raised against it. The clock gating of release
+1.1 (doc/spec.rst section 9.5) was reviewed before its RTL was written (rows
+C12 to C14). Each finding below was shown on
 a concrete case. The fix is in the specification (doc/spec.rst and
 doc/interface.rst), and the last column names the bench run (``+test=NAME``),
 flow stage or check that covers it.
@@ -26,8 +28,9 @@ R2   medium   The profile's sign came from B at the main    Profile is A alone. 
               lag, which is swept after batch 0 is ranked.  0 by symbol 640, and B(m) confirms it.
 R3   medium   Rounds 2 to 4 find the main path again and    Rounds 2 to 4 rank echoes only and add each     +test=workload
               add it each round (4a after four rounds).     amplitude at its lag.
-R4   medium   Gating capture starves field_sync and the     capture, seg_corr and field_sync are never      +test=acquisition (pre-echo
-              pre-sync history.                             gated.                                          at -60)
+R4   medium   Gating capture starves field_sync and the     capture, seg_corr and field_sync process every  +test=acquisition (pre-echo
+              pre-sync history.                             sample. Their clock gates (release 1.1) remove  at -60)
+                                                            only edges at which a register holds.
 R5   medium   The estimate stream had no frame boundary.    est_data carries last (31), main (30), lag and  every run with an estimate;
                                                             amplitude; main path first, then rising lag.    +test=flywheel
 R6   low      A 12-bit AXI address cannot hold 1,664 + 512  14-bit address.                                 +test=axi_windows
@@ -89,4 +92,32 @@ C10  low      97 input diodes, eight of them on inputs      Diodes only on input
 C11  low      Metal density was never checked.              The kit's density rules ran on the GDS; the     runs/r08
                                                             integration notes require the chip's fill
                                                             over the block within 1.0 um of its metal.
+C12  high     The new gates stay closed during reset, since The test_enable of every new gate is scan_en |  +test=config; sign-off
+              most enables are low then. A reset that is    ~rst_n of its own domain, so each gate is open  gatesim (random starts
+              low from power-up has no falling edge, so     while its reset is asserted (spec 9.5).         and all ones)
+              the gated registers are never cleared: the
+              configuration stays 0 (leak 0 against 4),
+              and +test=config failed with 202,762
+              errors.
+C13  medium   The same closed gates leave registers that    As C12, on every new gate, including groups     sign-off gatesim (random
+              reset to 0 at their power-up values in gate   that reset to 0.                                starts and all ones)
+              simulation from random starts: est_valid
+              high, sync_lock random, lane_feed outside
+              IDLE, updated_q written into the banks.
+C14  low      With est_ready held low the estimate scan     The enables stay as planned, because narrower   +test=workload power
+              stays open, so the gates of est_out,          ones miss edges (prof_mask changes in the
+              lane_feed and the prof data group stay open   first SWEEP and OUTPUT cycles; feed_symbol
+              for up to a field (about 1.2 mW).             follows history reads while lane_feed is
+                                                            idle). Spec 9.5 states that its shares assume
+                                                            est_ready high.
+C15  medium   The clk reset reached the lane array's stage  The flow builds the core reset as a tree:       place and final stage logs
+              registers through 24 load-slew buffers in     clusters of eight by location, four levels,     (Reset depth); sign-off
+              series (4.8 ns at the slow corner, recovery   kept from later repairs. 8 buffers in series    timing (recovery), runs/r13
+              slack +2.88 ns).                              from the bypass mux to the farthest flop.
+C16  low      The kit's density rules ran on the frozen     The rules ran on both levels' GDS of release    runs/r13
+              GDS only, not on the ECO level's.             1.0 and of release 1.1; figures against the
+                                                            fill note of the integration notes.
+C17  low      The release run stood outside the project's   The release ``make signoff`` runs in a clean    runs/r13
+              folder, so its lock check had nothing to      clone placed beside the locked files, and its
+              compare.                                      lock check passes.
 ==== ======== ============================================= =============================================== ============================

@@ -462,7 +462,13 @@ switching activity of the release 1.0 sign-off (runs/r11). The shares of the
 regs reply group and of axil_rdata are estimated from the 519 transfers. The
 saving (mW) is estimated with 4.8 uW for a flop clocked in every cycle of clk
 (2.5 uW on axi_aclk) and 0.15 uW plus 4.8 uW times the share for a gated flop.
-Flop counts are taken from the RTL at LANES 48.
+Flop counts are taken from the RTL at LANES 48. The shares assume that every
+estimate beat is taken when offered (est_ready high, as in the workload run).
+While est_ready is held low the estimate scan stays open, and with it the gates
+of est_out, lane_feed and the prof data group, which then cost up to 1.2 mW
+more until the last beat is taken. Narrower enables for lane_feed and the prof
+data group would miss edges (prof_mask changes in the first SWEEP and OUTPUT
+cycles, and feed_symbol follows the history reads while lane_feed is idle).
 
 ============ ============================== ===== =========== =============================== ============ ====== ======
 Unit         Registers                      Flops Strobe      Gate enable                     Rises in     Share  Saving
@@ -545,8 +551,7 @@ until the gated layout has been signed off.
 Each gated register keeps the update condition of its own always_ff, so a gate
 only removes edges at which the register would have kept its value. The enable
 must be high in every cycle that ends with a change of any register of its
-group, and it may be high in more. The asynchronous resets act on a gated
-register whether its gate is open or not. In the groups of accepted, valid3,
+group, and it may be high in more. In the groups of accepted, valid3,
 valid4, valid5, sample_accepted, acc_read_start | axi_stage_q[2],
 estimate_sent | field_skipped and the two axil_slave groups, every assignment
 sits under the enable or under a condition that contains it. The other groups
@@ -626,8 +631,18 @@ each read. read_issued_q is set by the clk domain's reset, so the gate is open
 during a reset, in which read_data_q loaded A_DOUT in every cycle in release
 1.0. The wrappers get the clk domain's reset and scan_en as new ports.
 
-scan_en drives the test_enable (SCE) pin of every gate, so every gate is open
-while shifting, as in release 1.0. seg_corr, field_sync, capture, lane_feed,
+Every new gate is also open while its own domain's synchronized reset is
+asserted, since its test_enable (SCE) pin is driven by scan_en | ~rst_n (the
+axi_aclk domain's reset for axil_slave). A register with an asynchronous reset
+is cleared by the falling edge of its reset, but a reset that is already low
+when the simulation or the power-up starts has no falling edge, and the
+register is then cleared only at a clock edge. Most new enables are low
+throughout a reset, so without this term a closed gate would keep the
+configuration registers at 0 instead of their reset values and leave the
+registers that reset to 0 at their power-up values. The release 1.0 gates keep
+their own scheme, in which pick_clock_on and subtract_clock_on reset to 1.
+
+scan_en opens every gate while shifting, as in release 1.0. seg_corr, field_sync, capture, lane_feed,
 est_out, regs, axil_slave and both wrappers get scan_en as a new port. The
 gates are latch cells and not part of a chain. The eight new registers join the
 chains, which stay ten chains of at most 1,000 flops. With scan_en low each gate
