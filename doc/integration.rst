@@ -50,9 +50,9 @@ memories for 512 cycles before it accepts samples or AXI transfers.
 4 Test
 ======
 
-Scan shift needs scan_en and test_mode high. test_mode opens every clock gate,
-bypasses both reset synchronizers and holds every SRAM's A_MEN low, so that
-shifting writes no memory. Ten chains of at most 1,000 flops run from
+Scan shift needs scan_en and test_mode high. scan_en opens every clock gate.
+test_mode bypasses both reset synchronizers and holds every SRAM's A_MEN low,
+so that shifting writes no memory. Ten chains of at most 1,000 flops run from
 scan_in[i] to scan_out[i], chains 0 to 8 on clk and chain 9 on axi_aclk.
 
 5 Port timing
