@@ -168,7 +168,7 @@ module axil_slave (
       request_address <= axil_awaddr[13:2];
       request_data    <= axil_wdata[27:0];
       request_strobe  <= axil_wstrb;
-    end else if (state_q == ACCEPT_READ) begin
+    end else begin
       request_tag     <= request_tag + 2'd1;
       request_write   <= 1'b0;
       request_address <= axil_araddr[13:2];
@@ -188,12 +188,10 @@ module axil_slave (
   always_ff @(posedge read_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       axil_rdata <= '0;
-    end else if (state_q == WAIT_REPLY) begin
-      if (!core_ready) begin
-        axil_rdata <= '0;
-      end else if (reply_match) begin
-        axil_rdata <= reply_data;
-      end
+    end else if (!core_ready) begin
+      axil_rdata <= '0;
+    end else if (reply_match) begin
+      axil_rdata <= reply_data;
     end
   end
 

@@ -87,7 +87,7 @@ module field_sync (
     if (!rst_n) begin
       threshold_q  <= '0;
       max_misses_q <= '0;
-    end else if (sample_accepted) begin
+    end else begin
       threshold_q  <= field_threshold;
       max_misses_q <= max_misses;
     end
@@ -138,7 +138,7 @@ module field_sync (
   logic       end63_3;
 
   // symbol clock
-  assign symbol_clock_on = symbol_strobe & symbol_on_time;
+  assign symbol_clock_on = new_symbol;
 
   clock_gate u_gate_symbol (
     .clk         (clk),
@@ -153,20 +153,16 @@ module field_sync (
       sum511_q     <= '0;
       sum63_q      <= '0;
     end else begin
-      if (symbol_strobe & symbol_on_time) begin
-        last_index_q <= symbol_index;
+      last_index_q <= symbol_index;
+      if (in511) begin
+        sum511_q <= base511 + 19'(term511);
+      end else begin
+        sum511_q <= base511;
       end
-      if (new_symbol) begin
-        if (in511) begin
-          sum511_q <= base511 + 19'(term511);
-        end else begin
-          sum511_q <= base511;
-        end
-        if (in63) begin
-          sum63_q <= base63 + 16'(term63);
-        end else begin
-          sum63_q <= base63;
-        end
+      if (in63) begin
+        sum63_q <= base63 + 16'(term63);
+      end else begin
+        sum63_q <= base63;
       end
     end
   end

@@ -108,7 +108,7 @@ module seg_corr (
       ted_shift_q     <= '0;
       lock_count_q    <= '0;
       seg_threshold_q <= '0;
-    end else if (accepted) begin
+    end else begin
       if (phase_q == LAST_PHASE) begin
         phase_q <= '0;
       end else begin
@@ -220,7 +220,7 @@ module seg_corr (
     if (!rst_n) begin
       leaked_q  <= '0;
       pattern_q <= '0;
-    end else if (valid3) begin
+    end else begin
       leaked_q  <= leaked;
       pattern_q <= pattern_sum;
     end
@@ -264,7 +264,7 @@ module seg_corr (
       updated_q       <= '0;
       updated_prev1_q <= '0;
       updated_prev2_q <= '0;
-    end else if (valid4) begin
+    end else begin
       updated_q       <= updated;
       updated_prev1_q <= updated_q;
       updated_prev2_q <= updated_prev1_q;
@@ -358,7 +358,7 @@ module seg_corr (
       peak_value        <= '0;
       lock_counter_q    <= '0;
       seg_lock_q        <= 1'b0;
-    end else if (valid5) begin
+    end else begin
       if (sample_phase_q == '0) begin
         candidate_value_q <= updated_q;
         candidate_phase_q <= '0;

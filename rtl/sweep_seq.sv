@@ -413,7 +413,7 @@ module sweep_seq #(
       clear_active  <= 1'b0;
       clear_address <= '0;
       clear_done    <= 1'b0;
-    end else if (phase == CLEAR) begin
+    end else begin
       if (!clear_active) begin
         clear_active <= 1'b1;
       end else if (clear_address == 9'd511) begin
@@ -426,7 +426,10 @@ module sweep_seq #(
   end
 
   // field, main path and status
-  assign round_clock_on = field_start | pick_done | next_round;
+  // Each event is taken only in its own phase, so the gate passes exactly the
+  // edges at which the group loads
+  assign round_clock_on = ((phase == IDLE) & field_start) | ((phase == SWEEP) & pick_done) |
+                          (!update_waiting & next_round);
 
   clock_gate u_gate_round (
     .clk         (clk),
@@ -449,46 +452,27 @@ module sweep_seq #(
       main_lag        <= '0;
       main_estimate   <= '0;
       main_b          <= '0;
+    end else if (phase == IDLE) begin
+      base        <= field_base;
+      parity      <= field_parity;
+      round       <= 3'd1;
+      round_limit <= (rounds == 3'd0) ? 3'd1 : ((rounds > 3'd4) ? 3'd4 : rounds);
+    end else if (phase == SWEEP) begin
+      if (round_first) begin
+        main_address <= pick_main_address;
+        main_value   <= pick_main_amplitude;
+        main_sum_b   <= pick_main_b;
+      end else begin
+        main_value <= add_saturated(main_value, pick_main_amplitude);
+      end
+    end else if (more_rounds) begin
+      round <= round + 3'd1;
     end else begin
-      case (phase)
-        IDLE: begin
-          if (field_start) begin
-            base        <= field_base;
-            parity      <= field_parity;
-            round       <= 3'd1;
-            round_limit <= (rounds == 3'd0) ? 3'd1 : ((rounds > 3'd4) ? 3'd4 : rounds);
-          end
-        end
-
-        SWEEP: begin
-          if (pick_done) begin
-            if (round_first) begin
-              main_address <= pick_main_address;
-              main_value   <= pick_main_amplitude;
-              main_sum_b   <= pick_main_b;
-            end else begin
-              main_value <= add_saturated(main_value, pick_main_amplitude);
-            end
-          end
-        end
-
-        UPDATE: begin
-          if (!update_waiting && next_round) begin
-            if (more_rounds) begin
-              round <= round + 3'd1;
-            end else begin
-              rounds_done     <= round;
-              parity_mismatch <= main_sum_b[21] != parity;
-              main_lag        <= {1'b0, main_address} - 10'd64;
-              main_estimate   <= main_value;
-              main_b          <= main_sum_b;
-            end
-          end
-        end
-
-        default: begin
-        end
-      endcase
+      rounds_done     <= round;
+      parity_mismatch <= main_sum_b[21] != parity;
+      main_lag        <= {1'b0, main_address} - 10'd64;
+      main_estimate   <= main_value;
+      main_b          <= main_sum_b;
     end
   end
 
