@@ -59,7 +59,7 @@ define stamp
 endef
 
 SYNTH_INPUTS        = $(DESIGN_JSON) $(RTL_FILES) $(SYNTHESIS_SCRIPT) $(FUNC_SDC) $(SDC_ARRIVAL) $(SLOW_LIBS)
-FLOORPLAN_INPUTS    = $(STAMPS)/synth flow/setup.tcl flow/floorplan.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS    = $(STAMPS)/synth flow/setup.tcl flow/floorplan.tcl flow/pins.tcl doc/pin_order.csv \
                       flow/scan_insert.tcl flow/pdn.tcl $(FUNC_SDC)
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(FUNC_SDC)
 PLACE_INPUTS        = $(STAMPS)/global_place flow/setup.tcl flow/place.tcl flow/reset_tree.tcl flow/report.tcl $(FUNC_SDC)

@@ -86,8 +86,17 @@ puts $sram_table [format "%-22s %-22s %6s %6s %6s %6s" macro net slow lead fast 
 foreach inst $sram_clocks {
     set read_bit [$inst findITerm A_DOUT\[0\]]
     set register ""
-    foreach iterm [[$read_bit getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "D"} { set register [$iterm getInst] }
+    set nets [list [$read_bit getNet]]
+    while {$register eq "" && [llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D"} { set register $cell }
+            if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+                lappend nets [[$cell findITerm X] getNet]
+            }
+        }
     }
     if {$register eq ""} { error "clock: no register takes [$inst getName]/A_DOUT\[0\]" }
 

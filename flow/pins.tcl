@@ -2,6 +2,27 @@
 # pins.tcl  Pin sides, clear of the macros along each edge
 # ============================================================================
 
+# Once the block is frozen its pins stand where doc/pin_order.csv puts them,
+# so that a later netlist cannot move them. The sides and spans below placed
+# them at the first freeze and serve a block without that file.
+set pin_order_file doc/pin_order.csv
+if {[file exists $pin_order_file]} {
+    set placed 0
+    set file [open $pin_order_file]
+    foreach line [split [read $file] \n] {
+        if {$line eq "" || [string match #* $line] || [string match edge,* $line]} continue
+        lassign [split $line ,] edge order name direction layer x y
+        set size [expr {$layer eq $pin_layer_vertical ? {0.2 0.72} : {0.72 0.2}}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+        incr placed
+    }
+    close $file
+    set ports [llength [lsearch -all -inline -not [lmap port [get_ports *] {get_full_name $port}] {V[DS][DS]}]]
+    if {$placed != $ports} { error "pins: $pin_order_file places $placed of $ports ports" }
+    puts "Pins: $placed placed from $pin_order_file"
+    return
+}
+
 set die    [$block getDieArea]
 set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]

@@ -2,7 +2,8 @@
 # ============================================================================
 # pin_order.py  Pin order of the block, by edge, from a DEF
 # ============================================================================
-"""Writes the signal pins of a placed or routed DEF as CSV, edge by edge.
+"""Writes the signal pins of a placed or routed DEF as CSV, edge by edge,
+whether placed or fixed.
 
 West and east pins are listed from south to north, north and south pins from
 west to east. The script fails on a DEF without a die area or pins, and on a
@@ -34,7 +35,7 @@ def read_pins(path):
         name = entry.split()[0]
         direction = re.search(r"DIRECTION (\w+)", entry).group(1).lower()
         layer = re.search(r"LAYER (\w+)", entry).group(1)
-        placed = re.search(r"PLACED \(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        placed = re.search(r"(?:PLACED|FIXED) \(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         if not placed:
             sys.exit(f"pin_order: pin {name} is not placed")
         x, y = (int(value) for value in placed.groups())

@@ -48,6 +48,11 @@ def read_instances(path):
     return rows
 
 
+def read_netlist_instances(path):
+    text = open(path).read()
+    return {match.group(1) for match in re.finditer(r"^\s*(?:sg13g2|RM_IHPSG13)\w*\s+\\?(\S+)\s*\(", text, re.M)}
+
+
 def read_gate_outputs(path):
     text = open(path).read()
     outputs = {}
@@ -84,6 +89,7 @@ def main():
     try:
         rows = read_instances(args.instances)
         gate_outputs = read_gate_outputs(args.netlist)
+        instances = read_netlist_instances(args.netlist)
         report = json.load(open(args.report))
         figures = report.get("figures", {})
         for key in ["power_mw"] + [f"{group}_power_mw" for group in GROUPS]:
@@ -94,6 +100,9 @@ def main():
         total = 0.0
         for name, cell, watts in rows:
             total += watts
+            counted = FLOP_CELL.match(cell) or GATE_CELL.match(cell) or name.startswith("clkbuf_")
+            if counted and name not in instances:
+                raise InputError(f"{name} is not in {args.netlist}: the netlist is not the power run's")
             if FLOP_CELL.match(cell):
                 unit = flop_unit(name)
                 units[unit]["flops"] += 1

@@ -12,13 +12,14 @@ POWER_CASE_RUN     = $(POWER_UNITS) --report $(POWER_CASES)/report.json --netlis
 .PHONY: power-units power-units-case power-windows power-windows-case
 
 # Groups and units of a sign-off run's power (POWER_RUN names its folder)
-power-units:
+power-units: $(POWER_NETLIST)
 	@mkdir -p $(POWER_DIR)
 	$(POWER_UNITS) --instances $(POWER_RUN)/power/instances.tsv --report $(POWER_RUN)/report.json \
 	    --netlist $(POWER_NETLIST) --title "$(POWER_RUN)" | tee $(POWER_DIR)/units.txt
 	@grep -q '^POWER UNITS PASS' $(POWER_DIR)/units.txt
 
-# A buffer on a net that no gate drives and a short row must fail
+# A buffer on a net that no gate drives, a short row and an instance that
+# the netlist lacks must fail
 power-units-case:
 	@mkdir -p $(POWER_DIR)
 	@$(POWER_CASE_RUN) $(POWER_CASES)/good.tsv | grep '^POWER UNITS PASS'
@@ -26,6 +27,8 @@ power-units-case:
 	@grep 'neither a free clock nor a gate output' $(POWER_DIR)/unknown_root.log
 	@! $(POWER_CASE_RUN) $(POWER_CASES)/short_row.tsv > $(POWER_DIR)/short_row.log || { echo "power-units-case: a bad case passed"; exit 1; }
 	@grep '5 fields, not 6' $(POWER_DIR)/short_row.log
+	@! $(POWER_CASE_RUN) $(POWER_CASES)/other_netlist.tsv > $(POWER_DIR)/other_netlist.log || { echo "power-units-case: a bad case passed"; exit 1; }
+	@grep 'the netlist is not the power run' $(POWER_DIR)/other_netlist.log
 
 # ----------------------------------------------------------------------------
 # Power windows of the workload
