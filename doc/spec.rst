@@ -488,7 +488,7 @@ seg_corr     bank_address (four banks)      36    sample,     clear_active | acc
 seg_corr     axi_phase_q, acc_read_data     27    AXI read    acc_read_start | axi_stage_q[2] request,     < 0.1% 0.13
                                                                                               return
 field_sync   threshold_q, max_misses_q      24    sample      sample_accepted                 cycle 0      18.1%  0.09
-field_sync   last_index_q, sum511_q,        45    symbol      symbol_strobe & symbol_on_time  cycle 2      9.1%   0.19
+field_sync   last_index_q, sum511_q,        45    symbol      new_symbol                      cycle 2      9.1%   0.19
              sum63_q
 field_sync   locked_q, segment_q,           18    segment     lost3 | start3 | end511_3 |     cycle 3      10.3%  0.08
              misses_q, detected_q,                            end63_3
@@ -501,8 +501,9 @@ capture      stop_index_q, field_rounds,    63    field       field_detect      
              field_mode_symbols
 sweep_seq    clear_address, clear_active,   11    clear pass  phase == CLEAR                  reset        0.3%   0.05
              clear_done
-sweep_seq    base, parity, round,           117   sweep       field_start | pick_done |       its event    < 0.1% 0.54
-             round_limit, main_address,                       next_round
+sweep_seq    base, parity, round,           117   sweep       field_start in IDLE |           its event    < 0.1% 0.54
+             round_limit, main_address,                       pick_done in SWEEP |
+                                                              next_round & ~update_waiting
              main_value, main_sum_b,
              rounds_done, parity_mismatch,
              main_lag, main_estimate,
@@ -548,14 +549,16 @@ goal of 15.5 mW, and is expected at about 13.8 mW. The part of the clock tree's
 5.3 mW that the new gates stop is not counted. All these figures are estimates
 until the gated layout has been signed off.
 
-Each gated register keeps the update condition of its own always_ff, so a gate
-only removes edges at which the register would have kept its value. The enable
-must be high in every cycle that ends with a change of any register of its
-group, and it may be high in more. In the groups of accepted, valid3,
-valid4, valid5, sample_accepted, acc_read_start | axi_stage_q[2],
-estimate_sent | field_skipped and the two axil_slave groups, every assignment
-sits under the enable or under a condition that contains it. The other groups
-are covered as follows.
+A gate only removes edges at which its registers would have kept their values.
+Its enable must be high in every cycle that ends with a change of any register
+of its group, and it may be high in more. Where the enable is exactly the
+condition under which the whole group loads (accepted, valid3, valid4, valid5,
+sample_accepted, new_symbol, phase == CLEAR, the round group's three events and
+the two axil_slave groups), the group's block loads on every edge that its gate
+passes and has no condition of its own, so that the block keeps no branch that
+no cycle can take. In every other group each register keeps the update
+condition of its own always_ff, and the enable is a superset of these
+conditions, as follows.
 
 - seg_corr bank_address: a bank address loads only for the clear pass
   (clear_active), a sample read (accepted), a sample write (valid4) or a
@@ -565,8 +568,9 @@ are covered as follows.
   lock_counter_q and seg_lock_q change only at the window end, so valid5 is a
   superset for them. A gate of their own would need a new window-end flag and
   would save about 0.02 mW more.
-- field_sync: last_index_q loads under symbol_strobe & symbol_on_time, and both
-  sums under new_symbol, which contains it. Every assignment of the flywheel
+- field_sync: last_index_q and both sums load under new_symbol, a new symbol
+  index, since reloading last_index_q with an unchanged index changes nothing.
+  Every assignment of the flywheel
   group (including sync_lock and sync_parity) sits under lost3, start3,
   end511_3 or end63_3.
 - capture: the ring registers load under write_symbol, which is symbol_on_time
@@ -575,9 +579,11 @@ are covered as follows.
   detect_free, which contains field_detect.
 - sweep_seq: the clear registers are assigned only in the CLEAR phase,
   clear_done at the edge that leaves it. In the round group, base, parity and
-  round_limit load under field_start, main_address, main_value and main_sum_b
-  under pick_done, round under field_start or next_round, and the status
-  registers (rounds_done to main_b) under next_round.
+  round_limit load under field_start in IDLE, main_address, main_value and
+  main_sum_b under pick_done in SWEEP, round under either of field_start in
+  IDLE or next_round, and the status registers (rounds_done to main_b) under
+  next_round when the update is not waiting. The three events fall in three
+  different phases, so the group's block tells them apart by phase alone.
 - sweep_seq prof_mask and prof_write_data load engine_mask and engine_data in
   every cycle. Both are zero in the IDLE and OUTPUT phases, so the registers can
   change only in a cycle of the CLEAR phase (clear_done low), of a field
