@@ -9,7 +9,7 @@ POWER_CASES        = tests/cases/power_units
 POWER_UNITS        = python3 scripts/power_units.py
 POWER_CASE_RUN     = $(POWER_UNITS) --report $(POWER_CASES)/report.json --netlist $(POWER_CASES)/netlist.v --instances
 
-.PHONY: power-units power-units-case power-windows power-windows-case
+.PHONY: power-units power-units-case power-windows power-windows-case clock-levels
 
 # Groups and units of a sign-off run's power (POWER_RUN names its folder)
 power-units: $(POWER_NETLIST)
@@ -60,3 +60,14 @@ power-windows: $(WINDOWS_BENCH)
 power-windows-case: $(WINDOWS_BENCH)
 	$(WINDOWS_BENCH) +verilator+seed+1 +test=clk_reset +period_ns=8.445 > $(POWER_DIR)/windows_case.log 2>&1 || true
 	@grep '^WINDOWS FAIL' $(POWER_DIR)/windows_case.log
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Gates, buffers and cells in series to each sink of both clock trees
+CLOCK_DB          ?= $(BUILD)/final.odb
+clock-levels: $(CLOCK_DB)
+	@mkdir -p $(POWER_DIR)
+	$(call run_logged,CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(POWER_DIR)/clock_levels.txt $(ROUTER_RUN) flow/clock_levels.tcl,clock_levels)
+	@cat $(POWER_DIR)/clock_levels.txt
