@@ -99,6 +99,30 @@ crossing. That gives 264 VDD and 270 VSS feed points, which
 sparser feed raises the drop, which must then be checked again at the chip
 level, where the drops of both levels add.
 
+The block's power at the typical corner (1.20 V, 25 C) is given in the
+following table, from sign-off's power check on the routed netlist with
+extracted parasitics. The workload is the testbench's sustained run
+(test=workload, 1.5 ms with one field processed), the sweep window runs from
+the field strobe to the estimate's last beat, and tracking is the locked,
+idle engine after it. A field of 313 segments lasts 2,864,576 clk cycles, of
+which the sweep takes 1.4%, so the field average, which is the figure for the
+chip's power budget, lies close to the tracking figure.
+
+===================== ================ ================ ================
+Figure                Release 1.0      Release 1.1      Release 1.1 ECO
+===================== ================ ================ ================
+Whole workload        19.35 mW         POWER_FROZEN     POWER_ECO
+Sweep window          40.08 mW         33.09 mW         33.68 mW
+Tracking              12.82 mW         4.93 mW          5.04 mW
+Field average         13.20 mW         5.33 mW          5.44 mW
+===================== ================ ================ ================
+
+Clock gates stop every register group while it holds its value (spec 9.5),
+so the block's power follows its activity. Power rises while est_ready is held
+low during the estimate output, by up to 1.2 mW, because the output scan then
+stays clocked. Leakage is under 0.01 mW. The release 1.0 figures come from
+runs/r12 and the release 1.1 figures from RUNREF.
+
 8 Hold at the inputs
 ====================
 

@@ -31,6 +31,8 @@ r10   c16ea9b   ECO sign-off (1) +1.030   0.000    +0.044   n/a        0     722
 r11   129adab   sign-off         +1.207   0.000    +0.058   0          0     683,866   r11_release.rst
 r11   129adab   ECO sign-off     +1.030   0.000    +0.044   n/a        0     722,412   r11_release.rst
 r12   129adab   power windows    n/a      n/a      n/a      n/a        n/a   683,866   r12_power_release_1_0.rst
+r13   133dc09   sign-off (2)     +1.550   0.000    +0.072   0          0     683,303   r13_clock_gating.rst
+r13   133dc09   ECO routed       +1.200   0.000    +0.083   n/a        0     720,769   r13_clock_gating.rst
 ===== ========= ================ ======== ======== ======== ========== ===== ========= ===============================
 
 Hold is the worst of the slow and fast corners. The mutant runs of the
@@ -38,4 +40,6 @@ testbench are recorded in r03_mutants.rst. Rows marked (1) come from sign-off
 runs with ``--only`` (timing and routing checks), not from a whole run. The
 ECO rows of r07 start from the frozen level of r06, those of r10 from the
 frozen level rebuilt on the fixed RTL; the ECO's incremental route prints no
-final overflow figure.
+final overflow figure. The row marked (2) is a whole run in the checkout whose
+only failed check was the record of release 1.0's figures, which the gated
+design no longer matches.
