@@ -111,7 +111,7 @@ chip's power budget, lies close to the tracking figure.
 ===================== ================ ================ ================
 Figure                Release 1.0      Release 1.1      Release 1.1 ECO
 ===================== ================ ================ ================
-Whole workload        19.35 mW         POWER_FROZEN     POWER_ECO
+Whole workload        19.35 mW         11.67 mW         11.87 mW
 Sweep window          40.08 mW         33.09 mW         33.68 mW
 Tracking              12.82 mW         4.93 mW          5.04 mW
 Field average         13.20 mW         5.33 mW          5.44 mW
@@ -121,7 +121,7 @@ Clock gates stop every register group while it holds its value (spec 9.5),
 so the block's power follows its activity. Power rises while est_ready is held
 low during the estimate output, by up to 1.2 mW, because the output scan then
 stays clocked. Leakage is under 0.01 mW. The release 1.0 figures come from
-runs/r12 and the release 1.1 figures from RUNREF.
+runs/r12 and the release 1.1 figures from runs/r13.
 
 8 Hold at the inputs
 ====================
