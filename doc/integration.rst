@@ -204,7 +204,10 @@ metal gives every window at least 30% on Metal1 to Metal5, while the kit
 filler's default distances (1.5 um on Metal1 and Metal2, 2.0 um above) leave
 windows in the middle of the block below 25% on Metal2, Metal3 and Metal4.
 The chip's fill must therefore keep a distance of 1.0 um or less from the
-block's metal on Metal1 to Metal4.
+block's metal on Metal1 to Metal4. The rules ran again on the GDS of both levels of
+releases 1.0 and 1.1 (runs/r13), with global densities within 0.5% of those
+above and the same 12 minimum rules unmet, and fill at 1.0 um gives every
+window of either level at least 29%.
 
 The SRAMs need no fill, because their own Metal1 to Metal4 are 37% to 48%
 dense. They have no Metal5, so Metal5 fill may cover them. Fill adds

@@ -173,7 +173,38 @@ slow corner and +0.083 ns of hold at the fast corner in functional mode, and
 0.20 mW above the frozen level's, mostly in the replacement cells and the
 updated wire capacitance.
 
-7 Not checked
+7 Metal density
+===============
+
+The kit's density rules (``run_drc.py --density_only``, as in runs/r08) ran
+on the GDS of both levels of release 1.0 (runs/r11's build) and of release
+1.1 (this build, whose layout equals the release run's). Each run took about
+10 minutes. All four failed on the same 12 minimum rules as in r08 (AFil.g,
+M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c and TM2.c), as a block without fill
+must, and broke no maximum. The global densities are given in the following
+table (%).
+
+========== ========== ========== ========== ==========
+Layer      1.0        1.0 ECO    1.1        1.1 ECO
+========== ========== ========== ========== ==========
+Activ      33.24      33.25      33.31      33.31
+GatPoly    23.51      22.93      23.57      23.00
+Metal1     27.20      27.70      27.20      27.69
+Metal2     13.04      13.32      13.12      13.46
+Metal3     15.35      15.66      15.06      15.38
+Metal4     12.82      12.83      12.98      12.93
+Metal5     5.54       5.59       5.70       5.69
+TopMetal1  7.95       7.95       7.95       7.95
+========== ========== ========== ========== ==========
+
+``scripts/fill_room.py`` at a fill distance of 1.0 um, as in the fill note of
+the integration notes (section 10), gave at least 29.1% in every 800 um window
+of Metal1 to Metal5 on both ECO levels and on the 1.1 frozen level (lowest
+Metal2, 29.12% on the 1.1 ECO level), above the windows' 25% minimum, as
+for the frozen level of release 1.0 in r08. The fill note therefore holds for
+both levels.
+
+8 Not checked
 =============
 
 The ECO level's whole sign-off ran only in the release run (runs/r14), not
