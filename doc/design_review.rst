@@ -117,7 +117,7 @@ C15  medium   The clk reset reached the lane array's stage  The flow builds the 
 C16  low      The kit's density rules ran on the frozen     The rules ran on both levels' GDS of release    runs/r13
               GDS only, not on the ECO level's.             1.0 and of release 1.1; figures against the
                                                             fill note of the integration notes.
-C17  low      The release run stood outside the project's   The release ``make signoff`` runs in a clean    runs/r13
+C17  low      The release run stood outside the project's   The release ``make signoff`` runs in a clean    runs/r14
               folder, so its lock check had nothing to      clone placed beside the locked files, and its
               compare.                                      lock check passes.
 ==== ======== ============================================= =============================================== ============================

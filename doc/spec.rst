@@ -546,8 +546,10 @@ The new gates save about 5.70 mW. The 29 new gates and the eight new registers
 cycle and are taken at 4.8 uW each, 0.18 mW in all, so the net saving is about
 5.52 mW. The workload's 19.35 mW (runs/r11) must fall by 3.85 mW to reach the
 goal of 15.5 mW, and is expected at about 13.8 mW. The part of the clock tree's
-5.3 mW that the new gates stop is not counted. All these figures are estimates
-until the gated layout has been signed off.
+5.3 mW that the new gates stop is not counted. On the gated layout the
+workload takes 11.67 mW at vsb_sync and 11.87 mW at vsb_sync_eco (runs/r13),
+below the estimate, because the gates also stop 242 of the free tree's 345
+buffers, whose power fell from 3.72 to 1.61 mW.
 
 A gate only removes edges at which its registers would have kept their values.
 Its enable must be high in every cycle that ends with a change of any register
