@@ -773,12 +773,12 @@ same core to 52.9% at the floorplan.
 12 Measured figures
 ===================
 
-The RTL is frozen. It was last changed for the standard's field-sync
-sequences (design review C6 and C7), and a later change needs a reason from a
-report, a review finding or a failing test. The figures of both levels are
-given in the following table, from the whole sign-off of each level in one
-``make signoff`` from a clean checkout (runs/r11) unless another source is
-named.
+The RTL is frozen. It was last changed for the clock gating of release 1.1
+(section 9.5, design review C12 to C14), and a later change needs a reason
+from a report, a review finding or a failing test. The figures of both levels
+are given in the following table, from the whole sign-off of each level in one
+``make signoff`` from a clean checkout of release 1.1 (runs/r14) unless
+another source is named.
 
 =================================== ================= ================= ==========================
 Figure                              vsb_sync          vsb_sync_eco      Source
@@ -788,13 +788,14 @@ estimate latency, four rounds       47,196 cycles     same RTL          bench +t
 estimate latency, one round         29,576 cycles     same RTL          bench +test=main_path
 estimate latency at LANES 64, 96    39,575, 34,887    same RTL          make lanes-check
 timing error latency                6 cycles          same RTL          every bench run (limit 9)
-worst setup slack, slow corner      +1.207 ns         +1.030 ns         sign-off
-worst hold slack, fast corner       +0.058 ns         +0.044 ns         sign-off
-synthesized cells                   31,791            30,359            sign-off (limit 46,500)
-placed cells without fill           37,715            43,090            sign-off
-standard-cell area                  683,866 um2       722,412 um2       sign-off
-power on the workload               19.3 mW           19.6 mW           sign-off
-static IR drop                      0.042%            0.043%            sign-off
+worst setup slack, slow corner      +1.550 ns         +1.293 ns         sign-off
+worst hold slack, fast corner       +0.072 ns         +0.078 ns         sign-off
+synthesized cells                   31,303            29,953            sign-off (limit 46,500)
+placed cells without fill           36,456            41,749            sign-off
+standard-cell area                  683,303 um2       720,769 um2       sign-off
+power on the workload               11.7 mW           11.9 mW           sign-off (goals 15.5, 15.7)
+power averaged over a field         5.33 mW           5.44 mW           runs/r13 (windows)
+static IR drop                      0.028%            0.031%            sign-off
 core                                1,664.64 x        the same          section 11.1
                                     1,190.70 um
 =================================== ================= ================= ==========================

@@ -33,6 +33,8 @@ r11   129adab   ECO sign-off     +1.030   0.000    +0.044   n/a        0     722
 r12   129adab   power windows    n/a      n/a      n/a      n/a        n/a   683,866   r12_power_release_1_0.rst
 r13   133dc09   sign-off (2)     +1.550   0.000    +0.072   0          0     683,303   r13_clock_gating.rst
 r13   133dc09   ECO routed       +1.200   0.000    +0.083   n/a        0     720,769   r13_clock_gating.rst
+r14   672b978   sign-off         +1.550   0.000    +0.072   0          0     683,303   r14_release.rst
+r14   672b978   ECO sign-off     +1.293   0.000    +0.078   n/a        0     720,769   r14_release.rst
 ===== ========= ================ ======== ======== ======== ========== ===== ========= ===============================
 
 Hold is the worst of the slow and fast corners. The mutant runs of the

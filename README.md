@@ -6,7 +6,8 @@ interpolator, returns a 12-bit timing error per segment, gives segment and
 field strobes, field parity and lock to the equalizer, and once per field sends
 a channel estimate (main path and up to sixteen echoes) as a valid/ready
 stream. It is one flat block on IHP SG13G2 at 118.4 MHz with 48 correlator
-lanes, about 32,000 cells and seven SRAM macros, configured over AXI4-Lite.
+lanes, about 31,000 cells and seven SRAM macros, configured over AXI4-Lite,
+and takes 11.7 mW on its workload and 5.3 mW averaged over a field.
 It exists at two levels: the frozen level (vsb_sync) on the kit as installed,
 and the kit-update ECO level (vsb_sync_eco), the same routed layout after the
 foundry's late update.
@@ -20,54 +21,59 @@ looks the same (`doc/layout.png`).
 
 ## Status
 
-Both levels are signed off. One `make signoff` from a clean checkout of
-commit 129adab, which is release 1.0, rebuilt both levels from the RTL to
-GDS, took the kit update and the ECO, passed every own check and gave
-SIGNOFF PASS for vsb_sync (28 checks passed) and for vsb_sync_eco (29 checks
-passed) in 93 minutes (runs/r11). The lock check had nothing to compare in
-that clean checkout, which stands outside the project's folder; in the
-checkout itself `signoff lock` passes and the lock check passed in the whole
-run of runs/r09. Later commits change only documents, run records, the
-size of the layout pictures and the grouping of `make handoff`, which now
-builds both levels' views. The RTL was last changed for the standard's
-field-sync sequences (commit 7b1c190).
+Release 1.1 (commit 672b978) is signed off at both levels. It recovers power
+by clock gating and changes no function: every register group that holds its
+value in most cycles is clocked through its own gate (29 new gates, doc/spec.rst
+section 9.5), and the core reset is distributed as a buffered tree. One `make
+signoff` on a clean clone of that commit, placed beside the locked files so
+that the lock check ran, rebuilt both levels from the RTL to GDS, took the kit
+update and the ECO, passed every own check and gave SIGNOFF PASS for vsb_sync
+(29 checks passed) and for vsb_sync_eco (30 checks passed) in
+108 minutes (runs/r14). Later commits change only documents and run
+records. Release 1.0 (commit 129adab) still builds with `make signoff` at that
+commit.
 
 The targets against the measured figures of both levels are given in the
 following table. Slack is in ns, at the slow corner (1.08 V, 125 C) for setup
 and at the fast corner for hold, with 5% OCV and the specification's
 uncertainties. The ECO level is timed with the updated kit's Liberty and
-capacitance.
+capacitance. Power is sign-off's, at the typical corner on the testbench's
+workload run.
 
 | Target | Limit | vsb_sync (frozen) | vsb_sync_eco (updated kit) |
 |---|---|---|---|
-| Setup, clk 8.445 ns, slow corner | no negative slack | +1.207 | +1.030 |
-| Hold, fast corner | no negative slack | +0.058 | +0.044 |
-| Scan shift at 25 MHz (setup, hold) | no negative slack | +10.892, +0.075 | +9.528, +0.044 |
+| Power on the workload (release 1.0: 19.35 and 19.63 mW) | at most 15.5 and 15.7 mW | 11.67 mW | 11.87 mW |
+| Setup, clk 8.445 ns, slow corner | no negative slack | +1.550 | +1.293 |
+| Hold, fast corner | no negative slack | +0.072 | +0.078 |
+| Scan shift at 25 MHz (setup, hold) | no negative slack | +13.967, +0.085 | +11.224, +0.079 |
 | Port budgets (65%, 50%, 45%, 40%) and skew | the specification's | met (sdc, slack, clocks pass) | met (sdc, slack, clocks pass) |
 | Estimate latency | 54,900 cycles | 47,196 cycles | 47,196 cycles (same RTL) |
 | Timing error latency | 9 cycles | 6 cycles | 6 cycles (same RTL) |
-| Cells | about 31,000 (synthesis at most 46,500) | 31,791 synthesized | 30,359 synthesized at the updated kit |
-| Starting utilization | 53% | 52.9% at floorplan, 55.7% routed | 57.7% routed |
+| Cells | about 31,000 (synthesis at most 46,500) | 31,303 synthesized | 29,953 synthesized at the updated kit |
+| Starting utilization | 53% | 52.8% at floorplan | the same floorplan |
 | Outline | 1.4:1, die at most 2,026,000 um2 | core 1,664.64 x 1,190.70 um, die 2,025,778 um2 | the same (frozen check) |
-| Static IR drop | 3% per rail | 0.042% at 19.3 mW | 0.043% at 19.6 mW |
+| Pins | as frozen in doc/pin_order.csv | placed from it, written again unchanged | as frozen (frozen check) |
+| Static IR drop | 3% per rail | 0.028% at 11.7 mW | 0.031% at 11.87 mW |
 | DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| Scan | chains of at most 1,000 flops | 10 chains, longest 650, shifted through | the same chains, shifted through |
+| Scan | chains of at most 1,000 flops | 10 chains, shifted through | the same chains, shifted through |
 | No control output unknown after reset | four-state run | none unknown (RTL, routed netlist) | none unknown (routed netlist) |
-| Banned cells | none in the ECO, clock and hold buffers included | 4,960 before the ECO | 0 of 43,090 placed cells (4,960 replaced) |
-| ECO changes beyond banned cells | at most 5% of placed instances | | 0.31% (117 of 37,722: 78 added, 39 resized) |
-| Macros and pins | kept by the ECO | | 7 macros, ports, pins, pin order and outline as frozen |
+| Banned cells | none in the ECO, clock and hold buffers included | 4,725 before the ECO | 0 (4,725 replaced) |
+| ECO changes beyond banned cells | at most 5% of placed instances | | 0.95% (346 of 36,463: 236 added, 110 resized) |
+| Macros | kept by the ECO | | 7 macros as frozen |
 
-Coverage is 97.5% of lines and 95.2% of branches, and the mutants caught are 26
-of 30 (bar 26) and 20 of 20 in control logic, on the shared RTL. Every figure
-comes from one `make signoff` from a clean checkout of commit 129adab
-(runs/r11): the sign-off command's whole run of each level (with `--record`,
-runs/signoff.csv) and the own checks that it runs.
+Coverage is 97.7% of lines and 95.6% of branches (release 1.0: 97.5% and
+95.2%), and the mutants caught are 27 of 30 (bar 26) and 20 of 20 in control
+logic. On a 313-segment field, where the sweep takes 1.4% of the time, the
+block averages 5.33 mW (vsb_sync) and 5.44 mW (vsb_sync_eco), against 13.20
+and 13.39 mW in release 1.0 (runs/r12, runs/r13, doc/integration.rst section
+7). Every other figure comes from the release run (runs/r14): the sign-off
+command's whole run of each level (with `--record`, runs/signoff.csv) and the
+own checks that it runs.
 
-Closed: the field-sync sequences now follow the standard's PN511 and PN63
-(design review C6), MODE_SYMBOLS resets to the 8-VSB mode (C7), the outline is
-fixed as numbers (C8), the input diodes stand only where a gate is behind the
-pin (C10), and the ECO level replaces every banned cell and meets every target
-at the updated kit.
+Closed in release 1.1: the power goals of both levels (clock gating,
+runs/r13), the clock gates' review cases (design review C12 to C14), the core
+reset's chain of 22 buffers, now a tree with 8 in series (C15), the density
+rules on both levels' GDS (C16) and the lock check of the release run (C17).
 
 Open and listed (`tb/pending`, the one list of open items that sign-off
 allows, holds no row, since no check fails):
@@ -76,17 +82,26 @@ allows, holds no row, since no check fails):
   the standard's sequences, not from the standard's own listing, which was not
   at hand (doc/spec.rst, sections 2.2 and 12).
 - Metal density is met only once the chip fills the block within 1.0 um of
-  its metal. The block carries no fill, and the density after fill is an
-  estimate (runs/r08, doc/integration.rst section 10).
+  its metal. The block carries no fill. The kit's density rules ran on both
+  levels' GDS without fill, and the density after fill is an estimate
+  (runs/r08, runs/r13, doc/integration.rst section 10).
 - Two wire rings remain in the frozen level's routing, each within one net
-  over a pin's own metal. They pass DRC, LVS and the antenna check
-  (runs/r08), and `make loops` lists them, so that target fails by design
-  and runs in neither CI nor `make signoff`.
-- The mutant score stands exactly at its bar (26 of 30), with four survivors
-  that change no specified output (runs/r03).
-- axi_aclk arrives 0.13 ns (frozen level) and 0.11 ns (ECO level) after the
-  mean of clk at the slow corner (sign-off's clock arrivals), within the
-  clock checks' limits.
+  over a pin's own metal. They pass DRC, LVS and the antenna check, and
+  `make loops` lists them, so that target fails by design and runs in
+  neither CI nor `make signoff`.
+- Three mutants survive, each in a counter's arithmetic (sweep_seq.sv:292,
+  axil_slave.sv:166, field_sync.sv:247). The score is above its bar, and the
+  testbench is locked in this release, so no run was added for them.
+- axi_aclk arrives 0.16 ns (frozen level) and 0.12 ns (ECO level) after the mean of clk at the slow corner
+  (sign-off's clock arrivals), within the clock checks' limits.
+- Holding est_ready low during the estimate output keeps the gates of
+  est_out, lane_feed and the prof data group open, for up to 1.2 mW more
+  (design review C14). The locked testbench has no such run, so the figure
+  is an estimate.
+- The enable shares in doc/spec.rst section 9.5 are estimates from release
+  1.0's activity. The power windows come from a Verilator build of the bench
+  (`make power-windows`), since the project's simulator draws another random
+  sequence; that target runs in neither CI nor `make signoff`.
 - The reference model keeps writing its history ring while the design's
   capture is stopped, so a field detected within about 600 symbols after the
   engine releases the history would be judged against other old symbols than
@@ -107,11 +122,11 @@ allows, holds no row, since no check fails):
 | `rtl/` | SystemVerilog RTL, one module per file, top `vsb_sync` |
 | `model/` | bit-accurate reference model used by the testbench |
 | `tb/` | self-checking top-level testbench (eleven runs), locked, and `tb/pending`, the list of open items |
-| `tests/` | own checks: model self-test, four-state reset, scan shift, lane counts, kit update, ECO checks, wire rings, and their bad cases in `tests/cases/` |
+| `tests/` | own checks: model self-test, four-state reset, scan shift, lane counts, kit update, ECO checks, wire rings, power by unit and the power windows, and their bad cases in `tests/cases/` |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | layout flow in Tcl, one file per stage, the ECO stages (`eco_*.tcl`, `eco.mk`) and the GDS merge |
-| `scripts/` | floorplan, kit-update, ECO and wire-ring checks, the kit-update script and the pin order writer |
-| `signoff/` | sign-off configuration of both levels, locked limits and IR feed points |
+| `scripts/` | floorplan, kit-update, ECO and wire-ring checks, power by unit, the kit-update script and the pin order writer |
+| `signoff/` | sign-off configuration of both levels, their power windows (`*_sweep.toml`, `*_tracking.toml`), locked limits and IR feed points |
 | `doc/` | specification, interface, integration notes, design review, pin order and layout pictures |
 | `runs/` | run table, sign-off figures and the records of the runs that decided something |
 | `tools/` | commands of the tools, the synthesis script and the router's own steps |
@@ -135,7 +150,8 @@ The test command, which CI runs on every landing, is
 It runs the sign-off command on the locked limits, the design rules, the
 testbench on the RTL, its coverage and its mutants. CI (`.ci/run`) also runs
 the model self-test against the typed standard sequences and its bad cases,
-the four-state reset check, the other lane counts, the flow through global
+the four-state reset check and its bad cases, the bad cases of the
+power-by-unit script, the lock check, the other lane counts, the flow through global
 placement with its checks (`make ci-flow`), the equivalence of the placed
 netlist with the RTL, the sign-off command's early run on the placed design,
 the floorplan, outline and scan checks with their bad cases, the scan shift
@@ -156,4 +172,7 @@ eco-handoff` alone for the ECO level), `make kit-update` (the updated kit views,
 `build/kit_update/`), `make eco` (the ECO stages `eco-synth eco-swap
 eco-repair eco-route eco-finish eco-gds`), `make eco-check`, `make
 pin-order`, `make pictures`, `make xcheck`, `make scan-shift`, `make
-lanes-check` and `make loops`.
+lanes-check`, `make loops`, `make power-units` (power by group and unit of a
+sign-off run, `POWER_RUN=build/signoff/NAME`), `make power-windows` (the
+times of the workload's sweep and tracking windows) and `make clock-levels`
+(gates, buffers and levels of both clock trees).
