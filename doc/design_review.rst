@@ -121,3 +121,14 @@ C17  low      The release run stood outside the project's   The release ``make s
               folder, so its lock check had nothing to      clone placed beside the locked files, and its
               compare.                                      lock check passes.
 ==== ======== ============================================= =============================================== ============================
+
+The review of the clock gating also worked the following cases through the
+plan and the release 1.0 RTL without a finding: an enable one cycle early or
+late against each group's strobe, including each SRAM read and the update's
+read-modify-write; each reset alone in mid-traffic; an access in the first
+cycle after each reset ends, which the link handshake and the clear pass
+hold off; est_ready low in mid-stream and across the last beat; scan shift
+and capture, in which every enable comes from a scan flop; the depth of each
+enable against its gate's earlier clock, at most three gate levels from
+registers and never from an SRAM's data or an input port; and the
+equivalence and gate-level simulation rules for latch-based gates.

@@ -94,6 +94,9 @@ allows, holds no row, since no check fails):
   testbench is locked in this release, so no run was added for them.
 - axi_aclk arrives 0.16 ns (frozen level) and 0.12 ns (ECO level) after the mean of clk at the slow corner
   (sign-off's clock arrivals), within the clock checks' limits.
+- The configuration registers share one gate, opened by any write request,
+  and not one gate per word: a further gate would be clocked in every cycle
+  and save nothing measurable (doc/spec.rst section 9.5).
 - Holding est_ready low during the estimate output keeps the gates of
   est_out, lane_feed and the prof data group open, for up to 1.2 mW more
   (design review C14). The locked testbench has no such run, so the figure
