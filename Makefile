@@ -43,6 +43,8 @@ include tests/layout_checks.mk
 include tests/eco_checks.mk
 include flow/eco.mk
 include tests/power.mk
+include tests/clock_latency.mk
+include tests/base_layers.mk
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -61,13 +63,13 @@ endef
 SYNTH_INPUTS        = $(DESIGN_JSON) $(RTL_FILES) $(SYNTHESIS_SCRIPT) $(FUNC_SDC) $(SDC_ARRIVAL) $(SLOW_LIBS)
 FLOORPLAN_INPUTS    = $(STAMPS)/synth flow/setup.tcl flow/floorplan.tcl flow/pins.tcl doc/pin_order.csv \
                       flow/scan_insert.tcl flow/pdn.tcl $(FUNC_SDC)
-GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(FUNC_SDC)
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FUNC_SDC)
 PLACE_INPUTS        = $(STAMPS)/global_place flow/setup.tcl flow/place.tcl flow/reset_tree.tcl flow/report.tcl $(FUNC_SDC)
 CTS_INPUTS          = $(STAMPS)/place flow/setup.tcl flow/corners.tcl flow/clock.tcl flow/report.tcl $(FUNC_SDC) $(SDC_ARRIVAL)
 ROUTE_INPUTS        = $(STAMPS)/cts flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/route.tcl flow/report.tcl $(FUNC_SDC)
-FINISH_INPUTS       = $(STAMPS)/route flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/finish.tcl flow/reset_tree.tcl flow/report.tcl $(FUNC_SDC)
+FINISH_INPUTS       = $(STAMPS)/route flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/finish.tcl flow/reset_tree.tcl flow/report.tcl flow/spares.tcl $(FUNC_SDC)
 GDS_INPUTS          = $(STAMPS)/finish flow/gds.py
-HANDOFF_INPUTS      = $(STAMPS)/gds flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
+HANDOFF_INPUTS      = $(STAMPS)/gds flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/handoff.tcl flow/spares.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 .PHONY: FORCE
 $(STAMPS)/synth: FORCE
@@ -185,9 +187,15 @@ pin-order: $(BUILD)/final.odb
 # Layout pictures of both routed levels, kept small in doc/ for the README
 .PHONY: pictures
 SMALL_PICTURE = convert $(1) -resize 900x -colors 128 $(2)
-pictures: $(REPORTS)/final.png $(BUILD_ECO)/reports/final.png
+pictures: $(REPORTS)/final.png $(BUILD_ECO)/reports/final.png $(REPORTS)/spares.png
 	$(call SMALL_PICTURE,$(REPORTS)/final.png,doc/layout.png)
 	$(call SMALL_PICTURE,$(BUILD_ECO)/reports/final.png,doc/layout_eco.png)
+	$(call SMALL_PICTURE,$(REPORTS)/spares.png,doc/spares.png)
+
+# The macros and the spare islands alone
+$(REPORTS)/spares.png: $(BUILD)/final.odb
+	$(call run_logged,PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_ONLY='spare_*' \
+	    $(PICTURE_RUN) flow/picture.tcl,spares_picture)
 
 $(BUILD_ECO)/reports/final.png: $(BUILD_ECO)/final.odb
 	@mkdir -p $(BUILD_ECO)/reports
@@ -232,6 +240,8 @@ signoff:
 	$(MAKE) check-floorplan xcheck kit-update-test eco-check
 	$(MAKE) xcheck-netlist scan-shift NETLIST=$(BUILD)/final.v
 	$(MAKE) xcheck-netlist scan-shift NETLIST=$(BUILD_ECO)/final.v
+	$(MAKE) loops loops-eco loops-case base-layers-case
+	$(MAKE) clock-latency clock-latency-eco clock-latency-case
 	$(call signoff_level,$(SIGNOFF_CONFIG),vsb_sync)
 	$(call signoff_level,$(ECO_SIGNOFF_CONFIG),vsb_sync_eco)
 

@@ -52,6 +52,10 @@ foreach line [split $setup_report \n] {
         "unconstrained endpoint*" {
             if {![bounded -to [get_pins $name]]} { fault "endpoint $name is unconstrained" }
         }
+        "unclocked register*" {
+            # a spare flop's clock is tied low until a metal-only fix uses it
+            if {![string match "${::spare_prefix}*" $name]} { fault "check_setup: $kind: $name" }
+        }
         default { fault "check_setup: $kind: $name" }
     }
 }

@@ -30,7 +30,7 @@ endef
 
 eco_logged = mkdir -p $(ECO_LOGS) && { $(1) > $(ECO_LOGS)/$(2).log 2>&1 || { tail -40 $(ECO_LOGS)/$(2).log; exit 1; }; }
 
-ECO_SETUP_FILES  = flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/eco_setup.tcl flow/eco_views.tcl
+ECO_SETUP_FILES  = flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/eco_setup.tcl flow/eco_views.tcl flow/spares.tcl
 ECO_SWAP_INPUTS   = $(FROZEN_BUILD)/final.def $(FROZEN_BUILD)/5_final_slow.spef $(ECO_SETUP_FILES) flow/eco_swap.tcl \
                     $(ECO_KIT_VIEWS) $(SLOW_LIBS) $(FUNC_SDC) $(SDC_ARRIVAL)
 ECO_REPAIR_INPUTS = $(ECO_STAMPS)/swap $(ECO_SETUP_FILES) flow/eco_repair.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_ARRIVAL)

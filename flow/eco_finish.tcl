@@ -49,3 +49,6 @@ extract_corners $build/5_final
 
 puts [format "Final: placement %s, %d router violations, %d antenna violations, %d banned instances" \
           $placement $violations $antennas [banned_count]]
+
+source flow/spares.tcl
+write_spares $reports/spares.csv

@@ -19,6 +19,8 @@ set_propagated_clock [all_clocks]
 read_spef $frozen_build/5_final_slow.spef
 
 set block [ord::get_db_block]
+source flow/spares.tcl
+keep_spares
 
 # ----------------------------------------------------------------------------
 # Critical inputs

@@ -53,3 +53,6 @@ puts [format "Final: placement %s, %d router violations, %d wire rings, %d anten
 
 source flow/reset_tree.tcl
 report_reset_depth
+
+source flow/spares.tcl
+write_spares $reports/spares.csv

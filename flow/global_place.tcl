@@ -14,6 +14,10 @@ set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 global_placement -density $place_density -random_seed $place_seed
 source flow/scan_stitch.tcl
 
+# Spares come after the chains, which they stay out of
+source flow/spares.tcl
+insert_spares
+
 # The placer's own repair strung chains of thirty buffers along the lane
 # array's broadcast nets, so here it only weights the nets by timing, and
 # repair_design buffers them after placement

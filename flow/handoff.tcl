@@ -34,6 +34,8 @@ switch $step {
         read_db $build/final.odb
         write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
         write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $handoff/$design.v
+        source flow/spares.tcl
+        write_spares $handoff/${design}_spares.csv
         foreach corner {slow typ fast} {
             scale_spef $build/5_final.spef $handoff/${design}_$corner.spef [dict get $corner_capacitance $corner]
         }

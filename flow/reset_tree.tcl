@@ -43,7 +43,9 @@ proc reset_tree_split {loads size} {
 proc reset_tree_net {stage_pattern} {
     set stage ""
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $stage_pattern [$inst getName]]} { lappend stage $inst }
+        if {![string match $stage_pattern [$inst getName]]} continue
+        # the register itself, not a buffer that repair named after its net
+        if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} { lappend stage $inst }
     }
     if {[llength $stage] != 1} { error "reset tree: [llength $stage] instances match $stage_pattern" }
     set stage_q [[$stage findITerm Q] getNet]

@@ -91,6 +91,38 @@ set scan_twins {
 set scan_buffer       sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
+# Spare-cell settings
+# ----------------------------------------------------------------------------
+
+# One island: the gates that a late fix of this logic draws on, one scan flop
+# of the design's type and one clock gate of the clock_gate wrapper's cell
+set spare_prefix         spare_
+set spare_dense_islands  24
+set spare_reach_islands  24
+set spare_islands        [expr {$spare_dense_islands + $spare_reach_islands}]
+set spare_tiles          {8 6}
+set spare_row_width      30.72
+set spare_tie_cell       sg13g2_tielo
+set spare_tie_loads      8
+set spare_flop_cell      sg13g2_sdfrbpq_1
+set spare_set {
+    sg13g2_inv_1      2
+    sg13g2_buf_1      1
+    sg13g2_nand2_1    2
+    sg13g2_nor2_1     2
+    sg13g2_and2_1     1
+    sg13g2_or2_1      1
+    sg13g2_xor2_1     1
+    sg13g2_xnor2_1    1
+    sg13g2_mux2_1     1
+    sg13g2_a21o_1     1
+    sg13g2_a21oi_1    1
+    sg13g2_o21ai_1    1
+    sg13g2_sdfrbpq_1  1
+    sg13g2_slgcp_1    1
+}
+
+# ----------------------------------------------------------------------------
 # Placement settings
 # ----------------------------------------------------------------------------
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_eco.py  Banned cells, ECO share and frozen macros
+# check_eco.py  Banned cells, ECO share, frozen macros and spares
 # ============================================================================
 
 import argparse
@@ -372,13 +372,44 @@ def check_macros(arguments):
 
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+SPARE_PREFIX = "spare_"
+
+
+def check_spares(arguments):
+    check = Check("ECO spares")
+    frozen_design, eco_design = Def(Path(arguments.frozen) / "final.def"), Def(Path(arguments.eco) / "final.def")
+    frozen, eco = ({name: component for name, component in design.components.items()
+                    if name.startswith(SPARE_PREFIX)} for design in (frozen_design, eco_design))
+    if not frozen:
+        check.fault(f"{frozen_design.path}: no spare cell")
+    changed = 0
+    for name in sorted(frozen):
+        if name not in eco:
+            check.fault(f"spare {name} ({frozen[name].master}) is missing from the ECO")
+            changed += 1
+        elif (eco[name].master, eco[name].place()) != (frozen[name].master, frozen[name].place()):
+            check.fault(f"spare {name} is {eco[name].master} {eco[name].place()}, "
+                        f"frozen {frozen[name].master} {frozen[name].place()}")
+            changed += 1
+        elif frozen[name].status != "FIXED":
+            check.fault(f"spare {name} is {frozen[name].status}, not FIXED")
+    for name in sorted(eco):
+        if name not in frozen:
+            check.fault(f"spare {name} ({eco[name].master}) is not in the frozen level")
+    return check.finish(f"{len(eco)} spare cells against {len(frozen)} frozen, {changed} changed")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 def main():
     platform = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "ihp-sg13g2"
     parser = argparse.ArgumentParser(description="Checks of the ECO level against the frozen level.")
-    parser.add_argument("check", choices=("banned", "share", "macros"))
+    parser.add_argument("check", choices=("banned", "share", "macros", "spares"))
     parser.add_argument("--eco", required=True, help="build folder of the ECO level")
     parser.add_argument("--frozen", help="build folder of the frozen level")
     parser.add_argument("--liberty", default="build/kit_update/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
@@ -390,7 +421,7 @@ def main():
     if arguments.check != "banned" and not arguments.frozen:
         parser.error(f"{arguments.check} needs --frozen")
     check, name = {"banned": (check_banned, "ECO banned cells"), "share": (check_share, "ECO share"),
-                   "macros": (check_macros, "ECO macros")}[arguments.check]
+                   "macros": (check_macros, "ECO macros"), "spares": (check_spares, "ECO spares")}[arguments.check]
     try:
         return check(arguments)
     except (OSError, ValueError) as error:

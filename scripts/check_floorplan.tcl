@@ -439,6 +439,7 @@ if {$check_stage eq "place"} {
     set flops 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
+        if {[string match "${spare_prefix}*" [$inst getName]]} continue
         if {$master in $scan_masters} { incr flops }
         if {[string match sg13g2_df* $master]} { fault "flop [$inst getName] has no scan" }
     }
@@ -485,6 +486,51 @@ if {$check_stage eq "place"} {
         if {$last ne "" && [reset_port $last] ne ""}       { fault "chain $chain ends on the first stage of a synchronizer" }
     }
     if {$chained != $flops} { fault "the chains hold $chained of $flops scan flops" }
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every spare is fixed, each input sits on a tie cell of its own island, every
+# output but the ties' is open, and none is a chain's load
+if {$check_stage eq "place"} {
+    set islands [dict create]
+    set spare_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match "${spare_prefix}*" $name]} continue
+        incr spare_cells
+        regexp "^${spare_prefix}(\\d+)_" $name -> island
+        dict incr islands $island
+        set master [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { fault "spare $name is [$inst getPlacementStatus], not fixed" }
+        if {$master ne $spare_flop_cell && ![$inst isDoNotTouch]} { fault "spare $name is not dont_touch" }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$master eq $spare_tie_cell} {
+                if {$net eq "NULL"} { fault "spare tie $name drives no net" }
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                if {$net ne "NULL"} { fault "spare $name/$pin drives [$net getName]" }
+                continue
+            }
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach driver [$net getITerms] {
+                    set owner [[$driver getInst] getName]
+                    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $spare_tie_cell && \
+                        [string match "${spare_prefix}${island}_*" $owner]} { set tied 1 }
+                }
+            }
+            if {!$tied} { fault "spare $name/$pin is not on a tie cell of island $island" }
+        }
+    }
+    puts [format "Check: %d spare cells in %d islands" $spare_cells [dict size $islands]]
+    if {[dict size $islands] != $spare_islands} { fault "[dict size $islands] spare islands, not $spare_islands" }
 }
 
 # ----------------------------------------------------------------------------

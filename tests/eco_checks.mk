@@ -53,7 +53,7 @@ kit-update-test-case: kit-update
 
 eco_check_run = python3 $(CHECK_ECO) $(1) --frozen $(FROZEN_BUILD) --eco $(2) --liberty $(UPDATED_LIBERTY)
 
-# Banned cells, the ECO share and the frozen macros, each run even when one
+# Banned cells, the ECO share, the frozen macros and the spares, each run even when one
 # before it fails
 eco-check: kit-update
 	@mkdir -p $(ECO_CHECKS_DIR)
@@ -61,6 +61,7 @@ eco-check: kit-update
 	$(call eco_check_run,banned,$(ECO_BUILD)) || status=1; \
 	$(call eco_check_run,share,$(ECO_BUILD)) --list $(ECO_CHECKS_DIR)/eco_share_changes.txt || status=1; \
 	$(call eco_check_run,macros,$(ECO_BUILD)) || status=1; \
+	$(call eco_check_run,spares,$(ECO_BUILD)) || status=1; \
 	exit $$status
 
 # A stand-in of known changes, made from the frozen level, must give exactly
@@ -97,3 +98,4 @@ eco-check-case: kit-update $(if $(filter $(ECO_STANDIN),$(ECO_CASE_BUILD)),eco-c
 	@grep -F 'FAULT: final.v: 1 instance of banned cell sg13g2_a22oi_1' $(ECO_CHECKS_LOGS)/eco_banned_left.log
 	@$(call eco_case,unknown_master,banned,FAULT: final.def: master sg13g2_inv_3 of 1 instance)
 	@$(call eco_case,macro_moved,macros,FAULT: macro u_hist0.u_macro is)
+	@$(call eco_case,spare_moved,spares,FAULT: spare spare_00_inv_1_0 is sg13g2_inv_1 FIXED)

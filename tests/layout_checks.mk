@@ -8,13 +8,20 @@ LOOPS_LEFS   = --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/l
                $(foreach size,512x16 512x32,--lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 LOOPS_RUN    = python3 scripts/check_loops.py $(LOOPS_LEFS)
 
-.PHONY: loops loops-case
+LOOPS_ECO_DEF ?= $(BUILD_ECO)/final.def
+
+.PHONY: loops loops-eco loops-case
 
 # The DEF is named, not built, so that the check never starts a layout stage
 loops:
 	@test -f $(LOOPS_DEF) || { echo "loops: no $(LOOPS_DEF)"; exit 1; }
 	@$(call run_check,$(LOOPS_RUN) $(LOOPS_DEF),loops,LOOPS PASS)
 	@grep -h '^LOOPS' $(CHECKS_DIR)/loops.log
+
+loops-eco:
+	@test -f $(LOOPS_ECO_DEF) || { echo "loops-eco: no $(LOOPS_ECO_DEF)"; exit 1; }
+	@$(call run_check,$(LOOPS_RUN) $(LOOPS_ECO_DEF),loops_eco,LOOPS PASS)
+	@grep -h '^LOOPS' $(CHECKS_DIR)/loops_eco.log
 
 # One ring closed by a diode's pin and one by wire alone
 loops-case:

@@ -92,11 +92,25 @@ def unknown_master(definition, netlist):
     fail("no sg13g2_inv_1")
 
 
+# The first spare inverter one site to the east
+def spare_moved(definition, netlist):
+    start, end = sections(definition, "COMPONENTS")
+    for index in range(start, end):
+        match = COMPONENT.fullmatch(definition[index])
+        if match and match.group(2).startswith("spare_") and match.group(3) == "sg13g2_inv_1":
+            head, x, y, tail = PLACEMENT.fullmatch(definition[index]).groups()
+            definition[index] = f"{head}{int(x) + 480} {y}{tail}"
+            print(f"eco_bad_edits: {match.group(2)} moved by one site")
+            return True, False
+    fail("no spare sg13g2_inv_1")
+
+
 CASES = {
     "plain_names":    plain_names,
     "macro_moved":    macro_moved,
     "banned_left":    banned_left,
     "unknown_master": unknown_master,
+    "spare_moved":    spare_moved,
 }
 
 
