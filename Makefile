@@ -66,7 +66,7 @@ FLOORPLAN_INPUTS    = $(STAMPS)/synth flow/setup.tcl flow/floorplan.tcl flow/pin
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FUNC_SDC)
 PLACE_INPUTS        = $(STAMPS)/global_place flow/setup.tcl flow/place.tcl flow/reset_tree.tcl flow/report.tcl $(FUNC_SDC)
 CTS_INPUTS          = $(STAMPS)/place flow/setup.tcl flow/corners.tcl flow/clock.tcl flow/report.tcl $(FUNC_SDC) $(SDC_ARRIVAL)
-ROUTE_INPUTS        = $(STAMPS)/cts flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/route.tcl flow/report.tcl $(FUNC_SDC)
+ROUTE_INPUTS        = $(STAMPS)/cts flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/route.tcl flow/open_rings.tcl flow/report.tcl $(FUNC_SDC)
 FINISH_INPUTS       = $(STAMPS)/route flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/finish.tcl flow/reset_tree.tcl flow/report.tcl flow/spares.tcl $(FUNC_SDC)
 GDS_INPUTS          = $(STAMPS)/finish flow/gds.py
 HANDOFF_INPUTS      = $(STAMPS)/gds flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/handoff.tcl flow/spares.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -240,7 +240,7 @@ signoff:
 	$(MAKE) check-floorplan xcheck kit-update-test eco-check
 	$(MAKE) xcheck-netlist scan-shift NETLIST=$(BUILD)/final.v
 	$(MAKE) xcheck-netlist scan-shift NETLIST=$(BUILD_ECO)/final.v
-	$(MAKE) loops loops-eco loops-case base-layers-case
+	$(MAKE) loops loops-eco loops-case rings-case base-layers-case
 	$(MAKE) clock-latency clock-latency-eco clock-latency-case
 	$(call signoff_level,$(SIGNOFF_CONFIG),vsb_sync)
 	$(call signoff_level,$(ECO_SIGNOFF_CONFIG),vsb_sync_eco)

@@ -45,8 +45,12 @@ if {$antennas > 0} {
     detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
     set antennas [check_antennas -report_file $reports/eco_route_antennas.txt]
 }
+# Rings closed through pin metal are opened as at the frozen level
+source flow/open_rings.tcl
+open_pin_rings
 set violations [router_markers $reports/eco_route_drc.rpt]
-puts "Route: $violations router violations, $antennas antenna violations"
+set loops      [count_wire_rings]
+puts "Route: $violations router violations, $loops wire rings, $antennas antenna violations"
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -96,6 +96,13 @@ if {$antennas > 0} {
     mend_routing
     set antennas [check_antennas -report_file $reports/route_antennas.txt]
 }
+# The router opens rings of its own wire, but not a ring that a cell pin's
+# metal closes: it reaches an input diode's pin by two Via1 on one Metal2
+# column, one from the wire of the port and one under the Metal1 stub to the
+# input buffer, so the short Metal2 run between them and the pin form a
+# ring. The via that the wire alone does not need is taken out.
+source flow/open_rings.tcl
+open_pin_rings
 set violations [router_markers $reports/route_drc.rpt]
 set loops      [count_wire_rings]
 puts "Route: $violations router violations, $loops wire rings, $antennas antenna violations"
