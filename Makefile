@@ -45,6 +45,7 @@ include flow/eco.mk
 include tests/power.mk
 include tests/clock_latency.mk
 include tests/base_layers.mk
+include flow/meco.mk
 
 # ----------------------------------------------------------------------------
 # Stage stamps
