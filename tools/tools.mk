@@ -13,8 +13,10 @@ SYNTHESIS_SUMMARY = grep -E '^Note: \[FLOW-04[02]\]'
 
 # Place and route
 ROUTER            = laypnr
-ROUTER_VERSION    = $(shell $(ROUTER) -version 2>&1 | head -1)
-ROUTER_RUN        = ROUTER_STEPS=tools/router_steps.tcl $(ROUTER) -threads $(THREADS) -no_splash -exit
+ROUTER_STEPS      = tools/router_steps.tcl
+# The steps' file counts as part of the router's version in every stage stamp
+ROUTER_VERSION    = $(shell $(ROUTER) -version 2>&1 | head -1) $(shell sha256sum $(ROUTER_STEPS) | cut -c1-16)
+ROUTER_RUN        = ROUTER_STEPS=$(ROUTER_STEPS) $(ROUTER) -threads $(THREADS) -no_splash -exit
 
 # Pictures, which the router does not draw
 PICTURE_RUN       = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
