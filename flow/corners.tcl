@@ -51,12 +51,3 @@ proc report_corners {file} {
     close $out
     puts [read [set file [open $file]]][close $file]
 }
-
-# Markers of the router's own rule check, written to file and counted
-proc router_markers {file} {
-    detailed_route -check_only -output_drc $file -verbose 0
-    set in [open $file]
-    set count [regexp -all -line {^\s*violation type:} [read $in]]
-    close $in
-    return $count
-}

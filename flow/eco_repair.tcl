@@ -39,8 +39,7 @@ repair_design
 # one gate a bit, and a repair that rebuilt logic would break up the
 # replacement groups that the ECO checks find by name.
 proc repair_setup {args} {
-    repair_timing -setup -setup_margin $::setup_margin -skip_remap -skip_gate_cloning -skip_cell_moves \
-                  -skip_size_down {*}$args
+    repair_timing_in_place -setup -setup_margin $::setup_margin -skip_gate_cloning -skip_size_down {*}$args
 }
 repair_setup
 repair_timing -hold -hold_margin $hold_margin

@@ -11,7 +11,7 @@ set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 # A first placement for wire length alone gives the flops the places by
 # which the chains are ordered
-global_placement -density $place_density -random_seed $place_seed
+seeded_global_placement $place_seed -density $place_density
 source flow/scan_stitch.tcl
 
 # Spares come after the chains, which they stay out of
@@ -21,6 +21,6 @@ insert_spares
 # The placer's own repair strung chains of thirty buffers along the lane
 # array's broadcast nets, so here it only weights the nets by timing, and
 # repair_design buffers them after placement
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $place_seed
+seeded_global_placement $place_seed -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 write_db $build/2_1_global_place.odb

@@ -36,7 +36,7 @@ puts "Route: $unwired of [llength $touched] touched nets unwired"
 
 # Antennas are cured by metal bridges alone, since a diode or a repeater
 # would be a new cell
-detailed_route -bridge_antennas -output_drc $reports/meco_route_drc.rpt -verbose 1
+route_with_bridges $reports/meco_route_drc.rpt
 mend_routing
 source flow/open_rings.tcl
 open_pin_rings

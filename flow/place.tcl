@@ -16,7 +16,7 @@ insert_buffer -net test_mode -buffer_cell sg13g2_buf_1 -buffer_name test_mode_bu
 source flow/reset_tree.tcl
 build_reset_tree [reset_tree_net u_reset_sync_clk.stage2_n*]
 
-repair_design -case_ports
+repair_design_all_ports
 freeze_reset_tree [reset_tree_net u_reset_sync_clk.stage2_n*]
 detailed_placement
 check_placement -verbose

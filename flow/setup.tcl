@@ -135,8 +135,8 @@ set dont_use_cells    [list sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 # Loading
 # ----------------------------------------------------------------------------
 
-# Steps after detailed routing that the team's router names its own way. A
-# session that only reads a layout, such as a picture, has none.
+# Steps and options that the team's router names its own way. A session that
+# only reads a layout, such as a picture, has none.
 if {[info exists ::env(ROUTER_STEPS)]} {
     source $::env(ROUTER_STEPS)
 }
