@@ -120,6 +120,51 @@ C16  low      The kit's density rules ran on the frozen     The rules ran on bot
 C17  low      The release run stood outside the project's   The release ``make signoff`` runs in a clean    runs/r14
               folder, so its lock check had nothing to      clone placed beside the locked files, and its
               compare.                                      lock check passes.
+C18  medium   The integration notes give the clock trees'   A script of the project measures each clock's   make clock-latency and
+              structure but not their insertion delay, so   insertion (minimum, mean and maximum) at the    clock-latency-eco; runs/r16
+              the chip cannot balance its tree against the  registers and at the SRAM clock pins at three
+              block, nor check axi_aclk against clk at the  corners, one corner a session. The figures
+              pins (0.15 ns).                               stand in the integration notes (2.1, 11).
+C19  low      ``make loops`` fails by design on two wire    The route stages take out the via that closes   make loops, loops-eco and
+              rings through pin metal, so one target        each ring through a pin's metal (runs/r16),     rings-case, in CI and make
+              always fails and is kept out of CI.           and make loops runs on both levels in CI and    signoff
+                                                            in make signoff.
+C20  low      The flow's own stage check faults on the 48   The check lets a spare register's clock pin     make ci-flow; sign-off early
+              spare registers, whose clock pins are tied    stand unclocked, by name, with the reason.      run (constrained)
+              low (unclocked register pins).                Sign-off's constrained check passes with them.
+C21  medium   One island for each tile with 1% of the cell  Islands by area are shared by the largest       make check-floorplan
+              area took all 24 islands by area (one per     remainder alone, with no minimum a tile. On     (48 islands); runs/r15
+              tile for the 24 largest tiles), so dense      this placement no tile holds more than 4.0%
+              logic got no more islands than sparse.        of the cell area, so this rule too gives one
+                                                            island to each of the 24 densest tiles; the
+                                                            24 islands by reach bound the distance.
+C22  medium   A used spare register's clock may go to a     The notes require a leaf of the register's own  make meco-check (sign-off
+              leaf net that already drives eight loads      gating group, or a free-running one, with at    electrical and slack on the
+              (the Liberty fanout limit), or to a leaf      most seven loads before the connection.         changed database)
+              behind a lane gate open 17% of the time.
+C23  medium   A spare that a fix uses with an input left    A spare is free only while all its inputs are   make meco (map stage)
+              on its tie, for a constant, would count as    tied and its output is open.
+              free and be taken by the next fix.
+C24  medium   A fix that uses a spare register leaves a     Stated in the specification (11.2), the notes   listed in the README
+              register outside every chain, against full    and the README: threading the register into a
+              scan.                                         chain is part of such a fix, and the patterns
+                                                            are made again.
+C25  medium   The spares serve no function of the RTL.      They serve a metal-only fix of release 1.2,     spec 11.2
+                                                            which the requirements of that release ask
+                                                            for, and draw leakage only.
+C26  low      The island's input count was 37 (the clock    Corrected to 39 (five ties of eight), and the   spec 11.2
+              pins left out), the utilization with spares   utilization to 53.4%.
+              53.5%, and section 14 was missing.
+C27  medium   The ECO list of the metal-only test is        The equivalence check against the patched RTL   make meco-check, make
+              written by hand, so a wrong list that routes  is part of the flow's checks, and a list with   meco-case (swapped case)
+              cleanly would pass every layout check.        the multiplexer's inputs swapped must fail it.
+C28  medium   The ECO list names nets of the ECO level's    The map stage fails on a net that is not in     make meco (map stage)
+              netlist (``_13922_`` and others), which a     the database, and the list must be written
+              rebuild of that level can rename.             again from the new netlist.
+C29  low      Options of the router's own (rule check       Moved into the tools folder's router steps;     runs/r16 (both levels
+              only, metal bridges, placement seed, case     both levels rebuilt byte for byte the same.     rebuilt, DEFs compared)
+              ports, repair without moves) stood in the
+              layout scripts.
 ==== ======== ============================================= =============================================== ============================
 
 The review of the clock gating also worked the following cases through the
@@ -132,3 +177,16 @@ and capture, in which every enable comes from a scan flop; the depth of each
 enable against its gate's earlier clock, at most three gate levels from
 registers and never from an SRAM's data or an input port; and the
 equivalence and gate-level simulation rules for latch-based gates.
+
+The review of the spares and the metal-only ECO also worked the following
+cases without a finding: a spare register with its clock and reset tied low
+and no dont_touch, against the clock tree builder (it built no tree to them),
+the flow's and sign-off's clock and constrained checks (sign-off's
+constrained check passed with the 48 tied clock pins, runs/r15) and the ECO's
+spare check (1,056 spares unchanged); a spare taken with one input left on
+its tie, which is then no longer free; a register of the metal-only change
+clocked from a leaf of another clock gate's group, which the ECO list avoids
+by naming a register of the same branch; the ECO's repair resizing or
+buffering a spare, which dont_touch and the ECO's spare check exclude; and
+hold of the changed paths at the fast corner, which the finish stage and
+sign-off's slack check time (runs/r17).

@@ -37,6 +37,38 @@ The clk tree enters on the south edge, and the macros' clock pins are allowed
 to arrive early, which helps the SRAM read paths. The axi_aclk tree enters at
 the north edge and is balanced to the mean insertion delay of clk.
 
+2.1 Clock insertion delay
+-------------------------
+
+The chip balances its clock tree against the block's insertion delay, the
+arrival of the rising edge from the clock port to the block's clock pins. The
+figures of the frozen level are given in the following table, in ns, from
+``make clock-latency`` in the release 1.2 run (runs/r18). They are taken in
+functional mode on the hand-off parasitics of each corner, midway between
+early and late arrival, one corner a session. Registers are the flops of
+each clock, 5,854 on clk and 90 on axi_aclk; the 48 spare registers, whose
+clock pins are tied low, are not counted. Skew is the latest arrival less the
+earliest.
+
+====== ========= =========================== ======= =========================== ============
+Corner Clock     Registers min / mean / max  Skew    SRAM clock pins             axi_aclk
+                                                     min / mean / max            after clk
+====== ========= =========================== ======= =========================== ============
+slow   clk       1.527 / 1.593 / 1.696       0.169   0.877 / 0.930 / 0.971
+slow   axi_aclk  1.624 / 1.630 / 1.634       0.010   none                        +0.037
+typ    clk       0.964 / 1.011 / 1.067       0.104   0.556 / 0.592 / 0.615
+typ    axi_aclk  1.011 / 1.018 / 1.022       0.010   none                        +0.007
+fast   clk       0.649 / 0.689 / 0.727       0.078   0.383 / 0.408 / 0.422
+fast   axi_aclk  0.679 / 0.687 / 0.689       0.010   none                        -0.003
+====== ========= =========================== ======= =========================== ============
+
+axi_aclk after clk is the difference of the two means. The seven SRAM clock
+pins lead the registers by design, so clk's skew with the SRAMs included is
+about 0.82 ns at slow; the registers' own skew is that of the table. The ECO
+level's figures, at the updated kit, are given in section 11. A chip tree
+that delivers axi_aclk within 0.15 ns of clk at the pins keeps the block
+within its constraints at every corner.
+
 3 Resets
 ========
 
@@ -241,4 +273,92 @@ flow/eco_route.tcl               incremental routing
 flow/eco_finish.tcl              fill, supplies, checks and extraction
 flow/eco_timing.tcl              extracted timing of each mode
 signoff/vsb_sync_eco.toml        sign-off configuration of the level
+================================ ==============================================
+
+The ECO level's clock insertion delay, measured as in section 2.1 by ``make
+clock-latency-eco`` in the release 1.2 run, is given in the following table
+(ns). The ECO resized no clock tree cell, so the tree is the frozen one at
+the updated wire capacitance.
+
+====== ========= =========================== ======= =========================== ============
+Corner Clock     Registers min / mean / max  Skew    SRAM clock pins             axi_aclk
+                                                     min / mean / max            after clk
+====== ========= =========================== ======= =========================== ============
+slow   clk       1.563 / 1.629 / 1.737       0.175   0.896 / 0.954 / 1.000
+slow   axi_aclk  1.642 / 1.649 / 1.654       0.012   none                        +0.019
+typ    clk       0.984 / 1.032 / 1.091       0.107   0.567 / 0.606 / 0.633
+typ    axi_aclk  1.025 / 1.029 / 1.032       0.007   none                        -0.003
+fast   clk       0.664 / 0.701 / 0.739       0.075   0.389 / 0.417 / 0.432
+fast   axi_aclk  0.687 / 0.692 / 0.695       0.009   none                        -0.009
+====== ========= =========================== ======= =========================== ============
+
+12 Spare cells
+==============
+
+Both levels carry the same 48 islands of spare cells (1,056 cells), placed
+over the logic by the frozen flow and kept unchanged by the kit-update ECO
+(specification, section 11.2). Each island holds two inverters, a buffer, two
+NAND2, two NOR2, AND2, OR2, XOR2, XNOR2, MUX2, A21O, A21OI and O21AI gates,
+one sg13g2_sdfrbpq_1 register and one sg13g2_slgcp_1 clock gate, with their
+inputs on five tie-low cells and their outputs open. The hand-off views of
+each level hold ``vsb_sync_spares.csv``, which lists every spare with its
+cell, place (lower-left corner, um), island and placement status. The spares
+are in the netlist, the LEF's obstructions and the GDS like any other cell.
+They draw leakage only.
+
+13 Metal-only ECO
+=================
+
+A functional fix found after the chip's base layers are committed is made on
+the ECO level in metal only, with the spares. The chip's team must not add,
+remove, move or resize any cell of the block, or touch its fill, so the base
+layers stay as taped out. The steps are these:
+
+1. The change is made in a copy of the RTL, and its gate-level form is written
+   as an ECO list: each new gate as a spare type with the nets it connects,
+   and each existing pin that moves to another net. No tool computes such a
+   patch, so the list is written from the RTL change and proved by the
+   equivalence check of step 5.
+2. ``make meco`` maps each new gate to the nearest free spare of its type (a
+   spare is free while every input sits on its island's tie), takes the
+   spare's inputs off the tie, connects it, and moves the listed pins.
+3. The touched nets lose their wires and are routed again incrementally. No
+   placement, repair, buffering or fill step runs. The stage fails if any
+   instance was added, removed, moved, resized or turned.
+4. The changed database is extracted and timed at the updated kit. The flow
+   fails and names the path if a changed path misses setup at the slow corner
+   or hold at the fast corner, since a metal-only fix can only meet timing by
+   its choice of spares and wiring.
+5. ``make meco-check`` compares the GDS before and after on every layer below
+   Metal1 (``scripts/check_base_layers.py``), proves the changed netlist equal
+   to the changed RTL, and runs LVS, DRC and timing of the changed database in
+   the sign-off command.
+
+A fix that uses a spare register gets a register outside the scan chains
+(specification, section 11.2), which scan test does not reach; threading it
+into a chain is part of such a fix, and the patterns are made again. The
+register takes its clock from a leaf net of its own clock branch: a leaf of
+the clock gate whose group the RTL puts it in, or of the free-running tree
+for a register clocked every cycle, with at most seven loads before the
+connection (the Liberty fanout limit is eight). Its reset comes from a net of
+its own domain's reset tree with room for one more load. The ECO list names
+a register of the same branch and domain, and the map stage chooses the
+nearest such nets. The added load on the leaf net shifts its registers'
+insertion delay by a few picoseconds, which the timing of step 4 includes.
+
+The flow and its checks are run on one test change, kept in
+``tests/cases/meco`` and not released (specification, section 14.5; results
+in runs/r17). The files are listed in the following table.
+
+================================ ==============================================
+File                             Content
+================================ ==============================================
+flow/meco.mk                     stages, stamps, checks and bad cases
+flow/meco_setup.tcl              ECO list reader, trees, instance comparison
+flow/meco_map.tcl                spare choice and connection
+flow/meco_route.tcl              incremental routing, no cell changed
+flow/meco_finish.tcl             extraction and the changed paths
+scripts/check_base_layers.py     the layers below Metal1 before and after
+tools/meco.mk                    the equivalence jobs
+signoff/vsb_sync_eco_meco.toml   sign-off configuration of the changed level
 ================================ ==============================================

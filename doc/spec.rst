@@ -770,6 +770,114 @@ The die adds a margin of 7.68 um (16 sites) on the west and east and 7.56 um
 (two rows) on the south and north. The netlist of the fixed RTL fills the
 same core to 52.9% at the floorplan.
 
+11.2 Spare cells
+----------------
+
+The block carries spare cells, so that a functional fix found after the chip's
+base layers are committed can be made in metal only (section 14). The spares
+are grouped in islands of one set each. The set is drawn from what the units
+are made of: counters and comparators (XOR, XNOR, AND-OR and OR-AND gates),
+enable terms and decodes (NAND, NOR, AND, OR), read multiplexers (MUX2),
+polarity and drive (inverter, buffer), one register and one clock gate. It is
+given in the following table.
+
+=================== ====== ====== ========== ===============================================
+Cell                Count  Inputs Area (um2) Use in a fix
+=================== ====== ====== ========== ===============================================
+sg13g2_inv_1        2      2      10.89      polarity, an inverted enable
+sg13g2_buf_1        1      1      7.26       drive of a moved load, a delay for hold
+sg13g2_nand2_1      2      4      14.52      enable and decode terms
+sg13g2_nor2_1       2      4      14.52      enable and decode terms
+sg13g2_and2_1       1      2      9.07       a qualified strobe
+sg13g2_or2_1        1      2      9.07       a sticky bit, a merged request
+sg13g2_xor2_1       1      2      14.52      a compare bit, a toggle
+sg13g2_xnor2_1      1      2      14.52      a compare bit
+sg13g2_mux2_1       1      3      18.14      a read or hold multiplexer
+sg13g2_a21o_1       1      3      12.70      set or hold of a register bit
+sg13g2_a21oi_1      1      3      9.07       set or hold, inverted
+sg13g2_o21ai_1      1      3      9.07       clear or hold, inverted
+sg13g2_sdfrbpq_1    1      5      63.50      a register (the design's scan flop with
+                                             asynchronous reset)
+sg13g2_slgcp_1      1      3      30.84      a clock gate (the clock_gate wrapper's cell)
+sg13g2_tielo        5      0      36.29      ties, at most eight inputs each
+island              22     39     273.97
+=================== ====== ====== ========== ===============================================
+
+No cell that the kit update bans (section 13) is a spare, so the ECO level
+swaps none of them.
+
+There are 48 islands, 1,056 cells and 13,151 um2, 1.9% of the placed
+standard-cell area. A late fix in this design touches a few gates and at most
+a register or two in one unit. The count gives every region of the logic two
+or more islands within reach, so a fix can draw on its neighbours' spares as
+well, and it keeps the utilization within one point of its target. The
+islands are placed from the first global placement in two ways:
+
+* 24 by cell area. The core is cut into 8 x 6 tiles of 208 x 198 um, and
+  the islands are shared out in proportion to the tiles' cell area, by the
+  largest remainder. A tile with several islands is cut into strips of equal
+  cell count, and each island goes to its strip's median cell. The lane
+  array, seg_corr, sweep_seq and regs, which hold most of the cells, get most
+  of these.
+* 24 by reach. Each goes to the flop that lies farthest from every island
+  placed so far, which bounds the longest way from a flop to its spares.
+
+An island sits in rows of 30.72 um and is moved out of the macros' halos
+where it would overlap them. Every island holds every type, so the largest
+distance from a flop of the design to the nearest spare is about the same for
+each type. Distances are taken between the cells' origins, along x plus y,
+on the routed design. They are written by the flow in
+``reports/spares_distances.txt`` and given in section 12.
+
+Every input of a spare sits on a tie-low cell of its own island (five ties
+of at most eight inputs each, the Liberty fanout limit, for 39 inputs), and
+every output is left open. A spare is free while all its inputs are tied
+and its output is open, so a spare that a fix uses with an input left on
+its tie (for a constant) is never taken again. The spare register's clock and reset are tied low like its other
+inputs, so it sits in reset with its output low, loads no clock or reset net
+and does not switch. The spare clock gate's clock is tied low too. The
+islands add leakage only.
+
+The spares are kept out of the scan chains. They are inserted after the
+chains are stitched, with the scan enable and scan input of the spare
+register tied low. A spare in a chain would change the chain's length and the
+tester's patterns whenever a fix uses it. A fix that uses a spare register
+therefore gets a register that scan does not reach. Its output is not
+controlled and its input not observed in scan test, so the faults of its
+logic are not covered, unless the same metal fix also threads it into a
+chain and the patterns are made again.
+
+The spares are inserted by the flow (``flow/spares.tcl``), not by the RTL, so
+the RTL stays one function and the synthesized cell count does not change.
+They are inserted in the global placement stage, after the scan stitch and
+before the timing-driven placement, as fixed cells (FIRM) at legal sites in
+the first placement's logic. The placer then packs the logic around them,
+and no later legalization moves them. Every spare but the register carries
+dont_touch, so no repair resizes, buffers or removes it. The register carries
+none, since a dont_touch register stops the clock tree builder, but it lies
+on no clock or timing path, and the checks below find any change to it. A
+DEF carries no dont_touch, so the kit update's ECO marks the spares again
+after reading the frozen DEF. Fill goes round them. All are named
+``spare_NN_CELL_K`` (island NN), and the tie nets ``spare_NN_tieK_low``, so
+that scripts find them by query.
+
+The floorplan check (``make check-floorplan``) holds every spare at the
+placement stage to these rules (fixed, tied, open outputs, out of the chains,
+48 islands). The ECO check (``make eco-check``, check ``spares``) holds every
+spare of the ECO level to the frozen level's master, place and orientation,
+and fails on a spare moved by one site (``make eco-check-case``).
+
+The starting utilization at the floorplan is 52.8% without the spares
+(1,045,639 um2 of cells with their scan area and macros in a core of
+1,982,088 um2) and 53.4% with them (13,151 um2 more). The floorplan check
+holds the first figure to 53%, since the spares come later. The spares are inserted after the floorplan, so the outline
+does not move (section 11.1).
+
+The flow writes a table of every spare (name, cell, place, island and
+placement status) into each level's hand-off views
+(``handoff/vsb_sync_spares.csv``). The integration notes say how a
+metal-only ECO is made on the block.
+
 12 Measured figures
 ===================
 
@@ -899,3 +1007,124 @@ placement status alone is not counted.
 Each macro keeps its name, master, location, orientation and placement status
 (``make eco-check``). The ports, pin shapes, pin order and outline are kept
 against the frozen database by the sign-off configuration of the ECO level.
+
+13.4 Spare cells at the ECO level
+---------------------------------
+
+The spares of section 11.2 are placed instances of the frozen level. The ECO
+reads them from the frozen DEF, marks them dont_touch again and leaves their
+master, place, orientation and ties as they are; none is a banned cell. The
+ECO check compares each spare with the frozen level (``make eco-check``,
+check ``spares``).
+
+14 Metal-only ECO
+=================
+
+A change of function found after the chip's base layers are committed is made
+on the ECO level's routed database in metal only, with the spare cells of
+section 11.2. Nothing below Metal1 may change: no cell is added, removed,
+moved, resized or turned, no filler is touched and no buffer or diode is
+inserted. The flow runs the stages of the following table (``make meco``).
+
+=========== ========================= ================================================
+Stage       Script                    Work
+=========== ========================= ================================================
+synthesis   tools/synth.tcl           the changed RTL with the updated Liberty, as the
+                                      level's reference netlist
+map         flow/meco_map.tcl         each gate of the ECO list onto the nearest free
+                                      spare of its type; its inputs taken off the tie
+                                      and connected; the listed pins moved
+route       flow/meco_route.tcl       the touched nets unwired and routed again,
+                                      antennas cured by metal bridges only; fails if
+                                      any instance differs from the ECO level
+finish      flow/meco_finish.tcl      extraction at the updated rules and the changed
+                                      paths at both corners; fails and names the path
+                                      if one misses setup at slow or hold at fast
+gds         flow/gds.py               the GDS of the changed database
+=========== ========================= ================================================
+
+14.1 ECO list
+-------------
+
+No tool computes a functional patch, so the change is given as an ECO list:
+one gate a line, as a spare type and the nets on its pins, and one line for
+each existing pin that moves to another net. A net written ``+NAME`` is new
+and driven by that gate. A register's clock is written
+``clock:INST/PIN`` and its reset ``reset:INST/PIN``, naming a register of
+the same clock branch and reset domain. The list is written from the RTL
+change and the ECO level's netlist, and is proved by the equivalence check of
+section 14.4.
+
+14.2 Spare choice
+-----------------
+
+A spare is free while every input sits on its island's tie net and its
+output is open. Each gate goes to the free spare of its type that lies
+nearest to the centre of the pins that it joins, taken in the order of the
+gates with the most placed neighbours first. The map fails and names the gate
+if no free spare of its type is left, or if the nearest lies more than 250 um
+away, which is beyond the largest flop-to-spare distance of section 12 and
+asks for a spare island of its own.
+
+A register's clock goes to the leaf net of the named register's clock tree,
+below the same root (the port, a clock gate or the reset bypass) and with the
+same polarity, that lies nearest to the spare and has room for one more load
+within the Liberty fanout limit of eight. Its reset goes to the nearest net
+of the named register's reset tree with room for one more load. The spare
+register stays outside the scan chains (section 11.2).
+
+14.3 Routing and timing
+-----------------------
+
+Only the nets whose pins the map changed lose their wires. The global route
+is incremental and detailed routing then routes those nets alone. The router
+cures antennas with metal bridges only, since a diode is a new cell. The
+route stage compares every instance, fill included, with the ECO level by
+name, master, place, orientation and status, and fails on any difference. It
+fails on a router marker or an antenna violation that is left.
+
+The finish stage extracts the changed database at the updated rules and
+times every path through a used spare or into a moved pin: setup at the slow
+corner and hold at the fast corner, with the register's reset pin as
+recovery and removal. It lists the worst path from each startpoint and fails
+on any negative slack or any such pin that is not timed.
+
+14.4 Checks
+-----------
+
+``make meco-check`` runs the following checks on the changed database. Each
+prints its verdict, and the target fails if any fails.
+
+* Base layers. ``scripts/check_base_layers.py`` compares the GDS before and
+  after the ECO on every layer below Metal1, named from the kit's layer map
+  and layer properties. Every layer that the two files draw and that is not
+  Metal1 or above, a via or text is compared: in this design Activ, GatPoly,
+  Cont, pSD, NWell, the cell and SRAM boundaries, the diode recognition
+  layer and the placement boundary. It fails on any difference, on a core
+  layer (active, poly, contact, implant, well) that neither file draws, and
+  on a missing map or file.
+* Equivalence with the changed RTL, by the equivalence tool, with scan held
+  off. Only a proof passes.
+* Not equal to the unchanged RTL. A difference found passes, and so does an
+  open result whose unmatched points rest only on the new spare registers.
+  Any proof of equality fails.
+* The sign-off command's frozen (ports, pins, pin order, outline, placement
+  and base layers against the ECO level), slack, LVS and DRC checks, each in
+  a run of its own with its own output folder.
+
+``make meco-case`` runs the bad inputs: a gate of a type that no island
+holds, a gate beyond the reach of every island, a filler moved by one site,
+changed paths against an uncertainty that takes the period, and an ECO list
+with the multiplexer's inputs swapped, which routes cleanly and must fail the
+equivalence check.
+
+14.5 Test change
+----------------
+
+The flow is tested on one change of function kept in ``tests/cases/meco``
+and not released: STATUS bit 6 (``skipped``), a sticky flag that is set in
+the cycle after a field is skipped and cleared by a read of STATUS, which
+returns the value from before the clear. It needs one register
+(sg13g2_sdfrbpq_1) and four gates of four other types (AND2, NAND2, A21O and
+MUX2). The RTL patch is applied to a copy of the RTL in the build folder; the
+committed RTL is unchanged. The results are in runs/r17.
