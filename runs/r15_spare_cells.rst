@@ -9,7 +9,9 @@ run through every sign-off check except drc, bench, coverage and mutants,
 each level in one ``signoff run --only`` with its own ``--out``
 (``build/dev_signoff/frozen_out`` and ``eco_out``, 21 minutes each). The RTL
 did not change, so the synthesized netlist is that of release 1.1 (31,303
-cells). DRC ran afterwards in a run of its own (r16).
+cells). DRC of the frozen level ran afterwards in a run of its own
+(``--only drc`` with its own ``--out``), and passed with 0 markers. The
+release run (r18) ran every check at both levels.
 
 1 Islands as placed
 ===================
@@ -135,4 +137,5 @@ shorter (mean insertion 1.58 ns against 1.97), and axi_aclk now arrives
 within 0.03 ns of clk. Hold is 0.019 ns lower than in release 1.1 and still
 met at both corners.
 
-The flow's own count still shows two wire rings at the frozen level (r16).
+The flow's own count still showed two wire rings at the frozen level at this
+commit. r16 removes them.
