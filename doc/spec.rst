@@ -1109,8 +1109,9 @@ prints its verdict, and the target fails if any fails.
   open result whose unmatched points rest only on the new spare registers.
   Any proof of equality fails.
 * The sign-off command's frozen (ports, pins, pin order, outline, placement
-  and base layers against the ECO level), slack, LVS and DRC checks, each in
-  a run of its own with its own output folder.
+  and base layers against the ECO level), slack, LVS, DRC and equiv (the
+  routed netlist against the changed RTL's synthesis) checks, each in a run
+  of its own with its own output folder.
 
 ``make meco-case`` runs the bad inputs: a gate of a type that no island
 holds, a gate beyond the reach of every island, a filler moved by one site,

@@ -126,7 +126,7 @@ MECO_SIGNOFF_CONFIG  = signoff/vsb_sync_eco_meco.toml
 MECO_SIGNOFF_OUT    ?= build/meco_signoff
 MECO_SIGNOFF_THREADS = 4
 MECO_SIGNOFF_VARS    = -D eco=$(BUILD_ECO) -D meco=$(BUILD_MECO) -D kit=$(ECO_KIT)
-MECO_SIGNOFF_CHECKS  = frozen slack lvs drc
+MECO_SIGNOFF_CHECKS  = frozen slack lvs drc equiv
 
 # Each check prints its verdict line and gives its status, so that
 # meco-check can run them all and count the failures
