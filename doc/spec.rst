@@ -885,7 +885,7 @@ The RTL is frozen. It was last changed for the clock gating of release 1.1
 (section 9.5, design review C12 to C14), and a later change needs a reason
 from a report, a review finding or a failing test. The figures of both levels
 are given in the following table, from the whole sign-off of each level in one
-``make signoff`` from a clean checkout of release 1.1 (runs/r14) unless
+``make signoff`` from a clean checkout of release 1.2 (runs/r18) unless
 another source is named.
 
 =================================== ================= ================= ==========================
@@ -896,14 +896,24 @@ estimate latency, four rounds       47,196 cycles     same RTL          bench +t
 estimate latency, one round         29,576 cycles     same RTL          bench +test=main_path
 estimate latency at LANES 64, 96    39,575, 34,887    same RTL          make lanes-check
 timing error latency                6 cycles          same RTL          every bench run (limit 9)
-worst setup slack, slow corner      +1.550 ns         +1.293 ns         sign-off
-worst hold slack, fast corner       +0.072 ns         +0.078 ns         sign-off
+worst setup slack, slow corner      +1.295 ns         +1.219 ns         sign-off
+worst hold slack, fast corner       +0.053 ns         +0.057 ns         sign-off
 synthesized cells                   31,303            29,953            sign-off (limit 46,500)
-placed cells without fill           36,456            41,749            sign-off
-standard-cell area                  683,303 um2       720,769 um2       sign-off
+placed cells without fill           37,004            42,277            sign-off
+spare cells                         1,056 in 48       the same          reports/spares.csv
+                                    islands, 13,151
+                                    um2 (1.9%)
+largest flop-to-spare distance      203 um (OR2) to   the same          reports/spares_distances.txt
+                                    218 um (clock
+                                    gate), by type
+standard-cell area                  688,109 um2       725,455 um2       sign-off
 power on the workload               11.7 mW           11.9 mW           sign-off (goals 15.5, 15.7)
-power averaged over a field         5.33 mW           5.44 mW           runs/r13 (windows)
-static IR drop                      0.028%            0.031%            sign-off
+power averaged over a field         5.33 mW           5.44 mW           runs/r13 (windows, release
+                                                                        1.1, not run again)
+static IR drop                      0.033%            0.036%            sign-off
+clk insertion, mean at slow         1.593 ns          1.629 ns          make clock-latency
+                                                                        (integration notes 2.1)
+wire rings                          0                 0                 make loops, loops-eco
 core                                1,664.64 x        the same          section 11.1
                                     1,190.70 um
 =================================== ================= ================= ==========================

@@ -111,7 +111,7 @@ Figure                          1.1          with spares  1.1 ECO      ECO, spar
 =============================== ============ ============ ============ ============
 setup, func                     +1.550       +1.295       +1.293       +1.219
 hold, func                      +0.072       +0.053       +0.078       +0.057
-setup, shift                    +13.580      +13.524      +10.108      +10.102
+setup, shift                    +13.967      +13.524      +11.224      +10.102
 hold, shift                     +0.085       +0.053       +0.079       +0.057
 power on the workload (mW)      11.665       11.667       11.869       11.867
 leakage (mW)                    0.0094       0.0093       0.0100       0.0099

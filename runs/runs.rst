@@ -35,6 +35,12 @@ r13   133dc09   sign-off (2)     +1.550   0.000    +0.072   0          0     683
 r13   133dc09   ECO routed       +1.200   0.000    +0.083   n/a        0     720,769   r13_clock_gating.rst
 r14   672b978   sign-off         +1.550   0.000    +0.072   0          0     683,303   r14_release.rst
 r14   672b978   ECO sign-off     +1.293   0.000    +0.078   n/a        0     720,769   r14_release.rst
+r15   ee38282   sign-off (1)     +1.295   0.000    +0.053   0          0     688,109   r15_spare_cells.rst
+r15   ee38282   ECO sign-off (1) +1.219   0.000    +0.057   n/a        n/a   725,455   r15_spare_cells.rst
+r16   e40dbf9   routed           +1.195   0.000    +0.057   0          0     688,109   r16_rings_and_clock_insertion.rst
+r17   e40dbf9   metal-only (1)   +1.219   0.000    +0.057   n/a        0     725,455   r17_metal_only_eco.rst
+r18   e40dbf9   sign-off         +1.295   0.000    +0.053   0          0     688,109   r18_release.rst
+r18   e40dbf9   ECO sign-off     +1.219   0.000    +0.057   n/a        0     725,455   r18_release.rst
 ===== ========= ================ ======== ======== ======== ========== ===== ========= ===============================
 
 Hold is the worst of the slow and fast corners. The mutant runs of the
@@ -44,4 +50,6 @@ ECO rows of r07 start from the frozen level of r06, those of r10 from the
 frozen level rebuilt on the fixed RTL; the ECO's incremental route prints no
 final overflow figure. The row marked (2) is a whole run in the checkout whose
 only failed check was the record of release 1.0's figures, which the gated
-design no longer matches.
+design no longer matches. The r17 row is the metal-only ECO test change on
+the ECO level (sign-off's slack, frozen, LVS, DRC and equiv checks, each in a
+run of its own); its area is the ECO level's, since no cell changed.

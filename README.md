@@ -10,90 +10,120 @@ lanes, about 31,000 cells and seven SRAM macros, configured over AXI4-Lite,
 and takes 11.7 mW on its workload and 5.3 mW averaged over a field.
 It exists at two levels: the frozen level (vsb_sync) on the kit as installed,
 and the kit-update ECO level (vsb_sync_eco), the same routed layout after the
-foundry's late update.
+foundry's late update. Both levels carry 48 islands of spare cells, so that a
+late functional fix can be made in metal only.
 
 ![Routed vsb_sync_eco](doc/layout_eco.png)
 
 The picture shows the routed ECO level: the accumulator banks in the west
 corners, the history SRAMs at the south-east and the profile SRAM at the
 north-east, with the pins of each interface on its edge. The frozen level
-looks the same (`doc/layout.png`).
+looks the same (`doc/layout.png`), and `doc/spares.png` shows the spare
+islands alone with the macros.
 
 ## Status
 
-Release 1.1 (commit 672b978) is signed off at both levels. It recovers power
-by clock gating and changes no function: every register group that holds its
-value in most cycles is clocked through its own gate (29 new gates, doc/spec.rst
-section 9.5), and the core reset is distributed as a buffered tree. One `make
-signoff` on a clean clone of that commit, placed beside the locked files so
-that the lock check ran, rebuilt both levels from the RTL to GDS, took the kit
-update and the ECO, passed every own check and gave SIGNOFF PASS for vsb_sync
-(29 checks passed) and for vsb_sync_eco (30 checks passed) in
-108 minutes (runs/r14). Later commits change only documents and run
-records. Release 1.0 (commit 129adab) still builds with `make signoff` at that
-commit.
+Release 1.2 (commit e40dbf9) is signed off at both levels. It adds spare
+cells to the base of both levels and a scripted metal-only ECO flow that uses
+them, so that a functional fix found after the chip's base layers are
+committed is made in metal only, and it changes no function. Both levels
+carry 48 islands of 22 spare cells (1,056 cells, 13,151 um2, 1.9% of the
+placed cell area), inserted by the flow after the scan stitch, tied off,
+outside the scan chains and kept unchanged by the kit-update ECO
+(doc/spec.rst sections 11.2, 13.4 and 14). One `make signoff` on a clean
+clone of that commit, placed beside the locked files so that the lock check
+ran, rebuilt both levels from the RTL to GDS, took the kit update and the
+ECO, passed every own check and gave SIGNOFF PASS for vsb_sync (29 checks
+passed) and for vsb_sync_eco (30 checks passed) in 92 minutes
+(runs/r18). Later commits change only documents and run records. Releases 1.1
+(commit 672b978) and 1.0 (commit 129adab) still build with `make signoff` at
+their commits.
+
+The metal-only ECO flow was run on one change of function kept in
+`tests/cases/meco` and not released (STATUS bit 6, a sticky flag of skipped
+fields, on five spares: one register, AND2, NAND2, A21O and MUX2). No cell
+was added, moved, resized or removed, the layers below Metal1 compared equal,
+the changed netlist was proved equal to the changed RTL and not to the
+unchanged one, and sign-off's frozen, slack, LVS, DRC and equiv checks passed
+on the changed database (`make meco meco-check meco-case`, runs/r17).
 
 The targets against the measured figures of both levels are given in the
-following table. Slack is in ns, at the slow corner (1.08 V, 125 C) for setup
-and at the fast corner for hold, with 5% OCV and the specification's
-uncertainties. The ECO level is timed with the updated kit's Liberty and
-capacitance. Power is sign-off's, at the typical corner on the testbench's
-workload run.
+following table, with release 1.1's in brackets. Slack is in ns, at the slow
+corner (1.08 V, 125 C) for setup and at the fast corner for hold, with 5% OCV
+and the specification's uncertainties. The ECO level is timed with the
+updated kit's Liberty and capacitance. Power is sign-off's, at the typical
+corner on the testbench's workload run.
 
 | Target | Limit | vsb_sync (frozen) | vsb_sync_eco (updated kit) |
 |---|---|---|---|
-| Power on the workload (release 1.0: 19.35 and 19.63 mW) | at most 15.5 and 15.7 mW | 11.67 mW | 11.87 mW |
-| Setup, clk 8.445 ns, slow corner | no negative slack | +1.550 | +1.293 |
-| Hold, fast corner | no negative slack | +0.072 | +0.078 |
-| Scan shift at 25 MHz (setup, hold) | no negative slack | +13.967, +0.085 | +11.224, +0.079 |
+| Power on the workload (release 1.0: 19.35 and 19.63 mW) | at most 15.5 and 15.7 mW | 11.67 mW (11.67) | 11.87 mW (11.87) |
+| Setup, clk 8.445 ns, slow corner | no negative slack | +1.295 (+1.550) | +1.219 (+1.293) |
+| Hold, fast corner | no negative slack | +0.053 (+0.072) | +0.057 (+0.078) |
+| Scan shift at 25 MHz (setup, hold) | no negative slack | +13.524, +0.053 (+13.967, +0.085) | +10.102, +0.057 (+11.224, +0.079) |
 | Port budgets (65%, 50%, 45%, 40%) and skew | the specification's | met (sdc, slack, clocks pass) | met (sdc, slack, clocks pass) |
 | Estimate latency | 54,900 cycles | 47,196 cycles | 47,196 cycles (same RTL) |
 | Timing error latency | 9 cycles | 6 cycles | 6 cycles (same RTL) |
-| Cells | about 31,000 (synthesis at most 46,500) | 31,303 synthesized | 29,953 synthesized at the updated kit |
-| Starting utilization | 53% | 52.8% at floorplan | the same floorplan |
+| Cells | about 31,000 (synthesis at most 46,500) | 31,303 synthesized, 37,004 placed (36,456) | 29,953 synthesized at the updated kit, 42,277 placed (41,749) |
+| Spare cells | islands over the placed logic, kept by the ECO | 48 islands, 1,056 cells, 13,151 um2 (1.9%); every flop within 218 um of each type | the same 1,056, unchanged (ECO check) |
+| Starting utilization | 53% | 52.8% at floorplan, 53.4% with the spares | the same floorplan |
 | Outline | 1.4:1, die at most 2,026,000 um2 | core 1,664.64 x 1,190.70 um, die 2,025,778 um2 | the same (frozen check) |
 | Pins | as frozen in doc/pin_order.csv | placed from it, written again unchanged | as frozen (frozen check) |
-| Static IR drop | 3% per rail | 0.028% at 11.7 mW | 0.031% at 11.87 mW |
+| Static IR drop | 3% per rail | 0.033% at 11.67 mW (0.028%) | 0.036% at 11.87 mW (0.031%) |
 | DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Wire rings | none | 0 (2 in release 1.1) | 0 |
 | Scan | chains of at most 1,000 flops | 10 chains, shifted through | the same chains, shifted through |
 | No control output unknown after reset | four-state run | none unknown (RTL, routed netlist) | none unknown (routed netlist) |
-| Banned cells | none in the ECO, clock and hold buffers included | 4,725 before the ECO | 0 (4,725 replaced) |
-| ECO changes beyond banned cells | at most 5% of placed instances | | 0.95% (346 of 36,463: 236 added, 110 resized) |
+| Banned cells | none in the ECO, clock and hold buffers included | 4,738 before the ECO | 0 (4,738 replaced) |
+| ECO changes beyond banned cells | at most 5% of placed instances | | 0.90% (334 of 37,011: 224 added, 110 resized) |
 | Macros | kept by the ECO | | 7 macros as frozen |
 
-Coverage is 97.7% of lines and 95.6% of branches (release 1.0: 97.5% and
-95.2%), and the mutants caught are 27 of 30 (bar 26) and 20 of 20 in control
-logic. On a 313-segment field, where the sweep takes 1.4% of the time, the
-block averages 5.33 mW (vsb_sync) and 5.44 mW (vsb_sync_eco), against 13.20
-and 13.39 mW in release 1.0 (runs/r12, runs/r13, doc/integration.rst section
-7). Every other figure comes from the release run (runs/r14): the sign-off
-command's whole run of each level (with `--record`, runs/signoff.csv) and the
-own checks that it runs.
+Coverage is 97.7% of lines and 95.6% of branches, and the mutants caught are
+27 of 30 (bar 26) and 20 of 20 in control logic, as in release 1.1. The clock
+insertion delay of each clock at the slow, typical and fast corners, at the
+registers and at the SRAM clock pins, is in doc/integration.rst (sections 2.1
+and 11): clk's mean is 1.593 ns at slow on the frozen level and axi_aclk's
+lies within 0.04 ns of it at every corner of both levels. On a 313-segment
+field the block averages 5.33 mW (vsb_sync) and 5.44 mW (vsb_sync_eco) in
+release 1.1 (runs/r13); the spares add leakage only, and the power windows
+were not run again. Every other figure comes from the release run (runs/r18):
+the sign-off command's whole run of each level (with `--record`,
+runs/signoff.csv) and the own checks that it runs.
 
-Closed in release 1.1: the power goals of both levels (clock gating,
-runs/r13), the clock gates' review cases (design review C12 to C14), the core
-reset's chain of 22 buffers, now a tree with 8 in series (C15), the density
-rules on both levels' GDS (C16) and the lock check of the release run (C17).
+Closed in release 1.2: spare cells at both levels and the metal-only ECO
+flow with its base-layer check (design review C20 to C28), the clock
+insertion delays in the integration notes (C18), and the two wire rings
+through pin metal, which the route stages now open, so that `make loops`
+passes on both levels and runs in CI and `make signoff` (C19). The router's
+own options moved from the layout scripts into `tools/` (C29).
 
 Open and listed (`tb/pending`, the one list of open items that sign-off
 allows, holds no row, since no check fails):
 
+- A fix that uses a spare register gets a register outside the scan chains,
+  which scan test does not reach, unless the same metal fix threads it into a
+  chain and the patterns are made again (doc/spec.rst section 11.2).
+- The ECO list of a metal-only fix is written by hand from the RTL change and
+  the ECO level's netlist; no script derives it. The equivalence check holds
+  it to the changed RTL, and its net names hold only for the ECO level as
+  built (design review C27, C28). The test change was not simulated at gate
+  level.
+- Against the unchanged RTL, the test change's netlist ends as not proved
+  (exit 2) rather than with a counterexample, since the difference needs a
+  skipped field; the check passes only when the open points rest on the new
+  register alone (runs/r17).
 - The PN sequences and the 8-VSB mode bits were typed from published tables of
   the standard's sequences, not from the standard's own listing, which was not
   at hand (doc/spec.rst, sections 2.2 and 12).
 - Metal density is met only once the chip fills the block within 1.0 um of
   its metal. The block carries no fill. The kit's density rules ran on both
-  levels' GDS without fill, and the density after fill is an estimate
-  (runs/r08, runs/r13, doc/integration.rst section 10).
-- Two wire rings remain in the frozen level's routing, each within one net
-  over a pin's own metal. They pass DRC, LVS and the antenna check, and
-  `make loops` lists them, so that target fails by design and runs in
-  neither CI nor `make signoff`.
+  levels' GDS without fill in release 1.1, and the density after fill is an
+  estimate (runs/r08, runs/r13, doc/integration.rst section 10).
 - Three mutants survive, each in a counter's arithmetic (sweep_seq.sv:292,
   axil_slave.sv:166, field_sync.sv:247). The score is above its bar, and the
   testbench is locked in this release, so no run was added for them.
-- axi_aclk arrives 0.16 ns (frozen level) and 0.12 ns (ECO level) after the mean of clk at the slow corner
-  (sign-off's clock arrivals), within the clock checks' limits.
+- Setup slack at the frozen level fell from +1.550 to +1.295 ns and hold from
+  +0.072 to +0.053 ns with the spares, which move the placement; both are
+  met with margin (runs/r15, runs/r18).
 - The configuration registers share one gate, opened by any write request,
   and not one gate per word: a further gate would be clocked in every cycle
   and save nothing measurable (doc/spec.rst section 9.5).
@@ -125,14 +155,14 @@ allows, holds no row, since no check fails):
 | `rtl/` | SystemVerilog RTL, one module per file, top `vsb_sync` |
 | `model/` | bit-accurate reference model used by the testbench |
 | `tb/` | self-checking top-level testbench (eleven runs), locked, and `tb/pending`, the list of open items |
-| `tests/` | own checks: model self-test, four-state reset, scan shift, lane counts, kit update, ECO checks, wire rings, power by unit and the power windows, and their bad cases in `tests/cases/` |
+| `tests/` | own checks: model self-test, four-state reset, scan shift, lane counts, kit update, ECO checks, wire rings, clock insertion, base layers, power by unit and the power windows, and their bad cases and the metal-only ECO test change in `tests/cases/` |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | layout flow in Tcl, one file per stage, the ECO stages (`eco_*.tcl`, `eco.mk`) and the GDS merge |
-| `scripts/` | floorplan, kit-update, ECO and wire-ring checks, power by unit, the kit-update script and the pin order writer |
-| `signoff/` | sign-off configuration of both levels, their power windows (`*_sweep.toml`, `*_tracking.toml`), locked limits and IR feed points |
+| `flow/` | layout flow in Tcl, one file per stage, the spare cells (`spares.tcl`), the ring step (`open_rings.tcl`), the ECO stages (`eco_*.tcl`, `eco.mk`), the metal-only ECO stages (`meco_*.tcl`, `meco.mk`) and the GDS merge |
+| `scripts/` | floorplan, kit-update, ECO, wire-ring and base-layer checks, the clock insertion table, power by unit, the kit-update script and the pin order writer |
+| `signoff/` | sign-off configuration of both levels and of the metal-only ECO test (`vsb_sync_eco_meco.toml`), their power windows (`*_sweep.toml`, `*_tracking.toml`), locked limits and IR feed points |
 | `doc/` | specification, interface, integration notes, design review, pin order and layout pictures |
 | `runs/` | run table, sign-off figures and the records of the runs that decided something |
-| `tools/` | commands of the tools, the synthesis script and the router's own steps |
+| `tools/` | commands of the tools, the equivalence jobs, the synthesis script and the router's own commands and options |
 
 ## Tools
 
@@ -159,14 +189,19 @@ placement with its checks (`make ci-flow`), the equivalence of the placed
 netlist with the RTL, the sign-off command's early run on the placed design,
 the floorplan, outline and scan checks with their bad cases, the scan shift
 simulation, the kit-update test, and then the routed frozen level, the ECO,
-its checks with their bad cases and the early run of the ECO level
-(`make early-eco`).
+its checks with their bad cases, the early run of the ECO level
+(`make early-eco`), the wire-ring check of both levels with its cases
+(`make loops loops-eco loops-case rings-case`), the base-layer check's bad
+cases (`make base-layers-case`) and the base-layer check of the metal-only
+ECO test (`make meco-base-layers`, which builds its layout).
 
 `make signoff` rebuilds both levels from the RTL to GDS with their hand-off
-views, the kit update and the ECO included, runs the own checks (floorplan,
-four-state reset and scan shift on both routed netlists, kit update, banned
-cells, ECO share, macros) and then the whole sign-off of each level in turn,
-and fails unless each gives SIGNOFF PASS (about two hours). Other targets:
+views, the kit update and the ECO included, runs the own checks (floorplan
+and spares, four-state reset and scan shift on both routed netlists, kit
+update, banned cells, ECO share, macros and spares, wire rings, clock
+insertion by corner, and the bad cases of the ring step, base-layer and
+clock insertion checks) and then the whole sign-off of each level in turn,
+and fails unless each gives SIGNOFF PASS (about 90 minutes). Other targets:
 `make synth floorplan place cts route finish gds` (frozen layout stages, each
 redone only when the content of its inputs changes), `make handoff` (GDS,
 LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both
@@ -175,7 +210,12 @@ eco-handoff` alone for the ECO level), `make kit-update` (the updated kit views,
 `build/kit_update/`), `make eco` (the ECO stages `eco-synth eco-swap
 eco-repair eco-route eco-finish eco-gds`), `make eco-check`, `make
 pin-order`, `make pictures`, `make xcheck`, `make scan-shift`, `make
-lanes-check`, `make loops`, `make power-units` (power by group and unit of a
+lanes-check`, `make loops`, `make clock-latency` and `clock-latency-eco`
+(clock insertion delay by corner, in each level's `reports/`), `make meco`
+(the metal-only ECO test: `meco-map meco-route meco-finish meco-gds
+meco-synth`, on the ECO level as built), `make meco-check` (its base-layer,
+equivalence and sign-off checks, about an hour), `make meco-case` (its bad
+inputs), `make base-layers BASE_BEFORE=A.gds BASE_AFTER=B.gds`, `make power-units` (power by group and unit of a
 sign-off run, `POWER_RUN=build/signoff/NAME`), `make power-windows` (the
 times of the workload's sweep and tracking windows) and `make clock-levels`
 (gates, buffers and levels of both clock trees).
