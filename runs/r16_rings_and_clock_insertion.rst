@@ -1,6 +1,6 @@
-=================================================
+===================================================
 r16 Wire rings opened and clock insertion by corner
-=================================================
+===================================================
 
 Both levels were rebuilt from synthesis with the spares (r15) and with the
 ring step of the route stages (commit 32b0cdf), ``make finish gds handoff``
