@@ -878,6 +878,16 @@ placement status) into each level's hand-off views
 (``handoff/vsb_sync_spares.csv``). The integration notes say how a
 metal-only ECO is made on the block.
 
+The equivalence of the placed and routed netlists with the RTL holds with
+the spares in (``make equivalence`` on the placed netlist, sign-off's equiv
+and rtl checks on the routed ones, runs/r15 and r18). The proof compares the
+outputs and the registers that reach them. An unused spare's output is open,
+so its gate lies in no compared cone, and the unused spare registers and
+clock gates are reported as registers without a partner on which no port
+rests; fill cells are dropped. A spare counts once a fix connects it: a
+netlist with spares connected wrongly fails the proof with a counterexample
+(runs/r17, the case with the multiplexer's inputs swapped).
+
 12 Measured figures
 ===================
 
