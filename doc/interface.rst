@@ -120,6 +120,7 @@ changes nothing (read data 0).
 Address           Words    Contents
 ================= ======== ==================================================
 0x0000 to 0x002F  12       registers (section 5.3)
+0x0040 to 0x004B  3        memory test registers (section 5.4)
 0x0800 to 0x0FFF  512      prof window, word l + 64 at 0x0800 + 4 * (l + 64)
 0x2000 to 0x39FF  1,664    accumulator window, phase p at 0x2000 + 4 * p
 ================= ======== ==================================================
@@ -152,9 +153,40 @@ Offset  Name             Type Reset        Fields
 0x02C   ACC_DEBUG        RO   0            [21:0] B(m) of the last field's round 1
 ======= ================ ==== ============ ==========================================================
 
-Unused bits read 0 and ignore writes. The counters wrap.
+Unused bits read 0 and ignore writes. The counters wrap. Addresses 0x030 to
+0x03F are unmapped.
 
-5.4 Requests that meet
+5.4 Memory test registers
+-------------------------
+
+The memory test (specification section 16) is controlled and read through the
+registers given in the following table. Each resets with rst_n only.
+
+======= ================ ==== ======= ==========================================================
+Offset  Name             Type Reset   Fields
+======= ================ ==== ======= ==========================================================
+0x040   MBIST_CONTROL    RW   0       [0] start (write 1, reads 0), [1] abort (write 1, reads
+                                      0), [2] inject_every, [7:4] inject_element,
+                                      [14:8] inject_macros, [24:16] inject_address
+0x044   MBIST_STATUS     RO   0       [0] pending, [1] running, [2] done, [3] aborted, [4] pass,
+                                      [14:8] fail flag of each macro, [23:16] failure count
+                                      (saturates at 255)
+0x048   MBIST_FAIL       RO   0       [8:0] address, [15:12] element code, [17:16] operation,
+                                      [19:18] expected pattern code, [26:24] macro, [31] valid
+======= ================ ==== ======= ==========================================================
+
+A write of MBIST_CONTROL with start set while no test is pending or running
+stores the injection fields of the same write, clears MBIST_STATUS (except
+pending) and MBIST_FAIL, and sets pending. A write without start while no test
+is pending or running stores the injection fields only. While a test is
+pending or running, a write changes nothing, except that abort cancels a
+pending start. Start and abort set in one write start nothing and store the
+injection fields, as a write without start does. An abort while no start is
+pending changes nothing. The strobes
+select the bytes written, as for any register. done, aborted, pass, the flags,
+the count and MBIST_FAIL hold until the next start or rst_n.
+
+5.5 Requests that meet
 ----------------------
 
 The rules where requests can meet on one address or resource are given in the
@@ -181,4 +213,22 @@ rst_n during an accepted transfer           Answered with SLVERR. No further tra
 axi_aresetn during an outstanding readback  The request is dropped by regs and its reply never reaches the
                                             bus. A read after the reset gets only its own reply.
 Access in the first cycle after a reset     Accepted once the ready outputs rise, and completed normally.
+Start while an estimate is sent, est_ready  The start stays pending. The beat on est_data holds until it is
+held low                                    taken, and the start takes effect once the last beat is taken.
+Abort of a pending start                    The start is cancelled, MBIST_STATUS.aborted is set, and the
+                                            detector runs on undisturbed.
+Window read while a start is pending        Answered with SLVERR (read data 0). It takes no readback slot.
+Window read in flight as a start takes      The start waits until regs has no window read in flight, so the
+effect                                      read returns its data. Should one still be in flight when the
+                                            detector reset asserts, regs answers it with SLVERR and returns
+                                            to idle.
+Register access during a memory test        Accepted while STATUS.ready is low. Registers are read and
+                                            written as usual, and window accesses are answered with SLVERR
+                                            until the clear pass after the test has ended.
+rst_n alone during a memory test            The test ends and its results return to 0, and the block is
+                                            reset as by any rst_n (section 9.2 of the specification).
+axi_aresetn alone during a memory test      The test runs on, and its results are read once the ready
+                                            outputs rise again.
+Access in the first cycle after a test      Completed normally. A window read returns its data, because the
+                                            clear pass has ended when done rises.
 =========================================== ===============================================================

@@ -423,13 +423,26 @@ axi_aresetn     axil_slave returns to idle with every output low. The detector r
 alone           with its configuration. regs drops any request or reply that is still
                 outstanding, and axil_slave raises its ready outputs again only after
                 regs has confirmed this.
+rst_n during a  The test ends, its results and injection fields return to 0, and the
+memory test     block is reset as by rst_n alone (section 16.6).
+axi_aresetn     The memory test runs on, and its results are read once axil_slave is
+during a memory ready again.
+test
 =============== =========================================================================
+
+A memory test (section 16) holds the detector in a reset of its own, which
+asserts from the rst_n pin as before or from mbist_ctrl. regs, mbist_ctrl,
+axil_slave and the SRAM wrappers are not held by it.
 
 9.3 Ready
 ---------
 
 The block is ready when the clk domain is out of reset and the clear pass has
-ended (STATUS.ready). No port accepts a transfer before then.
+ended (STATUS.ready). No port accepts a transfer before the first clear pass
+after rst_n has ended. During a memory test STATUS.ready is low, from the
+detector reset to the end of the clear pass that follows it, but axil_slave
+accepts transfers, and only window accesses are refused (section 16.5).
+Samples are ignored while STATUS.ready is low.
 
 9.4 Modes
 ---------
@@ -443,10 +456,9 @@ hand-off views carry a scan description (``vsb_sync_scan.txt``), traced by
 query from the routed database: each chain's ports, clock and edge, length,
 and its flops in shift order with their scan pins.
 
-The seven macros (81,920 bits) are reached by no production test. Each
-wrapper ties the macro's BIST port off, and test mode holds A_MEN low, so
-scan neither writes nor reads them, and the block has no memory BIST. A
-memory BIST through the macros' own BIST ports is left to a later release.
+The seven macros (81,920 bits) are tested by the memory BIST of section 16,
+in the functional mode. In test mode A_MEN, A_BIST_MEN and A_BIST_EN are held
+low, so scan neither writes nor reads them.
 
 9.5 Clock gating
 ----------------
@@ -558,6 +570,15 @@ goal of 15.5 mW, and is expected at about 13.8 mW. The part of the clock tree's
 workload takes 11.67 mW at vsb_sync and 11.87 mW at vsb_sync_eco (runs/r13),
 below the estimate, because the gates also stop 242 of the free tree's 345
 buffers, whose power fell from 3.72 to 1.61 mW.
+
+Release 1.4 adds one gate, u_gate_mbist, for the 141 flops of mbist_ctrl. Its
+enable is high while a memory test is pending or running and in the cycle of
+a start, so the BIST is not clocked on the workload. Every gate of the
+detector takes its open-in-reset term from rst_n's reset (block_rst_n), not
+from the detector reset, so a memory test leaves them closed (section 16.7).
+Five enables of sweep_seq (echo_pick's, ghost_sub's, the clear pass's, the
+prof data group's and the hist data group's) are high while the detector is
+in reset and are therefore masked with the detector reset.
 
 A gate only removes edges at which its registers would have kept their values.
 Its enable must be high in every cycle that ends with a change of any register
@@ -1249,3 +1270,200 @@ The kit gives no AC (RMS or peak) current densities and no EM data in its
 cell or SRAM views, so signal and clock nets are not checked for
 electromigration. The limits are the LEF's, without a derating to 125 C, and
 the currents are those of the typical corner at 1.2 V.
+
+16 Memory test
+==============
+
+16.1 Units
+----------
+
+A memory BIST tests the seven macros at speed through their own BIST ports.
+It is started and read over AXI4-Lite in the functional mode at 118.4 MHz, so
+that the chip's test access or software in the field can run it. The test
+destroys the contents of every macro and resets the detector, and the
+configuration registers keep their values. The units that take part are given
+in the following table.
+
+=========== ====================================================================
+Unit        Part in the test
+=========== ====================================================================
+mbist_ctrl  March sequencer for all seven macros on clk, broadcast of address,
+            operation and data pattern, expected pattern and compare enable,
+            fail injection and the fail record. On rst_n's reset, and clocked
+            through its own gate only while a test is pending or running.
+sram_512x16 A_BIST_EN from mbist_ctrl, the other A_BIST pins from the broadcast,
+sram_512x32 with data and bit mask expanded to the word at the wrapper.
+            read_data_q is clocked after a BIST read as after a functional one,
+            and compared with the expected pattern, giving one mismatch bit.
+regs        MBIST_CONTROL, MBIST_STATUS and MBIST_FAIL (doc/interface.rst),
+            and SLVERR on window accesses while a test is pending or running.
+vsb_sync    The detector reset, which holds every unit except regs,
+            mbist_ctrl, axil_slave and the SRAM wrappers.
+=========== ====================================================================
+
+The macros are numbered as given in the following table. The number is used
+in MBIST_CONTROL, MBIST_STATUS and MBIST_FAIL.
+
+====== ==========
+Number Macro
+====== ==========
+0 to 3 acc_bank0 to acc_bank3
+4      hist0
+5      hist1
+6      prof
+====== ==========
+
+16.2 Algorithm
+--------------
+
+Every macro has 512 words, so one address counter serves all seven and they
+are tested in parallel. The test runs March C- on a solid background, March
+C- on a checkerboard background, and a bit-mask pass, 26 operations per
+address and 13,312 operation cycles in all, back to back. The elements are
+given in the following table. Each element visits every address in the order
+given, and performs its operations (0, 1, 2) at each address before it moves
+to the next.
+
+==== ============ ======= ===== ===========================================
+Code Pass         Element Order Operations
+==== ============ ======= ===== ===========================================
+0    solid        M0      up    w0
+1    solid        M1      up    r0, w1
+2    solid        M2      up    r1, w0
+3    solid        M3      down  r0, w1
+4    solid        M4      down  r1, w0
+5    solid        M5      up    r0
+6    checkerboard M0      up    w0
+7    checkerboard M1      up    r0, w1
+8    checkerboard M2      up    r1, w0
+9    checkerboard M3      down  r0, w1
+10   checkerboard M4      down  r1, w0
+11   checkerboard M5      up    r0
+12   bit mask     B0      up    w1, w0 with mask E, r
+13   bit mask     B1      up    w1, w0 with mask O, r
+==== ============ ======= ===== ===========================================
+
+Up runs from address 0 to 511 and down from 511 to 0. In the solid pass 0 is
+the all-zero word and 1 the all-one word. In the checkerboard pass 0 is the
+word E (every even bit set, 0x5555 or 0x5555_5555) at even addresses and the
+word O (every odd bit set) at odd addresses, and 1 is its inverse. A write
+without a mask writes every bit. In B0 the second write has A_BIST_BM equal to
+E, so only the even bits are cleared and the read expects O. In B1 the mask
+is O and the read expects E. The bit-mask pass therefore finds a bit that is
+written although its mask bit is low.
+
+The expected value of each read is one of four patterns, which the fail
+record names by a code: 0 (all zeros), 1 (all ones), 2 (E) and 3 (O).
+
+16.3 Compare and fail record
+----------------------------
+
+The broadcast leaves registers in mbist_ctrl and reaches the BIST pins of
+every macro without a further register. A read's data is registered in the
+wrapper's read_data_q at the next edge, as in the functional mode, and
+compared there with the expected pattern expanded to the word. The one
+mismatch bit of each wrapper is registered in mbist_ctrl at the edge after
+that, three edges after the operation left mbist_ctrl. The expected pattern,
+the compare enable and the address, element code and operation that the fail
+record names are delayed through the same three stages, so the record names
+the read that failed.
+
+A failure is a compare in which a macro's read_data_q differs from the
+expected word in any bit. The failure count adds one for each macro that
+fails in a compare and saturates at 255. Each macro has a fail flag that is
+set by its first failure. MBIST_FAIL holds the first failing compare of the
+test: the macro (the lowest number where several fail in that compare), the
+address, the element code, the operation (0 to 2) and the expected pattern
+code. The record is valid when MBIST_FAIL.valid is set.
+
+16.4 Fail injection
+-------------------
+
+Fail injection lets a test on a good die see the fail path work. The fields
+of MBIST_CONTROL that are written with start choose a macro mask, an element
+code and either one address or every address. At each read of the chosen
+element at the chosen address (or at every address), each chosen macro fails
+its compare, as an inverted expected word would on a good macro. Injection is
+off when the macro mask is 0. An element code without a read (0 and 6) or
+above 13 injects nothing.
+
+16.5 Sequence
+-------------
+
+A write of MBIST_CONTROL with start set clears the results of the previous
+test, keeps the injection fields of the same write and sets
+MBIST_STATUS.pending. The start takes effect in the first cycle in which no
+estimate is being sent and regs has no window read in flight. An estimate is
+being sent from the start of sweep_seq's output phase, at least five cycles
+before its first beat is offered, to its last beat taken. A beat already offered therefore stays
+on est_data until it is taken, and the last beat is sent. Field work that has
+not reached the estimate output is dropped. A write with abort set while the
+start is pending cancels it and sets MBIST_STATUS.aborted, and the detector is
+not disturbed.
+
+When the start takes effect, pending falls, running rises and the sequence
+runs in the following order.
+
+1. At edge 0 mbist_ctrl sets the detector reset request. The detector reset
+   asserts through its reset_sync at edge 2.
+2. A_BIST_EN rises at edge 4, after two cycles in which no macro is accessed.
+3. The first operation leaves mbist_ctrl at edge 5, and the 13,312 operations
+   follow back to back. The last compare is registered three edges after the
+   last operation leaves.
+4. A_BIST_EN falls at that edge, two cycles after the macros take the last
+   access.
+5. The detector reset request is released one edge later, and the detector
+   reset follows through its reset_sync two edges after that.
+6. The clear pass writes zero to the four acc_banks and prof (section 8).
+7. STATUS.ready rises. One cycle later running falls, done rises, and pass is
+   set if no macro failed. The detector acquires lock again from the
+   unlocked state.
+
+The test takes 13,836 cycles (116.9 us at 118.4 MHz), from the edge at which
+pending falls to the edge at which done rises. The testbench measures it and
+prints it as ``FIGURE mbist_cycles``.
+
+While the detector reset is asserted, the detector's outputs are as in a
+reset of rst_n (ted_valid, sync_seg, sync_field, sync_parity, sync_lock and
+est_valid low) and samples are ignored. STATUS.ready is low, but axil_slave
+accepts transfers. Registers are read and written as usual, and a write to a
+configuration register takes effect as in section 10. Window accesses are
+answered with SLVERR from the moment a start is pending until running falls
+after the clear pass that follows the test. If a window read is in flight when the detector
+reset asserts, regs answers it with SLVERR and returns to idle. While a test
+is pending or running, a write of MBIST_CONTROL changes nothing except that
+abort cancels a pending start.
+
+16.6 Resets
+-----------
+
+rst_n during a test ends it. The results and the injection fields return to
+their reset values with the rest of the clk domain, and the clear pass runs
+after release as after any rst_n. rst_n may cut a BIST access, so one word
+may be corrupted. The clear pass overwrites the acc_banks and prof, and
+capture rewrites the history before it is used. axi_aresetn alone leaves the
+test running, and its results can be read when axil_slave is ready again.
+
+16.7 Clocks, test mode and timing
+---------------------------------
+
+The detector's clock gates open in rst_n's reset but not in the detector
+reset, so they stay closed during the test and only mbist_ctrl, the wrappers'
+read registers, regs and axil_slave are clocked. No group of the detector
+needs its clock while the detector reset is asserted, because each register
+that the clear pass and acquisition rely on is reset asynchronously.
+
+A_BIST_CLK of each macro is on the same net as A_CLK, and the clock stage moves
+both together onto the early macro clock net. The macros' Liberty times
+A_DOUT from A_CLK alone, so a BIST read is timed only because both pins share
+one arrival. A_BIST_EN has no setup or hold check in the Liberty, and the
+macro's datasheet allows no access in the cycle before and after it changes.
+mbist_ctrl changes it only when A_MEN and A_BIST_MEN have been low in that
+cycle and the one before, and an assertion in each wrapper checks this in
+every simulation, except while rst_n's reset is asserted or, in a four-state
+simulation, still unknown.
+
+In test mode A_BIST_EN and A_BIST_MEN are held low, as A_MEN is, so scan
+shifting writes no memory. mbist_ctrl's flops are on the scan chains, and the
+detector reset is bypassed to rst_n, as each reset_sync is. The test runs
+only in the functional mode.
