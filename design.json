@@ -18,6 +18,7 @@
     "rtl/est_out.sv",
     "rtl/axil_slave.sv",
     "rtl/regs.sv",
+    "rtl/mbist_ctrl.sv",
     "rtl/vsb_sync.sv"
   ],
   "inc": [],

@@ -25,7 +25,7 @@ module axil_slave (
   output logic        axil_rvalid,
   input  logic        axil_rready,
 
-  input  logic        core_ready,
+  input  logic        link_ready,
   output logic        link_request,
   input  logic        link_ack,
   output logic [1:0]  request_tag,
@@ -64,7 +64,7 @@ module axil_slave (
 
   assign unused_bits = {axil_awaddr[1:0], axil_araddr[1:0], axil_wdata[31:28]};
 
-  assign can_accept  = core_ready & ~link_request & ~link_ack;
+  assign can_accept  = link_ready & ~link_request & ~link_ack;
   assign reply_match = reply_valid & (reply_tag == request_tag);
 
   // open in shift and during reset
@@ -76,11 +76,12 @@ module axil_slave (
 
   // The link request comes out of reset set, so regs drops whatever it held
   // for the previous session before the first transfer. It is raised again
-  // whenever the clk domain is in reset or clearing.
+  // whenever the clk domain is in reset or in its first clear pass after it.
+  // The detector reset of a memory test leaves regs and this link running.
   always_ff @(posedge axi_aclk or negedge rst_n) begin
     if (!rst_n) begin
       link_request <= 1'b1;
-    end else if (!core_ready) begin
+    end else if (!link_ready) begin
       link_request <= 1'b1;
     end else if (link_ack) begin
       link_request <= 1'b0;
@@ -119,7 +120,7 @@ module axil_slave (
           axil_arready <= 1'b0;
         end
         WAIT_REPLY: begin
-          if (!core_ready) begin
+          if (!link_ready) begin
             state_q     <= RESPOND;
             error_q     <= 1'b1;
             axil_bvalid <= request_write;
@@ -188,7 +189,7 @@ module axil_slave (
   always_ff @(posedge read_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       axil_rdata <= '0;
-    end else if (!core_ready) begin
+    end else if (!link_ready) begin
       axil_rdata <= '0;
     end else if (reply_match) begin
       axil_rdata <= reply_data;

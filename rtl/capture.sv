@@ -5,6 +5,7 @@
 module capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        block_rst_n,
   input  logic        scan_en,
 
   input  logic        symbol_on_time,
@@ -57,10 +58,11 @@ module capture (
   logic           last_write;
 
   // A flop that sees no falling reset edge at power-up is reset only at a
-  // clock edge, so every gate is held open while the reset is asserted.
+  // clock edge, so every gate is held open while the block reset is asserted.
+  // The detector reset of a memory test leaves the gates closed.
   logic gate_open;
 
-  assign gate_open = scan_en | ~rst_n;
+  assign gate_open = scan_en | ~block_rst_n;
 
   // ==========================================================================
   // Ring writes

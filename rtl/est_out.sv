@@ -5,6 +5,7 @@
 module est_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        block_rst_n,
   input  logic        scan_en,
   input  logic        start,
   input  logic [8:0]  main_address,
@@ -57,8 +58,8 @@ module est_out (
   assign prof_read_address = scan_address[8:0];
   assign scan_end          = scanning && scan_address[9] && (return_valid == 3'd0);
 
-  // open in shift and during reset
-  assign gate_open = scan_en | ~rst_n;
+  // open in shift and during the block reset, not the detector reset
+  assign gate_open = scan_en | ~block_rst_n;
 
   // Outside a scan every return stage equals scan_address[8:0] and nothing is
   // pending, so the loads made in every cycle change nothing.

@@ -7,6 +7,7 @@ module lane_feed #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        block_rst_n,
   input  logic        scan_en,
   input  logic        engine_busy,
   input  logic        start,
@@ -68,7 +69,7 @@ module lane_feed #(
   // the last entry, and the history read data changes only after the engine's
   // own reads, which end at least 512 cycles before engine_busy falls.
 
-  assign gate_open = scan_en | ~rst_n;
+  assign gate_open = scan_en | ~block_rst_n;
 
   clock_gate u_gate_feed (
     .clk         (clk),

@@ -30,6 +30,7 @@ module regs #(
   output logic [24:0] echo_threshold,
   output logic [2:0]  rounds,
   output logic [23:0] mode_symbols,
+  output logic        link_ready,
 
   input  logic        core_ready,
   input  logic        seg_lock,
@@ -55,7 +56,29 @@ module regs #(
   output logic [8:0]  prof_read_address,
   input  logic        prof_read_grant,
   input  logic        prof_read_valid,
-  input  logic [31:0] prof_read_return
+  input  logic [31:0] prof_read_return,
+
+  output logic        mbist_start,
+  output logic        mbist_abort,
+  output logic        inject_every,
+  output logic [3:0]  inject_element,
+  output logic [6:0]  inject_macros,
+  output logic [8:0]  inject_address,
+  output logic        window_busy,
+  input  logic        detector_reset,
+  input  logic        mbist_pending,
+  input  logic        mbist_running,
+  input  logic        mbist_done,
+  input  logic        mbist_aborted,
+  input  logic        mbist_pass,
+  input  logic [6:0]  fail_flags,
+  input  logic [7:0]  fail_count,
+  input  logic        fail_valid,
+  input  logic [8:0]  fail_address,
+  input  logic [3:0]  fail_element,
+  input  logic [1:0]  fail_operation,
+  input  logic [1:0]  fail_expected,
+  input  logic [2:0]  fail_macro
 );
 
   localparam logic [15:0] ID_CODE    = 16'h5653;
@@ -79,17 +102,30 @@ module regs #(
   logic        discard_q;
   logic        new_request;
   logic        in_registers;
+  logic        in_mbist;
+  logic        in_words;
   logic        in_prof;
   logic        in_acc;
+  logic        mbist_busy;
+  logic        window_read;
   logic [27:0] strobe_mask;
   logic        gate_open;
 
   assign new_request  = linked_q & ~link_request & (state_q == IDLE) & (request_tag != served_tag_q);
   assign in_registers = request_address < 12'd12;
+  assign in_mbist     = (request_address[11:2] == 10'd4) & (request_address[1:0] != 2'd3);
+  assign in_words     = in_registers | in_mbist;
   assign in_prof      = request_address[11:9] == 3'b001;
   assign in_acc       = request_address[11] & (request_address[10:0] < 11'd1664);
   assign strobe_mask  = {{4{request_strobe[3]}}, {8{request_strobe[2]}},
                          {8{request_strobe[1]}}, {8{request_strobe[0]}}};
+
+  // Window reads are refused from a pending memory test start until the
+  // clear pass after the test, so no readback is in flight when the detector
+  // reset asserts.
+  assign mbist_busy  = mbist_pending | mbist_running;
+  assign window_read = ~request_write & (in_prof | in_acc) & ~mbist_busy;
+  assign window_busy = state_q != IDLE;
 
   // open in shift and during reset
   assign gate_open = scan_en | ~rst_n;
@@ -186,6 +222,39 @@ module regs #(
   end
 
   // ==========================================================================
+  // Memory test control
+  // ==========================================================================
+
+  logic [27:0] control_word;
+  logic [27:0] control_written;
+  logic        control_write;
+  logic [4:0]  unused_control;
+
+  // start and abort read 0
+  assign control_word    = {3'd0, inject_address, 1'b0, inject_macros, inject_element, 1'b0,
+                            inject_every, 2'd0};
+  assign control_written = (control_word & ~strobe_mask) | (request_data & strobe_mask);
+  assign control_write   = new_request & request_write & in_mbist & (request_address[1:0] == 2'd0);
+  assign unused_control  = {control_written[27:25], control_written[15], control_written[3]};
+
+  assign mbist_start = control_write & control_written[0] & ~control_written[1] & ~mbist_busy;
+  assign mbist_abort = control_write & control_written[1] & mbist_pending;
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_every   <= 1'b0;
+      inject_element <= '0;
+      inject_macros  <= '0;
+      inject_address <= '0;
+    end else if (control_write & ~mbist_busy) begin
+      inject_every   <= control_written[2];
+      inject_element <= control_written[7:4];
+      inject_macros  <= control_written[14:8];
+      inject_address <= control_written[24:16];
+    end
+  end
+
+  // ==========================================================================
   // Counters
   // ==========================================================================
 
@@ -218,10 +287,30 @@ module regs #(
   end
 
   // ==========================================================================
+  // Link readiness
+  // ==========================================================================
+
+  // AXI4-Lite transfers wait for the first clear pass after rst_n, and go on
+  // through the detector reset of a memory test.
+  logic link_open_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_open_q <= 1'b0;
+    end else if (core_ready) begin
+      link_open_q <= 1'b1;
+    end
+  end
+
+  assign link_ready = core_ready | link_open_q;
+
+  // ==========================================================================
   // Register read
   // ==========================================================================
 
   logic [31:0] register_value;
+  logic [31:0] mbist_value;
+  logic [31:0] word_value;
 
   always_comb begin
     case (request_address[3:0])
@@ -242,16 +331,32 @@ module regs #(
     endcase
   end
 
+  always_comb begin
+    case (request_address[1:0])
+      2'd0:    mbist_value = {4'd0, control_word};
+      2'd1:    mbist_value = {8'd0, fail_count, 1'b0, fail_flags, 3'd0,
+                              mbist_pass, mbist_aborted, mbist_done, mbist_running, mbist_pending};
+      2'd2:    mbist_value = {fail_valid, 4'd0, fail_macro, 4'd0, fail_expected, fail_operation,
+                              fail_element, 3'd0, fail_address};
+      default: mbist_value = '0;
+    endcase
+  end
+
+  assign word_value = in_mbist ? mbist_value : register_value;
+
   // ==========================================================================
   // Requests, readback and replies
   // ==========================================================================
 
   // A link request drops the pending reply. A readback already issued still
-  // returns, and its data is then discarded.
+  // returns, and its data is then discarded. A readback cut by the detector
+  // reset is answered with SLVERR.
   logic readback_return;
+  logic readback_cut;
 
   assign readback_return = ((state_q == PROF_WAIT) & prof_read_valid)
                          | ((state_q == ACC_WAIT) & acc_read_valid);
+  assign readback_cut    = (state_q != IDLE) & detector_reset & ~readback_return;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,7 +383,7 @@ module regs #(
 
       if (new_request) begin
         served_tag_q <= request_tag;
-        if (request_write | in_registers | (~in_prof & ~in_acc)) begin
+        if (!window_read) begin
           reply_valid <= 1'b1;
         end else if (in_prof) begin
           reply_valid       <= 1'b0;
@@ -302,6 +407,15 @@ module regs #(
           reply_valid <= 1'b1;
         end
       end
+
+      if (readback_cut) begin
+        state_q           <= IDLE;
+        discard_q         <= 1'b0;
+        prof_read_request <= 1'b0;
+        if (!discard_q & !link_request) begin
+          reply_valid <= 1'b1;
+        end
+      end
     end
   end
 
@@ -309,7 +423,7 @@ module regs #(
   logic reply_clock_on;
   logic reply_clk;
 
-  assign reply_clock_on = (request_tag != served_tag_q) | prof_read_valid | acc_read_valid;
+  assign reply_clock_on = (request_tag != served_tag_q) | prof_read_valid | acc_read_valid | readback_cut;
 
   clock_gate u_gate_reply (
     .clk         (clk),
@@ -328,12 +442,12 @@ module regs #(
     end else begin
       if (new_request) begin
         reply_tag <= request_tag;
-        if (request_write | (~in_registers & ~in_prof & ~in_acc)) begin
-          reply_error <= ~in_registers;
+        if (request_write | (~in_words & ~window_read)) begin
+          reply_error <= ~in_words;
           reply_data  <= '0;
-        end else if (in_registers) begin
+        end else if (in_words) begin
           reply_error <= 1'b0;
-          reply_data  <= register_value;
+          reply_data  <= word_value;
         end else if (in_prof) begin
           prof_read_address <= request_address[8:0];
         end else begin
@@ -348,6 +462,11 @@ module regs #(
         end else begin
           reply_data <= {{16{acc_read_data[15]}}, acc_read_data};
         end
+      end
+
+      if (readback_cut & !discard_q & !link_request) begin
+        reply_error <= 1'b1;
+        reply_data  <= '0;
       end
     end
   end

@@ -5,6 +5,7 @@
 module seg_corr (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             block_rst_n,
   input  logic             scan_en,
 
   input  logic [9:0]       smp_data,
@@ -70,10 +71,11 @@ module seg_corr (
   assign sample_accepted = accepted;
 
   // A flop that sees no falling reset edge at power-up is reset only at a
-  // clock edge, so every gate is held open while the reset is asserted.
+  // clock edge, so every gate is held open while the block reset is asserted.
+  // The detector reset of a memory test leaves the gates closed.
   logic gate_open;
 
-  assign gate_open = scan_en | ~rst_n;
+  assign gate_open = scan_en | ~block_rst_n;
 
   // ==========================================================================
   // Phase counter, sample delay line, configuration snapshot

@@ -7,6 +7,7 @@ module sweep_seq #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        block_rst_n,
   input  logic        scan_en,
   input  logic        field_start,
   input  logic [10:0] field_base,
@@ -40,6 +41,7 @@ module sweep_seq #(
   output logic [31:0] est_data,
   output logic        est_valid,
   output logic        estimate_sent,
+  output logic        estimate_sending,
   output logic [2:0]  rounds_done,
   output logic        parity_mismatch,
   output logic [9:0]  main_lag,
@@ -79,6 +81,9 @@ module sweep_seq #(
 
   // clock gates
   logic              gate_open;
+  logic              pick_run;
+  logic              subtract_run;
+  logic              hist_data_run;
   logic              clear_clock_on;
   logic              clear_clk;
   logic              round_clock_on;
@@ -152,8 +157,15 @@ module sweep_seq #(
     end
   endfunction
 
-  // open in shift and during reset
-  assign gate_open = scan_en | ~rst_n;
+  // open in shift and during the block reset, not the detector reset
+  assign gate_open = scan_en | ~block_rst_n;
+
+  // These enables, and those of the clear and prof data groups, are high
+  // while the detector is in reset. They are masked with that reset, so the
+  // gates stay closed in a memory test, which holds the detector reset alone.
+  assign pick_run      = pick_clock_on & rst_n;
+  assign subtract_run  = subtract_clock_on & rst_n;
+  assign hist_data_run = subtract_clock_on_q & rst_n;
 
   // ==========================================================================
   // Units
@@ -164,6 +176,7 @@ module sweep_seq #(
   ) u_lane_feed (
     .clk            (clk),
     .rst_n          (rst_n),
+    .block_rst_n    (block_rst_n),
     .scan_en        (scan_en),
     .engine_busy    (engine_busy),
     .start          (sweep_start),
@@ -204,8 +217,8 @@ module sweep_seq #(
 
   clock_gate u_gate_pick (
     .clk         (clk),
-    .enable      (pick_clock_on),
-    .test_enable (scan_en),
+    .enable      (pick_run),
+    .test_enable (gate_open),
     .gated_clk   (pick_clk)
   );
 
@@ -240,8 +253,8 @@ module sweep_seq #(
 
   clock_gate u_gate_subtract (
     .clk         (clk),
-    .enable      (subtract_clock_on),
-    .test_enable (scan_en),
+    .enable      (subtract_run),
+    .test_enable (gate_open),
     .gated_clk   (subtract_clk)
   );
 
@@ -267,6 +280,7 @@ module sweep_seq #(
   est_out u_est_out (
     .clk                (clk),
     .rst_n              (rst_n),
+    .block_rst_n        (block_rst_n),
     .scan_en            (scan_en),
     .start              (output_start),
     .main_address       (main_address),
@@ -320,8 +334,8 @@ module sweep_seq #(
 
       case (phase)
         // Clear pass: prof here, the accumulator banks at the top. The gated
-        // units run their clocks during reset, so that a simulation that
-        // starts with the reset already low still resets them.
+        // units run their clocks during the block reset, so that a simulation
+        // that starts with the reset already low still resets them.
         CLEAR: begin
           pick_clock_on     <= 1'b0;
           subtract_clock_on <= 1'b0;
@@ -399,7 +413,7 @@ module sweep_seq #(
   end
 
   // clear pass counter
-  assign clear_clock_on = (phase == CLEAR);
+  assign clear_clock_on = (phase == CLEAR) & rst_n;
 
   clock_gate u_gate_clear (
     .clk         (clk),
@@ -475,6 +489,11 @@ module sweep_seq #(
       main_b          <= main_sum_b;
     end
   end
+
+  // A memory test start waits while the estimate is sent. The first beat is
+  // offered at least five cycles after the phase begins, later than the
+  // detector reset of a start taken in the cycle before.
+  assign estimate_sending = phase == OUTPUT;
 
   // ==========================================================================
   // prof port
@@ -560,7 +579,7 @@ module sweep_seq #(
 
   // Mask and data are zero in IDLE and OUTPUT. They change in a field, in the
   // clear pass, or in the first IDLE cycle after it, when prof_enable is high.
-  assign prof_data_clock_on = engine_busy | ~clear_done | prof_enable;
+  assign prof_data_clock_on = (engine_busy | ~clear_done | prof_enable) & rst_n;
 
   clock_gate u_gate_prof_data (
     .clk         (clk),
@@ -601,7 +620,7 @@ module sweep_seq #(
   // change only in the cycle after one with subtract_clock_on high.
   clock_gate u_gate_hist_data (
     .clk         (clk),
-    .enable      (subtract_clock_on_q),
+    .enable      (hist_data_run),
     .test_enable (gate_open),
     .gated_clk   (hist_data_clk)
   );

@@ -54,6 +54,10 @@ module vsb_sync #(
 
   logic rst_clk_n;
   logic rst_axi_n;
+  logic rst_detector_n;
+  logic rst_detector_sync_n;
+  logic detector_reset;
+  logic detector_reset_in_n;
 
   reset_sync u_reset_sync_clk (
     .clk         (clk),
@@ -61,6 +65,21 @@ module vsb_sync #(
     .test_mode   (test_mode),
     .reset_out_n (rst_clk_n)
   );
+
+  // The detector is also held in reset by a memory test. regs, mbist_ctrl,
+  // axil_slave and the SRAM wrappers stay on rst_clk_n. The test mode bypass
+  // selects the pin itself, so that the mbist_ctrl term cannot reach the
+  // detector in test mode and test_mode reaches its resets by one path only.
+  assign detector_reset_in_n = rst_n & ~detector_reset;
+
+  reset_sync u_reset_sync_detector (
+    .clk         (clk),
+    .reset_in_n  (detector_reset_in_n),
+    .test_mode   (1'b0),
+    .reset_out_n (rst_detector_sync_n)
+  );
+
+  assign rst_detector_n = test_mode ? rst_n : rst_detector_sync_n;
 
   reset_sync u_reset_sync_axi (
     .clk         (axi_aclk),
@@ -177,6 +196,40 @@ module vsb_sync #(
   logic [1:0]        reply_tag;
   logic              reply_error;
   logic [31:0]       reply_data;
+  logic              link_ready;
+
+  // memory test
+  logic              mbist_start;
+  logic              mbist_abort;
+  logic              inject_every;
+  logic [3:0]        inject_element;
+  logic [6:0]        inject_macros;
+  logic [8:0]        inject_address;
+  logic              window_busy;
+  logic              estimate_sending;
+  logic              mbist_pending;
+  logic              mbist_running;
+  logic              mbist_done;
+  logic              mbist_aborted;
+  logic              mbist_pass;
+  logic [6:0]        fail_flags;
+  logic [7:0]        fail_count;
+  logic              fail_valid;
+  logic [8:0]        fail_address;
+  logic [3:0]        fail_element;
+  logic [1:0]        fail_operation;
+  logic [1:0]        fail_expected;
+  logic [2:0]        fail_macro;
+  logic              bist_enable;
+  logic              bist_memory_enable;
+  logic              bist_write;
+  logic              bist_read;
+  logic [8:0]        bist_address;
+  logic [1:0]        bist_data;
+  logic [1:0]        bist_mask;
+  logic [1:0]        bist_expected;
+  logic              bist_compare;
+  logic [6:0]        bist_mismatch;
 
   // ==========================================================================
   // Segment sync
@@ -184,7 +237,8 @@ module vsb_sync #(
 
   seg_corr u_seg_corr (
     .clk             (clk),
-    .rst_n           (rst_clk_n),
+    .rst_n           (rst_detector_n),
+    .block_rst_n     (rst_clk_n),
     .scan_en         (scan_en),
     .smp_data        (smp_data),
     .smp_valid       (smp_valid),
@@ -219,51 +273,91 @@ module vsb_sync #(
   );
 
   sram_512x16 u_acc_bank0 (
-    .clk        (clk),
-    .rst_n      (rst_clk_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .enable     (bank_enable[0]),
-    .write      (bank_write[0]),
-    .address    (bank_address[0]),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[0])
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .enable             (bank_enable[0]),
+    .write              (bank_write[0]),
+    .address            (bank_address[0]),
+    .write_data         (bank_write_data),
+    .read_data          (bank_read_data[0]),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask),
+    .bist_expected      (bist_expected),
+    .bist_compare       (bist_compare),
+    .bist_mismatch      (bist_mismatch[0])
   );
 
   sram_512x16 u_acc_bank1 (
-    .clk        (clk),
-    .rst_n      (rst_clk_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .enable     (bank_enable[1]),
-    .write      (bank_write[1]),
-    .address    (bank_address[1]),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[1])
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .enable             (bank_enable[1]),
+    .write              (bank_write[1]),
+    .address            (bank_address[1]),
+    .write_data         (bank_write_data),
+    .read_data          (bank_read_data[1]),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask),
+    .bist_expected      (bist_expected),
+    .bist_compare       (bist_compare),
+    .bist_mismatch      (bist_mismatch[1])
   );
 
   sram_512x16 u_acc_bank2 (
-    .clk        (clk),
-    .rst_n      (rst_clk_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .enable     (bank_enable[2]),
-    .write      (bank_write[2]),
-    .address    (bank_address[2]),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[2])
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .enable             (bank_enable[2]),
+    .write              (bank_write[2]),
+    .address            (bank_address[2]),
+    .write_data         (bank_write_data),
+    .read_data          (bank_read_data[2]),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask),
+    .bist_expected      (bist_expected),
+    .bist_compare       (bist_compare),
+    .bist_mismatch      (bist_mismatch[2])
   );
 
   sram_512x16 u_acc_bank3 (
-    .clk        (clk),
-    .rst_n      (rst_clk_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .enable     (bank_enable[3]),
-    .write      (bank_write[3]),
-    .address    (bank_address[3]),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[3])
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .enable             (bank_enable[3]),
+    .write              (bank_write[3]),
+    .address            (bank_address[3]),
+    .write_data         (bank_write_data),
+    .read_data          (bank_read_data[3]),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask),
+    .bist_expected      (bist_expected),
+    .bist_compare       (bist_compare),
+    .bist_mismatch      (bist_mismatch[3])
   );
 
   // ==========================================================================
@@ -272,7 +366,8 @@ module vsb_sync #(
 
   field_sync u_field_sync (
     .clk             (clk),
-    .rst_n           (rst_clk_n),
+    .rst_n           (rst_detector_n),
+    .block_rst_n     (rst_clk_n),
     .scan_en         (scan_en),
     .sample_accepted (sample_accepted),
     .field_threshold (field_threshold),
@@ -291,7 +386,8 @@ module vsb_sync #(
 
   capture u_capture (
     .clk                  (clk),
-    .rst_n                (rst_clk_n),
+    .rst_n                (rst_detector_n),
+    .block_rst_n          (rst_clk_n),
     .scan_en              (scan_en),
     .symbol_on_time       (symbol_on_time),
     .symbol_data          (symbol_data),
@@ -326,29 +422,49 @@ module vsb_sync #(
   );
 
   sram_512x32 u_hist0 (
-    .clk        (clk),
-    .rst_n      (rst_clk_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .enable     (ring_enable[0]),
-    .write      (ring_write[0]),
-    .address    (ring_address),
-    .write_mask (ring_mask),
-    .write_data (ring_write_data),
-    .read_data  (ring0_read_data)
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .enable             (ring_enable[0]),
+    .write              (ring_write[0]),
+    .address            (ring_address),
+    .write_mask         (ring_mask),
+    .write_data         (ring_write_data),
+    .read_data          (ring0_read_data),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask),
+    .bist_expected      (bist_expected),
+    .bist_compare       (bist_compare),
+    .bist_mismatch      (bist_mismatch[4])
   );
 
   sram_512x32 u_hist1 (
-    .clk        (clk),
-    .rst_n      (rst_clk_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .enable     (ring_enable[1]),
-    .write      (ring_write[1]),
-    .address    (ring_address),
-    .write_mask (ring_mask),
-    .write_data (ring_write_data),
-    .read_data  (ring1_read_data)
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .enable             (ring_enable[1]),
+    .write              (ring_write[1]),
+    .address            (ring_address),
+    .write_mask         (ring_mask),
+    .write_data         (ring_write_data),
+    .read_data          (ring1_read_data),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask),
+    .bist_expected      (bist_expected),
+    .bist_compare       (bist_compare),
+    .bist_mismatch      (bist_mismatch[5])
   );
 
   // ==========================================================================
@@ -359,7 +475,8 @@ module vsb_sync #(
     .LANES (LANES)
   ) u_sweep_seq (
     .clk               (clk),
-    .rst_n             (rst_clk_n),
+    .rst_n             (rst_detector_n),
+    .block_rst_n       (rst_clk_n),
     .scan_en           (scan_en),
     .field_start       (field_start),
     .field_base        (field_base),
@@ -393,6 +510,7 @@ module vsb_sync #(
     .est_data          (est_data),
     .est_valid         (est_valid),
     .estimate_sent     (estimate_sent),
+    .estimate_sending  (estimate_sending),
     .rounds_done       (rounds_done),
     .parity_mismatch   (parity_mismatch),
     .main_lag          (main_lag),
@@ -401,16 +519,26 @@ module vsb_sync #(
   );
 
   sram_512x32 u_prof (
-    .clk        (clk),
-    .rst_n      (rst_clk_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .enable     (prof_enable),
-    .write      (prof_write),
-    .address    (prof_address),
-    .write_mask (prof_mask),
-    .write_data (prof_write_data),
-    .read_data  (prof_read_data)
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .enable             (prof_enable),
+    .write              (prof_write),
+    .address            (prof_address),
+    .write_mask         (prof_mask),
+    .write_data         (prof_write_data),
+    .read_data          (prof_read_data),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask),
+    .bist_expected      (bist_expected),
+    .bist_compare       (bist_compare),
+    .bist_mismatch      (bist_mismatch[6])
   );
 
   // ==========================================================================
@@ -438,7 +566,7 @@ module vsb_sync #(
     .axil_rresp      (axil_rresp),
     .axil_rvalid     (axil_rvalid),
     .axil_rready     (axil_rready),
-    .core_ready      (clear_done),
+    .link_ready      (link_ready),
     .link_request    (link_request),
     .link_ack        (link_ack),
     .request_tag     (request_tag),
@@ -478,6 +606,7 @@ module vsb_sync #(
     .echo_threshold    (echo_threshold),
     .rounds            (rounds),
     .mode_symbols      (mode_symbols),
+    .link_ready        (link_ready),
     .core_ready        (clear_done),
     .seg_lock          (seg_lock),
     .peak_phase        (peak_phase),
@@ -500,7 +629,71 @@ module vsb_sync #(
     .prof_read_address (prof_read_address),
     .prof_read_grant   (prof_read_grant),
     .prof_read_valid   (prof_read_valid),
-    .prof_read_return  (prof_read_return)
+    .prof_read_return  (prof_read_return),
+    .mbist_start       (mbist_start),
+    .mbist_abort       (mbist_abort),
+    .inject_every      (inject_every),
+    .inject_element    (inject_element),
+    .inject_macros     (inject_macros),
+    .inject_address    (inject_address),
+    .window_busy       (window_busy),
+    .detector_reset    (detector_reset),
+    .mbist_pending     (mbist_pending),
+    .mbist_running     (mbist_running),
+    .mbist_done        (mbist_done),
+    .mbist_aborted     (mbist_aborted),
+    .mbist_pass        (mbist_pass),
+    .fail_flags        (fail_flags),
+    .fail_count        (fail_count),
+    .fail_valid        (fail_valid),
+    .fail_address      (fail_address),
+    .fail_element      (fail_element),
+    .fail_operation    (fail_operation),
+    .fail_expected     (fail_expected),
+    .fail_macro        (fail_macro)
+  );
+
+  // ==========================================================================
+  // Memory test
+  // ==========================================================================
+
+  mbist_ctrl u_mbist_ctrl (
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .scan_en            (scan_en),
+    .start              (mbist_start),
+    .abort              (mbist_abort),
+    .inject_every       (inject_every),
+    .inject_element     (inject_element),
+    .inject_macros      (inject_macros),
+    .inject_address     (inject_address),
+    .window_busy        (window_busy),
+    .estimate_sending   (estimate_sending),
+    .detector_ready     (clear_done),
+    .pending            (mbist_pending),
+    .running            (mbist_running),
+    .done               (mbist_done),
+    .aborted            (mbist_aborted),
+    .pass               (mbist_pass),
+    .fail_flags         (fail_flags),
+    .fail_count         (fail_count),
+    .fail_valid         (fail_valid),
+    .fail_address       (fail_address),
+    .fail_element       (fail_element),
+    .fail_operation     (fail_operation),
+    .fail_expected      (fail_expected),
+    .fail_macro         (fail_macro),
+    .detector_reset     (detector_reset),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask),
+    .bist_expected      (bist_expected),
+    .bist_compare       (bist_compare),
+    .mismatch           (bist_mismatch)
   );
 
 endmodule

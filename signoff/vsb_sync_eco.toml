@@ -91,10 +91,11 @@ reason = "scan chains are stitched by location after the first global placement"
 # Crossings
 # ------------------------------------------------------------------------------
 [[crossing]]
-scheme = "synchroniser"
-from   = ["rst_n", "axi_aresetn"]
-modes  = ["func"]
-reason = "each reset is asserted and released through a two-stage synchronizer on its own clock"
+scheme   = "synchroniser"
+from     = ["rst_n", "axi_aresetn"]
+modes    = ["func"]
+gated_by = ["u_mbist_ctrl.detector_reset*"]
+reason   = "each reset is asserted and released through a two-stage synchronizer on its own clock; the detector's synchronizer also takes the memory test's request, a clk register"
 
 [[crossing]]
 scheme = "other"
@@ -124,6 +125,17 @@ reason = "the AXI4-Lite addresses are byte addresses of 32-bit words, and bits 1
 what   = "unread_input"
 names  = ["axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
 reason = "no writable register has a field above bit 27"
+
+# ------------------------------------------------------------------------------
+# Memory test bench
+# ------------------------------------------------------------------------------
+[[extra_bench]]
+top      = "mbist_tb"
+files    = ["model/vsb_model_pkg.sv", "tb/vsb_stream_pkg.sv", "tb/vsb_channel_pkg.sv", "tb/axil_master.sv",
+            "tb/vsb_est_sink.sv", "tests/mbist_tb.sv"]
+plusargs = ["+test=mbist_pass", "+test=mbist_access", "+test=mbist_pending", "+test=mbist_window",
+            "+test=mbist_clk_reset", "+test=mbist_axi_reset", "+test=inject_up", "+test=inject_down",
+            "+test=inject_pattern", "+test=inject_every"]
 
 # ------------------------------------------------------------------------------
 # Power
