@@ -48,6 +48,7 @@ include tests/base_layers.mk
 include flow/meco.mk
 include tests/crosstalk.mk
 include tests/em.mk
+include tests/mbist_faults.mk
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -243,9 +244,11 @@ signoff_level = mkdir -p $(SIGNOFF_LOGS) && \
 signoff:
 	$(MAKE) finish gds handoff power-sources pin-order
 	$(MAKE) eco eco-handoff pictures
-	$(MAKE) check-floorplan xcheck kit-update-test eco-check
+	$(MAKE) check-floorplan check-macro-clocks check-macro-clocks-eco check-macro-clocks-case xcheck kit-update-test eco-check
 	$(MAKE) xcheck-netlist scan-shift scan-description-case NETLIST=$(BUILD)/final.v
 	$(MAKE) xcheck-netlist scan-shift NETLIST=$(BUILD_ECO)/final.v
+	$(MAKE) mbist-faults mbist-faults-case mbist-faults-netlist
+	$(MAKE) mbist-faults-netlist MBIST_FAULT_NETLIST=$(BUILD_ECO)/final.v
 	$(MAKE) loops loops-eco loops-case rings-case base-layers-case
 	$(MAKE) clock-latency clock-latency-eco clock-latency-case
 	$(call signoff_level,$(SIGNOFF_CONFIG),vsb_sync)
@@ -259,7 +262,8 @@ signoff:
 CHECK_FLOORPLAN = scripts/check_floorplan.tcl
 CHECK_STAGE     = flow/check_stage.tcl
 
-.PHONY: early-eco ci-flow check-floorplan check-cases check-floorplan-case check-outline-case check-stage-case early
+.PHONY: early-eco ci-flow check-floorplan check-cases check-floorplan-case check-outline-case check-stage-case early \
+        check-macro-clocks check-macro-clocks-eco check-macro-clocks-case
 
 # Synthesis through global placement, held to its constraints, macros and supplies
 ci-flow: $(BUILD)/2_1_global_place.odb
@@ -270,6 +274,18 @@ check-floorplan: $(BUILD)/1_floorplan.odb $(BUILD)/2_place.odb
 	$(call run_logged,CHECK_DB=$(BUILD)/1_floorplan.odb CHECK_STAGE=floorplan $(ROUTER_RUN) $(CHECK_FLOORPLAN),check_floorplan_1)
 	$(call run_logged,CHECK_DB=$(BUILD)/2_place.odb CHECK_STAGE=place $(ROUTER_RUN) $(CHECK_FLOORPLAN),check_floorplan_2)
 	@grep -h '^Check:' $(LOGS)/check_floorplan_1.log $(LOGS)/check_floorplan_2.log
+
+# Both clock pins of each SRAM on one net, after the tree and at the end
+CHECK_MACRO_CLOCKS = scripts/check_macro_clocks.tcl
+
+check-macro-clocks: $(BUILD)/3_cts.odb $(BUILD)/final.odb
+	$(call run_logged,CHECK_DB=$(BUILD)/3_cts.odb $(ROUTER_RUN) $(CHECK_MACRO_CLOCKS),check_macro_clocks_cts)
+	$(call run_logged,CHECK_DB=$(BUILD)/final.odb $(ROUTER_RUN) $(CHECK_MACRO_CLOCKS),check_macro_clocks_final)
+	@grep -h '^Check: build' $(LOGS)/check_macro_clocks_cts.log $(LOGS)/check_macro_clocks_final.log
+
+check-macro-clocks-eco: eco
+	$(call run_logged,CHECK_DB=$(BUILD_ECO)/final.odb $(ROUTER_RUN) $(CHECK_MACRO_CLOCKS),check_macro_clocks_eco)
+	@grep -h '^Check: build' $(LOGS)/check_macro_clocks_eco.log
 
 # Each check must fail on its bad case in tests/cases and name the fault
 expect_fault = mkdir -p $(LOGS) && if $(1) > $(LOGS)/$(2).log 2>&1; then \
@@ -288,6 +304,10 @@ check-stage-case: $(BUILD)/2_1_global_place.odb
 	@$(call expect_fault,CHECK_DB=$(BUILD)/2_1_global_place.odb CHECK_EDIT=tests/cases/stage_broken.tcl \
 	    $(ROUTER_RUN) $(CHECK_STAGE),check_stage_case,FAULT: constraints: [WARNING STA-0366])
 	@grep -F 'is not on VDD' $(LOGS)/check_stage_case.log
+
+check-macro-clocks-case: $(BUILD)/3_cts.odb
+	@$(call expect_fault,CHECK_DB=$(BUILD)/3_cts.odb CHECK_EDIT=tests/cases/macro_clock_split.tcl \
+	    $(ROUTER_RUN) $(CHECK_MACRO_CLOCKS),check_macro_clocks_case,FAULT: u_hist1.u_macro A_CLK on u_hist1_clock)
 
 check-cases: check-floorplan-case check-outline-case check-stage-case kit-update-case
 

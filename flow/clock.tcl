@@ -41,13 +41,16 @@ proc net_driver {net} {
 # ----------------------------------------------------------------------------
 
 # The SRAM clock pins leave clk while the trees are built, so that the
-# builder does not balance them with the registers
+# builder does not balance them with the registers. A_BIST_CLK goes with
+# A_CLK, because the Liberty times BIST reads from A_CLK alone.
 set sram_clocks {}
+set sram_clock_pins {A_CLK A_BIST_CLK}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm A_CLK]
     lappend sram_clocks $inst
-    $pin disconnect
+    foreach name $sram_clock_pins {
+        [$inst findITerm $name] disconnect
+    }
 }
 
 # Liberty limits every net to a fanout of 8, clock nets too. Of the root
@@ -119,13 +122,16 @@ foreach inst $sram_clocks {
 
     # The buffer moves up the tree until the macro has its lead
     set pin    [get_pins [$inst getName]/A_CLK]
+    set pins   [get_pins [lmap name $sram_clock_pins {string cat [$inst getName] / $name}]]
     set unit   [lindex [split [$inst getName] .] 0]
     set buffer ""
     foreach candidate $candidates {
         lassign $candidate net location
         if {$buffer eq ""} {
-            [$inst findITerm A_CLK] connect $net
-            set buffer [insert_buffer -load_pins $pin -buffer_cell $sram_clock_cell \
+            foreach name $sram_clock_pins {
+                [$inst findITerm $name] connect $net
+            }
+            set buffer [insert_buffer -load_pins $pins -buffer_cell $sram_clock_cell \
                             -location [lmap value $location {um $value}] \
                             -buffer_name ${unit}_clock -net_name ${unit}_clock]
             set buffer [$block findInst [get_full_name $buffer]]

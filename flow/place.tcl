@@ -14,10 +14,14 @@ buffer_ports
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_1 -buffer_name test_mode_buffer -net_name test_mode_buffered
 
 source flow/reset_tree.tcl
-build_reset_tree [reset_tree_net u_reset_sync_clk.stage2_n*]
+foreach stage $reset_tree_stages prefix $reset_tree_names {
+    build_reset_tree [reset_tree_net $stage] $prefix
+}
 
 repair_design_all_ports
-freeze_reset_tree [reset_tree_net u_reset_sync_clk.stage2_n*]
+foreach stage $reset_tree_stages {
+    freeze_reset_tree [reset_tree_net $stage]
+}
 detailed_placement
 check_placement -verbose
 report_reset_depth

@@ -1,12 +1,13 @@
 # ============================================================================
-# reset_tree.tcl  Buffered tree on the core reset
+# reset_tree.tcl  Buffered trees on the core and detector resets
 # ============================================================================
 
-# The core reset reaches about 5,900 flop pins. Left to the slew repair it
-# becomes a chain of two dozen buffers across the die, so it is built here as
-# a tree: the loads are split by location into clusters of at most eight (the
-# cells' fanout limit), each cluster gets a buffer at its centre, and the same
-# is done on the buffers until the driver has eight loads or fewer.
+# The detector reset reaches about 5,500 flop pins and the core reset several
+# hundred. Left to the slew repair such a net becomes a chain of two dozen
+# buffers across the die, so each is built here as a tree. The loads are split
+# by location into clusters of at most eight (the cells' fanout limit), each
+# cluster gets a buffer at its centre, and the same is done on the buffers
+# until the driver has eight loads or fewer.
 
 proc reset_tree_loads {net} {
     set loads {}
@@ -61,7 +62,7 @@ proc reset_tree_net {stage_pattern} {
     return [lindex $found 0]
 }
 
-proc build_reset_tree {net {fanout 8}} {
+proc build_reset_tree {net prefix {fanout 8}} {
     set net_name [$net getName]
     set level 0
     set buffers 0
@@ -84,7 +85,7 @@ proc build_reset_tree {net {fanout 8}} {
             set count [llength $cluster]
             set location [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]]
             set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-                -buffer_name reset_tree_${level}_$index -net_name reset_tree_${level}_$index]
+                -buffer_name ${prefix}_${level}_$index -net_name ${prefix}_${level}_$index]
             lappend tree_buffers $buffer
             incr index
             incr buffers
@@ -131,6 +132,13 @@ proc reset_tree_depth {net} {
     return $depth
 }
 
+# The core reset and the detector reset, which a memory test asserts alone
+set reset_tree_stages {u_reset_sync_clk.stage2_n* u_reset_sync_detector.stage2_n*}
+set reset_tree_names  {reset_tree detector_reset_tree}
+
 proc report_reset_depth {} {
-    puts "Reset depth: [reset_tree_depth [reset_tree_net u_reset_sync_clk.stage2_n*]] buffers in series"
+    foreach stage $::reset_tree_stages {
+        set net [reset_tree_net $stage]
+        puts "Reset depth: [reset_tree_depth $net] buffers in series on [$net getName]"
+    }
 }

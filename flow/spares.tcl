@@ -191,7 +191,13 @@ proc insert_spares {} {
                 set ny [expr {$y + $dy}]
                 if {$nx < [$core xMin] || $nx + $row_width > [$core xMax] || \
                     $ny < [$core yMin] || $ny + $height > [$core yMax]} continue
+                # A move that clears every keep-out comes first, so that an
+                # island between two halos does not go back and forth
                 set length [expr {abs($dx) + abs($dy)}]
+                set moved  [list $nx $ny [expr {$nx + $row_width}] [expr {$ny + $height}]]
+                foreach keepout $keepouts {
+                    if {[overlaps $moved $keepout]} { set length [expr {$length + 1e9}]; break }
+                }
                 if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $nx $ny] }
             }
             if {$best eq ""} { error "spares: no room for $name in tile $tile" }
