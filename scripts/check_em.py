@@ -230,6 +230,20 @@ def read_power(run):
         raise InputError(f"{path} gives no power_mw figure")
 
 
+def read_corner(run):
+    """The corner named by the power check's total, or None in an extract."""
+    try:
+        items = json.load(open(f"{run}/report.json"))["checks"]["power"]["items"]
+    except (OSError, ValueError, KeyError, TypeError):
+        return None
+    for item in items:
+        if item.get("name") == "total":
+            words = item.get("text", "").replace(",", " ").split()
+            if "corner" in words and words.index("corner") + 1 < len(words):
+                return words[words.index("corner") + 1]
+    return None
+
+
 # ------------------------------------------------------------------------------
 # Cell and SRAM views
 # ------------------------------------------------------------------------------
@@ -489,7 +503,8 @@ def header(args, layers, alternating, holding, counts, cases):
                  f"{counts.get('cell', 0)} cell pin shapes)")
     for name, run, power, scale in cases:
         how = f"currents of {run} times {scale:.3f}" if scale != 1.0 else f"currents of {run}"
-        lines.append(f"{name:<15} {power:.3f} mW, {how}")
+        corner = read_corner(run) or "a corner that the run does not name"
+        lines.append(f"{name:<15} {power:.3f} mW at {corner}, {how}")
     lines.append("")
     lines.append("The technology LEF gives one DC average density per layer, in mA per um of")
     lines.append("width on routing layers and in mA per cut on cut layers. Only the supply nets")
@@ -509,6 +524,13 @@ def header(args, layers, alternating, holding, counts, cases):
     if not alternating and not holding:
         lines.append("Signal and clock nets are therefore not checked.")
     lines.append("A via array's current is taken as shared evenly by its cuts.")
+    lines.append("")
+    lines.append("The LEF names no temperature for its densities. The kit's process specification")
+    lines.append("(SG13G2 Process Specification, section 2.15 and note A.v) gives the same figures")
+    lines.append("for under 0.01% failures in 11 years at 105 C, and no derating to other")
+    lines.append("temperatures, so they are used as they stand at every corner. For lines under")
+    lines.append("0.36 um (Metal1) or 0.3 um (Metal2 to Metal5) wide it allows 0.36 and 0.6 mA,")
+    lines.append("more than the density gives them, and the density is kept.")
     lines.append("")
     lines.append("Limits of the technology LEF (mA per um of width, or per cut):")
     for layer in layers:
@@ -606,11 +628,14 @@ def main():
     parser.add_argument("--lef", required=True, help="technology LEF with the DC current densities")
     parser.add_argument("--shapes", required=True, help="supply shapes written by flow/em_shapes.tcl")
     parser.add_argument("--run", required=True, help="sign-off run folder with report.json and ir/")
+    parser.add_argument("--run-name", default="workload", help="what the run's case is called")
     parser.add_argument("--nets", default="VDD,VSS")
     parser.add_argument("--scaled", action="append", default=[], metavar="NAME=MW",
                         help="also judge the run's currents scaled to this power")
     parser.add_argument("--window", action="append", default=[], metavar="NAME=RUN",
                         help="also judge the currents of another run on the same layout")
+    parser.add_argument("--corner", action="append", default=[], metavar="NAME=CORNER",
+                        help="the corner at which a case's run must have been made")
     parser.add_argument("--views", nargs="*", default=[], help="cell and SRAM LEF and Liberty files")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
@@ -622,7 +647,7 @@ def main():
         shapes, vias, macros, counts = read_shapes(args.shapes)
         holding = read_views(args.views)
         power = read_power(args.run)
-        cases = [("workload", args.run, power, 1.0)]
+        cases = [(args.run_name, args.run, power, 1.0)]
         for item in args.window:
             name, _, run = item.partition("=")
             cases.append((name, run, read_power(run), 1.0))
@@ -632,6 +657,15 @@ def main():
                 cases.append((name, args.run, float(value), float(value) / power))
             except ValueError:
                 raise InputError(f"--scaled {item} gives no power in mW")
+        for item in args.corner:
+            name, _, wanted = item.partition("=")
+            runs_named = [run for case_name, run, _, _ in cases if case_name == name]
+            if not runs_named:
+                raise InputError(f"--corner {item} names no case")
+            found = read_corner(runs_named[0])
+            if found != wanted:
+                raise InputError(f"the {name} run {runs_named[0]} was made at {found or 'a corner that it does not name'}, "
+                                 f"not {wanted}")
         lines += header(args, layers, alternating, holding, counts, cases)
         runs = {}
         results = []

@@ -105,12 +105,16 @@ foreach state {off on} {
 # ----------------------------------------------------------------------------
 
 # A net's change is that of its stage: from the driving cell's latest input
-# to the net's latest load for setup, and earliest to earliest for hold
-proc arrival_change {pins pin side} {
-    set index [expr {$side eq "late" ? 0 : 1}]
-    set before [lindex [dict get [dict get $::results off pins] $pin] $index]
-    set after  [lindex [dict get [dict get $::results on pins] $pin] $index]
-    return [list $before $after]
+# to the net's latest load for setup, and earliest to earliest for hold. The
+# inputs are those with an arc to the driver's pin, other than a set or
+# clear, so that a register's stage starts at its clock and not at its data.
+proc stage_inputs {driver} {
+    set found {}
+    foreach edge [get_timing_edges -to $driver] {
+        if {[$edge role] eq "Reg Set/Clr"} continue
+        lappend found [get_full_name [get_property $edge from_pin]]
+    }
+    return [lsort -unique $found]
 }
 
 set off_pins [dict get $results off pins]
@@ -126,8 +130,7 @@ foreach net [get_nets -hierarchical *] {
     }
     if {$driver eq "" || ![llength $loads]} continue
     set inputs {}
-    foreach pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
-        set name [get_full_name $pin]
+    foreach name [stage_inputs $driver] {
         if {[dict exists $off_pins $name] && [dict exists $on_pins $name]} { lappend inputs $name }
     }
     if {![llength $inputs]} { set inputs [list [get_full_name $driver]] }

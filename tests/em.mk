@@ -30,7 +30,15 @@ EM_ECO_SWEEP_RUN   ?= $(EM_DIR)/sweep_eco
 EM_SWEEP_MW         = 33.09
 EM_ECO_SWEEP_MW     = 33.68
 
-.PHONY: em em-eco em-case em-extract
+# The same window at the fast corner, whose supply and activity draw the most
+# current, is judged beside the typical corner's
+EM_FAST_CORNER      = fast_1p32V_m40C
+EM_FAST_CONFIG      = signoff/vsb_sync_sweep_fast.toml
+EM_ECO_FAST_CONFIG  = signoff/vsb_sync_eco_sweep_fast.toml
+EM_FAST_RUN        ?= $(EM_DIR)/sweep_fast_frozen
+EM_ECO_FAST_RUN    ?= $(EM_DIR)/sweep_fast_eco
+
+.PHONY: em em-eco em-case em-extract em-mbist em-mbist-eco
 
 # ----------------------------------------------------------------------------
 # Both levels
@@ -42,16 +50,20 @@ em_shapes = mkdir -p $(EM_DIR)/$(1) && \
 	      > $(EM_DIR)/$(1)/shapes.log 2>&1 || { tail -20 $(EM_DIR)/$(1)/shapes.log; exit 1; }; } && \
 	grep -h '^Shapes:' $(EM_DIR)/$(1)/shapes.log
 
-# A sign-off run keeps a copy of the DEF that it read in layout/
-em_sweep = if ! cmp -s $(3) $(2)/layout/final.def || [ ! -f $(2)/report.json ]; then \
-	    echo "em: sweep window currents of $(1) into $(2)"; \
+# A sign-off run keeps a copy of the DEF that it read in layout/. It is
+# redone when the DEF differs from that copy, or when a file of the fourth
+# argument is newer than the run.
+em_sweep = if ! cmp -s $(3) $(2)/layout/final.def || [ ! -f $(2)/report.json ] \
+	    $(foreach file,$(4),|| [ $(file) -nt $(2)/report.json ]); then \
+	    echo "em: currents of $(1) into $(2)"; \
 	    signoff run $(1) --only power,ir --out $(2) -j $(THREADS) > $(EM_DIR)/$(notdir $(2)).log 2>&1 || \
 	        { tail -20 $(EM_DIR)/$(notdir $(2)).log; exit 1; }; fi
 
 em_same_layout = cmp -s $(1) $(2)/layout/final.def || { echo "em: $(2) is not a sign-off run of $(1)"; exit 1; }
 
 # Arguments: level, build folder, technology LEF, workload run, sweep
-# configuration, sweep run, sweep power of release 1.1, views
+# configuration, sweep run, sweep power of release 1.1, views, fast sweep
+# configuration, fast sweep run
 define em_level
 	@test -f $(2)/final.odb || { echo "em: no $(2)/final.odb"; exit 1; }
 	@test -f $(2)/final.def || { echo "em: no $(2)/final.def"; exit 1; }
@@ -60,18 +72,76 @@ define em_level
 	@$(call em_same_layout,$(2)/final.def,$(4))
 	@$(call em_sweep,$(5),$(6),$(2)/final.def)
 	@$(call em_same_layout,$(2)/final.def,$(6))
+	@$(call em_sweep,$(9),$(10),$(2)/final.def)
+	@$(call em_same_layout,$(2)/final.def,$(10))
 	@$(EM_CHECK) --lef $(3) --shapes $(EM_DIR)/$(1)/shapes.tsv --run $(4) --window "sweep window=$(6)" \
-	    --scaled "sweep estimate=$(7)" --views $(8) --title $(1) > $(EM_DIR)/$(1)/report.txt; \
-	    status=$$?; cat $(EM_DIR)/$(1)/report.txt; exit $$status
+	    --scaled "sweep estimate=$(7)" --window "sweep fast=$(10)" --corner "sweep fast=$(EM_FAST_CORNER)" \
+	    --views $(8) --title $(1) \
+	    > $(EM_DIR)/$(1)/report.txt; status=$$?; cat $(EM_DIR)/$(1)/report.txt; exit $$status
 	@tail -1 $(EM_DIR)/$(1)/report.txt | grep -q '^EM PASS'
 endef
 
 # The layouts are named, not built, so that the check never starts a stage
 em:
-	$(call em_level,$(DESIGN),$(BUILD),$(EM_TECH_LEF),$(EM_RUN),$(EM_SWEEP_CONFIG),$(EM_SWEEP_RUN),$(EM_SWEEP_MW),$(EM_VIEWS))
+	$(call em_level,$(DESIGN),$(BUILD),$(EM_TECH_LEF),$(EM_RUN),$(EM_SWEEP_CONFIG),$(EM_SWEEP_RUN),$(EM_SWEEP_MW),$(EM_VIEWS),$(EM_FAST_CONFIG),$(EM_FAST_RUN))
 
 em-eco:
-	$(call em_level,$(DESIGN)_eco,$(BUILD_ECO),$(EM_ECO_TECH_LEF),$(EM_ECO_RUN),$(EM_ECO_SWEEP_CONFIG),$(EM_ECO_SWEEP_RUN),$(EM_ECO_SWEEP_MW),$(EM_ECO_VIEWS))
+	$(call em_level,$(DESIGN)_eco,$(BUILD_ECO),$(EM_ECO_TECH_LEF),$(EM_ECO_RUN),$(EM_ECO_SWEEP_CONFIG),$(EM_ECO_SWEEP_RUN),$(EM_ECO_SWEEP_MW),$(EM_ECO_VIEWS),$(EM_ECO_FAST_CONFIG),$(EM_ECO_FAST_RUN))
+
+# ----------------------------------------------------------------------------
+# Memory test window
+# ----------------------------------------------------------------------------
+
+# Sign-off's power check takes its workload from the bench of its design
+# description alone, so the memory test's configurations name a copy of
+# design.json whose bench is the memory test testbench, at the path below.
+# The window runs at the typical corner and at the fast one, whose currents
+# are the highest.
+EM_MBIST_JSON        = build/em/vsb_sync_mbist.json
+EM_MBIST_BENCH       = tests/mbist_tb.sv
+EM_MBIST_MAIN_BENCH  = tb/vsb_sync_tb.sv
+EM_MBIST_TOP         = mbist_tb
+EM_MBIST_PLUSARGS    = +test=mbist_pass
+EM_MBIST_CONFIG      = signoff/vsb_sync_mbist.toml
+EM_MBIST_FAST_CONFIG = signoff/vsb_sync_mbist_fast.toml
+EM_ECO_MBIST_CONFIG      = signoff/vsb_sync_eco_mbist.toml
+EM_ECO_MBIST_FAST_CONFIG = signoff/vsb_sync_eco_mbist_fast.toml
+EM_MBIST_RUN         ?= $(EM_DIR)/mbist_frozen
+EM_MBIST_FAST_RUN    ?= $(EM_DIR)/mbist_fast_frozen
+EM_ECO_MBIST_RUN     ?= $(EM_DIR)/mbist_eco
+EM_ECO_MBIST_FAST_RUN ?= $(EM_DIR)/mbist_fast_eco
+
+$(EM_MBIST_JSON): $(DESIGN_JSON) $(EM_MBIST_BENCH) tests/em.mk
+	@mkdir -p $(dir $@)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+	    assert sys.argv[3] in bench["files"], sys.argv[3] + " is not the bench of " + sys.argv[1]; \
+	    bench["files"] = [name for name in bench["files"] if name != sys.argv[3]] + [sys.argv[2]]; \
+	    bench.update(top=sys.argv[4], plusargs=[sys.argv[5]]); json.dump(design, open(sys.argv[6], "w"), indent=2)' \
+	    $(DESIGN_JSON) $(EM_MBIST_BENCH) $(EM_MBIST_MAIN_BENCH) $(EM_MBIST_TOP) "$(EM_MBIST_PLUSARGS)" $@
+
+# Arguments: level, build folder, technology LEF, window configuration,
+# window run, fast configuration, fast run, views
+define em_mbist_level
+	@test -f $(2)/final.odb || { echo "em: no $(2)/final.odb"; exit 1; }
+	@test -f $(2)/final.def || { echo "em: no $(2)/final.def"; exit 1; }
+	@test -f $(3) || { echo "em: no technology LEF $(3)"; exit 1; }
+	@$(call em_shapes,$(1),$(2))
+	@$(call em_sweep,$(4),$(5),$(2)/final.def,$(EM_MBIST_JSON) $(EM_MBIST_BENCH))
+	@$(call em_same_layout,$(2)/final.def,$(5))
+	@$(call em_sweep,$(6),$(7),$(2)/final.def,$(EM_MBIST_JSON) $(EM_MBIST_BENCH))
+	@$(call em_same_layout,$(2)/final.def,$(7))
+	@$(EM_CHECK) --lef $(3) --shapes $(EM_DIR)/$(1)/shapes.tsv --run $(5) --run-name "memory test" \
+	    --window "memory test fast=$(7)" --corner "memory test fast=$(EM_FAST_CORNER)" \
+	    --views $(8) --title "$(1) memory test" \
+	    > $(EM_DIR)/$(1)/mbist_report.txt; status=$$?; cat $(EM_DIR)/$(1)/mbist_report.txt; exit $$status
+	@tail -1 $(EM_DIR)/$(1)/mbist_report.txt | grep -q '^EM PASS'
+endef
+
+em-mbist: $(EM_MBIST_JSON)
+	$(call em_mbist_level,$(DESIGN),$(BUILD),$(EM_TECH_LEF),$(EM_MBIST_CONFIG),$(EM_MBIST_RUN),$(EM_MBIST_FAST_CONFIG),$(EM_MBIST_FAST_RUN),$(EM_VIEWS))
+
+em-mbist-eco: $(EM_MBIST_JSON)
+	$(call em_mbist_level,$(DESIGN)_eco,$(BUILD_ECO),$(EM_ECO_TECH_LEF),$(EM_ECO_MBIST_CONFIG),$(EM_ECO_MBIST_RUN),$(EM_ECO_MBIST_FAST_CONFIG),$(EM_ECO_MBIST_FAST_RUN),$(EM_ECO_VIEWS))
 
 # ----------------------------------------------------------------------------
 # Bad cases
@@ -104,6 +174,7 @@ EM_ALL_LAYERS    = Metal1 Via1 Via2 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1, w
 EM_MOVED_FAULT   = EM FAIL: 1 of 132 VDD rows of $(EM_CASE_DIR)/moved_run match no shape
 EM_VIA3_FAULT    = $(EM_DENSITY_FAULT) Via3, which the grid uses
 EM_MISSING_FAULT = EM FAIL: currents $(EM_CASE_DIR)/no_vss_run/ir/VSS.current.csv cannot be read
+EM_CORNER_FAULT  = EM FAIL: the workload run $(EM_CASE_RUN) was made at a corner that it does not name, not $(EM_FAST_CORNER)
 
 em-case:
 	@test -f $(BUILD)/final.odb || { echo "em-case: no $(BUILD)/final.odb"; exit 1; }
@@ -129,5 +200,8 @@ em-case:
 	@$(call expect_em_fault,$(EM_CASE_CHECK) --lef $(EM_TECH_LEF) --run $(EM_CASE_DIR)/moved_run,moved,$(EM_MOVED_FAULT))
 	@$(EM_MAKE_BAD) run $(EM_CASE_RUN) $(EM_CASE_DIR)/no_vss_run --without VSS
 	@$(call expect_em_fault,$(EM_CASE_CHECK) --lef $(EM_TECH_LEF) --run $(EM_CASE_DIR)/no_vss_run,no_vss,$(EM_MISSING_FAULT))
+
+# A run that is not of the corner asked for, as the extract names none
+	@$(call expect_em_fault,$(EM_CASE_CHECK) --lef $(EM_TECH_LEF) --run $(EM_CASE_RUN) --corner "workload=$(EM_FAST_CORNER)",corner,$(EM_CORNER_FAULT))
 
 	@echo "EM CASES PASS"
