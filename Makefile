@@ -253,7 +253,7 @@ signoff:
 	$(MAKE) clock-latency clock-latency-eco clock-latency-case
 	$(call signoff_level,$(SIGNOFF_CONFIG),vsb_sync)
 	$(call signoff_level,$(ECO_SIGNOFF_CONFIG),vsb_sync_eco)
-	$(MAKE) crosstalk crosstalk-eco crosstalk-case em em-eco em-case
+	$(MAKE) crosstalk crosstalk-eco crosstalk-case em em-eco em-case em-mbist em-mbist-eco
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1466,4 +1466,6 @@ simulation, still unknown.
 In test mode A_BIST_EN and A_BIST_MEN are held low, as A_MEN is, so scan
 shifting writes no memory. mbist_ctrl's flops are on the scan chains, and the
 detector reset is bypassed to rst_n, as each reset_sync is. The test runs
-only in the functional mode.
+only in the functional mode. A test started with test_mode high reaches no
+macro, so every read compares the read data from before the test, and every
+macro fails with the failure count saturated.

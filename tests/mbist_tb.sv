@@ -1555,6 +1555,60 @@ module mbist_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // mbist_test_mode: a test started in test mode reaches no macro
+  // --------------------------------------------------------------------------
+
+  // Test mode holds A_BIST_EN and A_BIST_MEN low, so the March writes nothing
+  // and every compare sees read_data_q as it stood before the test. Each macro
+  // must then fail, since its reads expect both all zeros and all ones. The
+  // detector reset is bypassed to the pin, so no clear pass follows. A normal
+  // test after test mode must pass.
+  task automatic run_mbist_test_mode();
+    injection_t  none;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+    longint      limit;
+    watchdog_cycles = 3 * TEST_LIMIT + 20000;
+    none = '{0, 7'd0, 0, 1'b0};
+
+    bring_up();
+    check_mode = CHECK_QUIET;
+    test_mode = 1'b1;
+    wait_cycles(4);
+    write_exact(MBIST_CONTROL, START, 4'hF, OKAY);
+    limit = write_accept_cycle + TEST_LIMIT;
+    forever begin
+      u_axi.read(MBIST_STATUS, status, response, completed);
+      if (!completed || response !== OKAY) begin
+        fail($sformatf("MBIST_STATUS read in test mode: completed %b response %0d", completed, response));
+        break;
+      end
+      if (status[2] === 1'b1)
+        break;
+      if (cycle > limit) begin
+        fail("memory test in test mode never done");
+        break;
+      end
+    end
+    wait_cycles(8);
+    test_mode = 1'b0;
+    wait_cycles(8);
+
+    // done, no pass, every flag, the count saturated, a record at address 0
+    read_exact(MBIST_STATUS, 32'h00FF_7F04, OKAY, data);
+    u_axi.read(MBIST_FAIL, data, response, completed);
+    if (!completed || response !== OKAY || data[31] !== 1'b1 || data[8:0] !== 9'd0 || data[17:16] !== 2'd0 ||
+        (data[15:12] !== 4'd1 && data[15:12] !== 4'd2))
+      fail($sformatf("MBIST_FAIL %h after a test in test mode, expected the first read of M1 or M2 at 0", data));
+    read_exact(STATUS, 32'h1, OKAY, data, 32'h0000_001F);
+
+    // a normal test afterwards
+    injection_test(none);
+  endtask
+
+  // --------------------------------------------------------------------------
   // inject_*: fail injection, each test against its exact record
   // --------------------------------------------------------------------------
 
@@ -1580,6 +1634,7 @@ module mbist_tb;
       "mbist_window":    run_mbist_window();
       "mbist_clk_reset": run_mbist_clk_reset();
       "mbist_axi_reset": run_mbist_axi_reset();
+      "mbist_test_mode": run_mbist_test_mode();
 
       // up elements at both ends and inside, one, two and seven macros
       "inject_up": begin
