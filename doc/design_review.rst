@@ -5,7 +5,8 @@ vsb_sync design review
 The plan was reviewed against the requirements before design work started, and
 again when later cases were raised against it. The clock gating of release
 1.1 (doc/spec.rst section 9.5) was reviewed before its RTL was written (rows
-C12 to C14). Each finding below was shown on
+C12 to C14), and so was the memory BIST of release 1.4 (section 16, rows M1
+to M5). Each finding below was shown on
 a concrete case. The fix is in the specification (doc/spec.rst and
 doc/interface.rst), and the last column names the bench run (``+test=NAME``),
 flow stage or check that covers it.
@@ -181,11 +182,50 @@ C32  low      The hand-off views named no chain's flops in  A scan description o
               shift order, clock or edge, so patterns could query from the routed database into its         routed netlists,
               not be made without tracing the netlist.      hand-off views. The scan shift test predicts    scan-description-case
                                                             each flop's value from it (spec 9.4).
-C33  medium   The wrappers tie each macro's BIST port off   Not fixed in release 1.3. Listed in the README  open (README)
-              and test mode holds A_MEN low, so the seven   and spec 9.4, and the integration notes say
-              macros (81,920 bits) are reached by no        what the chip's test plan gets. A memory BIST
-              production test.                              through the macros' BIST ports is left to a
-                                                            later release.
+C33  medium   The wrappers tie each macro's BIST port off   Release 1.4 adds the memory BIST of spec        mbist_tb; make mbist-faults
+              and test mode holds A_MEN low, so the seven   section 16 through the macros' BIST ports,
+              macros (81,920 bits) are reached by no        started and read over AXI4-Lite (rows M1 to
+              production test.                              M5).
+C34  low      The cause of the largest crosstalk changes    The crosstalk report lists the ten nets most    make crosstalk, crosstalk-
+              was not established: single nets were slowed  slowed at each level with their coupled length, eco (net table); runs/r21
+              by up to 0.74 ns, and a trial of twice the    aggressors and spacing as routed, and the clock
+              spacing on 3,161 register-file nets gave no   nets' non-default rule as applied. The cause is
+              clear result.                                 a drive-1 flop driving a long bus bit beside
+                                                            its neighbour. A spacing rule and larger
+                                                            drivers were tried and not kept, because later
+                                                            repairs undo the drivers and worst slack fell;
+                                                            every net meets timing with crosstalk
+                                                            (runs/r21).
+C35  low      Grid EM was judged at the typical corner's    The sweep and memory test windows are also      make em, em-eco, em-mbist,
+              currents, and the temperature of the LEF's DC judged at the fast corner, which draws about    em-mbist-eco
+              limits was not stated.                        11% more current. The limits hold at 105 C by
+                                                            the kit's process specification, which gives no
+                                                            derating (spec 15.2).
+M1   high     A window read in flight when a pending start  From a pending start, window accesses are       +test=mbist_window,
+              takes effect loses its reply to the detector  answered with SLVERR, and a start takes effect  mbist_pending, mbist_access
+              reset, and regs and axil_slave then wait for  only while regs has no window read in flight. A (mbist_tb)
+              ever. Only rst_n, which ends the test, frees  read still in flight when the detector reset
+              them.                                         asserts is answered with SLVERR (interface
+                                                            5.5).
+M2   medium   The clock stage moved A_CLK alone onto the    The clock stage moves A_CLK and A_BIST_CLK of   make check-macro-clocks,
+              early macro clock net, so BIST reads would be each macro together, and a check after the tree check-macro-clocks-eco,
+              timed from an edge 0.55 to 0.83 ns earlier    finds both on one net (spec 16.7).              check-macro-clocks-case;
+              than the macro sees, and the BIST inputs'                                                     BIST path slack in the
+              hold would need about 1 ns of delay cells.                                                    release run
+M3   medium   Fail injection at one place cannot test the   Injection chooses a macro mask, any element     +test=inject_up,
+              fail record, and a record taken from the      code and one or every address. The record's     inject_down, inject_pattern,
+              sequencer's current state names an operation  address, element and operation are delayed with inject_every (mbist_tb);
+              three edges later than the failing read.      the compare (spec 16.3, 16.4).                  make mbist-faults
+M4   low      The A_BIST_EN rule has no Liberty check, and  The assertion sits in each wrapper's RTL and is every run of both benches,
+              a testbench cannot reach the wrappers to      off only while rst_n's reset is asserted or     on RTL and netlists;
+              assert it. rst_n in mid-test clears A_BIST_EN unknown. The specification states that rst_n    +test=mbist_clk_reset
+              in the cycle after an access.                 may corrupt one word, which the clear pass and
+                                                            capture overwrite (spec 16.6, 16.7).
+M5   low      Holding the detector in reset for the test    The detector's gates open only in rst_n's       sign-off power and IR on
+              opens every detector clock gate, so the test  reset, and five sweep_seq enables are masked    +test=mbist_pass at both
+              window takes about 55 mW instead of 33 mW.    with the detector reset (spec 9.5, 16.7). The   levels; make em on its
+                                                            test window's power, IR drop and EM are         currents
+                                                            measured at both levels.
 ==== ======== ============================================= =============================================== ============================
 
 The review of the clock gating also worked the following cases through the
@@ -211,3 +251,11 @@ by naming a register of the same branch; the ECO's repair resizing or
 buffering a spare, which dont_touch and the ECO's spare check exclude; and
 hold of the changed paths at the fast corner, which the finish stage and
 sign-off's slack check time (runs/r17).
+
+The review of the memory BIST also worked the following cases without a
+finding: the broadcast's timing (about 7 ns for 1.4 mm against the BIST pins'
+negative setup), the compare path (about 3 ns of 7.8), the scan chains with
+the BIST's flops (about 664 flops a chain), the absence of new ports, the
+locked testbench's reads of unmapped addresses, ID and the existing
+registers, scan shift and test mode, a start in gate-level simulation with
+random memory contents, and a start while an estimate is sent.

@@ -43,10 +43,10 @@ the north edge and is balanced to the mean insertion delay of clk.
 The chip balances its clock tree against the block's insertion delay, the
 arrival of the rising edge from the clock port to the block's clock pins. The
 figures of the frozen level are given in the following table, in ns, from
-``make clock-latency`` in the release 1.3 run (runs/r20). They are taken in
+``make clock-latency`` in the release 1.4 run (runs/r22). They are taken in
 functional mode on the hand-off parasitics of each corner, midway between
 early and late arrival, one corner a session. Registers are the flops of
-each clock, 5,854 on clk and 90 on axi_aclk; the 48 spare registers, whose
+each clock, 6,019 on clk and 90 on axi_aclk; the 48 spare registers, whose
 clock pins are tied low, are not counted. Skew is the latest arrival less the
 earliest.
 
@@ -54,17 +54,22 @@ earliest.
 Corner Clock     Registers min / mean / max  Skew    SRAM clock pins             axi_aclk
                                                      min / mean / max            after clk
 ====== ========= =========================== ======= =========================== ============
-slow   clk       1.526 / 1.595 / 1.701       0.175   0.876 / 0.931 / 0.974
-slow   axi_aclk  1.630 / 1.634 / 1.638       0.009   none                        +0.040
-typ    clk       0.961 / 1.012 / 1.071       0.109   0.556 / 0.592 / 0.617
-typ    axi_aclk  1.015 / 1.021 / 1.024       0.009   none                        +0.009
-fast   clk       0.644 / 0.691 / 0.728       0.084   0.383 / 0.409 / 0.423
-fast   axi_aclk  0.681 / 0.688 / 0.690       0.009   none                        -0.003
+slow   clk       1.777 / 1.841 / 1.902       0.125   1.033 / 1.108 / 1.200
+slow   axi_aclk  1.954 / 1.962 / 1.966       0.012   none                        +0.121
+typ    clk       1.108 / 1.162 / 1.205       0.096   0.657 / 0.701 / 0.760
+typ    axi_aclk  1.212 / 1.222 / 1.227       0.015   none                        +0.061
+fast   clk       0.741 / 0.788 / 0.815       0.074   0.454 / 0.481 / 0.522
+fast   axi_aclk  0.814 / 0.823 / 0.827       0.013   none                        +0.035
 ====== ========= =========================== ======= =========================== ============
 
 axi_aclk after clk is the difference of the two means. The seven SRAM clock
-pins lead the registers by design, so clk's skew with the SRAMs included is
-about 0.82 ns at slow; the registers' own skew is that of the table. The ECO
+pins (A_CLK and A_BIST_CLK on one net at each macro) lead the registers by
+design, so clk's skew with the SRAMs included is about 0.87 ns at slow; the
+registers' own skew is that of the table. In release 1.4 axi_aclk arrives
+0.121 ns after clk at the slow corner (0.040 ns in release 1.3), because
+the clock stage balances its delay chain on clk's estimate before routing,
+and the routed clk tree came out faster (runs/r21). The 0.20 ns of
+uncertainty between the clocks in the constraints covers it. The ECO
 level's figures, at the updated kit, are given in section 11. A chip tree
 that delivers axi_aclk within 0.15 ns of clk at the pins keeps the block
 within its constraints at every corner.
@@ -98,12 +103,45 @@ both routed netlists predicts every flop's value from this file
 (``make scan-shift``).
 
 The chip's test plan gets stuck-at coverage of the block's logic through the
-ten chains. It gets no test of the seven SRAM macros (81,920 bits): the
-wrappers tie each macro's BIST port off, test mode holds A_MEN low, and the
-block has no memory BIST, so the macros' cells, decoders and sense paths are
-tested by neither scan nor BIST. The paths into and out of the macros are
-covered by scan only up to the macro pins. A memory BIST is left to a later
-release of the block.
+ten chains, and a memory BIST for the seven SRAM macros (section 4.1). Scan
+does not write or read the macros, because test mode holds A_MEN, A_BIST_MEN
+and A_BIST_EN low. The paths into and out of the macros are covered by scan up
+to the macro pins.
+
+4.1 Memory test
+---------------
+
+The memory BIST (specification section 16) runs in the functional mode, with
+test_mode and scan_en low, clk at 118.4 MHz and axi_aclk at 59.2 MHz. It is
+not specified at the scan shift frequency, and the clock must not be slowed or
+stopped during it. The chip starts and reads it over AXI4-Lite, from the
+tester through its JTAG-to-bus bridge or from software. The sequence is given
+in the following table.
+
+==== ============================================================ ==========================
+Step Access                                                       Result
+==== ============================================================ ==========================
+1    Read STATUS until ready (bit 0) is 1                         the block is out of reset
+2    Write MBIST_CONTROL (0x040) = 0x0000_0001                    start, no fail injection
+3    Read MBIST_STATUS (0x044) until done (bit 2) is 1            about 117 us
+4    Check MBIST_STATUS.pass (bit 4) = 1 and bits 14:8 = 0        good die
+5    On a fail, read MBIST_FAIL (0x048)                           first failing read
+==== ============================================================ ==========================
+
+The start waits while an estimate is being sent, so with est_ready held low by
+the equalizer it stays pending (MBIST_STATUS bit 0) until the estimate's last
+beat is taken. The test takes 13,836 clk cycles from the start taking effect
+to done. A test of the fail path on a good die writes a macro mask, an element
+code and an address into MBIST_CONTROL with start (interface 5.4). For
+example, 0x0001_0131 injects a fail at address 1 of acc_bank0 in element 3,
+and MBIST_FAIL then reads 0x8000_3001 (macro 0, operation 0, expected
+pattern 0, element 3, address 1, valid).
+
+The test destroys the contents of every macro and holds the detector in
+reset, so the detector drops lock and every field in progress, and acquires
+lock again from the unlocked state after the test, as after rst_n. The
+configuration registers keep their values. rst_n during the test ends it and
+clears its results, and axi_aresetn alone leaves it running.
 
 5 Port timing
 =============
@@ -310,7 +348,7 @@ signoff/vsb_sync_eco.toml        sign-off configuration of the level
 ================================ ==============================================
 
 The ECO level's clock insertion delay, measured as in section 2.1 by ``make
-clock-latency-eco`` in the release 1.3 run, is given in the following table
+clock-latency-eco`` in the release 1.4 run, is given in the following table
 (ns). The ECO resized no clock tree cell, so the tree is the frozen one at
 the updated wire capacitance.
 
@@ -318,12 +356,12 @@ the updated wire capacitance.
 Corner Clock     Registers min / mean / max  Skew    SRAM clock pins             axi_aclk
                                                      min / mean / max            after clk
 ====== ========= =========================== ======= =========================== ============
-slow   clk       1.562 / 1.632 / 1.748       0.187   0.895 / 0.955 / 0.999
-slow   axi_aclk  1.649 / 1.657 / 1.661       0.012   none                        +0.025
-typ    clk       0.984 / 1.034 / 1.098       0.114   0.567 / 0.607 / 0.633
-typ    axi_aclk  1.029 / 1.034 / 1.037       0.008   none                        -0.000
-fast   clk       0.665 / 0.703 / 0.741       0.076   0.389 / 0.417 / 0.433
-fast   axi_aclk  0.688 / 0.695 / 0.698       0.010   none                        -0.008
+slow   clk       1.825 / 1.882 / 1.949       0.124   1.055 / 1.135 / 1.230
+slow   axi_aclk  1.980 / 1.982 / 1.985       0.005   none                        +0.100
+typ    clk       1.138 / 1.185 / 1.227       0.088   0.670 / 0.717 / 0.777
+typ    axi_aclk  1.227 / 1.234 / 1.237       0.010   none                        +0.048
+fast   clk       0.758 / 0.801 / 0.827       0.070   0.462 / 0.490 / 0.532
+fast   axi_aclk  0.821 / 0.829 / 0.833       0.011   none                        +0.028
 ====== ========= =========================== ======= =========================== ============
 
 12 Spare cells

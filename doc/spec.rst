@@ -1247,6 +1247,19 @@ Twice the spacing on the 3,161 register-file nets was tried as well. It left
 the crosstalk of those nets almost unchanged under the model and was not
 kept. The figures are in section 12 and runs/r19.
 
+The report also gives a table of the ten nets most slowed at the slow corner
+in the functional mode. For each it names the driver, the loads and their
+reach, the wire by layer, the length coupled to another net on the next
+track, and the three largest aggressors with their coupling and, as routed,
+their layer, parallel run and gap. It gives the share of each non-default
+rule's wire that keeps the rule's spacing in the routed database, and the
+worst slack with and without crosstalk of the memory test's broadcast (to the
+macros' A_BIST pins) and compare paths (into mbist_ctrl's mismatch bits). A
+net table that is missing or cannot be read fails the report. On release
+1.4 the ten nets are bus bits driven by the smallest scan flop over 350 to
+460 um, beside another bit of the bus on the next track. A spacing rule and
+larger drivers were tried on them and not kept (runs/r21).
+
 15.2 Electromigration
 ---------------------
 
@@ -1266,10 +1279,20 @@ ratio of the straps and vias that feed them. Every row of the currents must
 be matched to a shape, and every layer that carries current must have a
 density, or the check fails.
 
+The sweep window is also judged at the fast corner (1.32 V, -40 C), whose
+supply current is about 11% above the typical corner's for the same
+activity and the highest of the three corners that sign-off's power and IR
+analysis runs. The memory test window (section 16) is judged at the typical
+and fast corners from its own power and IR runs (``make em-mbist``,
+``em-mbist-eco``, signoff/vsb_sync_mbist.toml and its ECO and fast
+variants). The technology LEF names no temperature for its densities. The
+kit's SG13G2 Process Specification (section 2.15, note A.v) gives the same
+figures for under 0.01% failures in 11 years at 105 C, with no derating to
+other temperatures, so they are used as they stand at every corner.
+
 The kit gives no AC (RMS or peak) current densities and no EM data in its
 cell or SRAM views, so signal and clock nets are not checked for
-electromigration. The limits are the LEF's, without a derating to 125 C, and
-the currents are those of the typical corner at 1.2 V.
+electromigration.
 
 16 Memory test
 ==============
