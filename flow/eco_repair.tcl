@@ -45,10 +45,14 @@ repair_setup
 
 # The updated kit's capacitance raises the crosstalk on the long
 # register-file nets as well. Setup is repaired once more with it counted, by
-# stronger cells alone, which keeps the change to those paths.
+# stronger cells alone, which keeps the change to those paths. The wires are
+# still placement estimates here, and with them the model found no miss on a
+# path from the request address into mbist_ctrl that missed setup by 0.013 ns
+# with crosstalk on the extracted layout, so the repair aims at a margin.
+set crosstalk_setup_margin 0.30
 hold_port_buffers 1
 coupling_delays 1
-repair_timing -setup -setup_margin 0 -sequence size -skip_size_down
+repair_timing -setup -setup_margin $crosstalk_setup_margin -sequence size -skip_size_down
 coupling_delays 0
 hold_port_buffers 0
 
