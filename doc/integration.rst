@@ -137,6 +137,24 @@ example, 0x0001_0131 injects a fail at address 1 of acc_bank0 in element 3,
 and MBIST_FAIL then reads 0x8000_3001 (macro 0, operation 0, expected
 pattern 0, element 3, address 1, valid).
 
+All seven macros are accessed in every cycle of the March, and the
+detector's clock gates stay closed. The test window (from the start write to
+the end of the clear pass) takes the power and static IR drop given in the
+following table, from sign-off's power and IR runs on the memory test
+bench's good-die run (``make em-mbist``, ``em-mbist-eco``, runs/r22). The
+chip's supply plan must allow for it during the test.
+
+================ ================== ================== ================
+Level            Typical corner     Fast corner        IR drop (typ)
+================ ================== ================== ================
+vsb_sync         24.50 mW           30.63 mW           0.029%
+vsb_sync_eco     24.68 mW           30.84 mW           0.030%
+================ ================== ================== ================
+
+The macros take 19.0 mW of the 24.5 mW at the typical corner. The worst
+supply current against the kit's DC limit in the window is 0.110 (frozen)
+and 0.123 (ECO) of the limit, at the fast corner on Metal1.
+
 The test destroys the contents of every macro and holds the detector in
 reset, so the detector drops lock and every field in progress, and acquires
 lock again from the unlocked state after the test, as after rst_n. The
@@ -356,12 +374,12 @@ the updated wire capacitance.
 Corner Clock     Registers min / mean / max  Skew    SRAM clock pins             axi_aclk
                                                      min / mean / max            after clk
 ====== ========= =========================== ======= =========================== ============
-slow   clk       1.825 / 1.882 / 1.949       0.124   1.055 / 1.135 / 1.230
-slow   axi_aclk  1.980 / 1.982 / 1.985       0.005   none                        +0.100
-typ    clk       1.138 / 1.185 / 1.227       0.088   0.670 / 0.717 / 0.777
-typ    axi_aclk  1.227 / 1.234 / 1.237       0.010   none                        +0.048
-fast   clk       0.758 / 0.801 / 0.827       0.070   0.462 / 0.490 / 0.532
-fast   axi_aclk  0.821 / 0.829 / 0.833       0.011   none                        +0.028
+slow   clk       1.827 / 1.883 / 1.955       0.128   1.057 / 1.138 / 1.229
+slow   axi_aclk  1.978 / 1.981 / 1.986       0.008   none                        +0.098
+typ    clk       1.136 / 1.186 / 1.225       0.089   0.671 / 0.718 / 0.777
+typ    axi_aclk  1.226 / 1.233 / 1.237       0.010   none                        +0.047
+fast   clk       0.757 / 0.801 / 0.827       0.070   0.463 / 0.491 / 0.531
+fast   axi_aclk  0.821 / 0.829 / 0.833       0.011   none                        +0.027
 ====== ========= =========================== ======= =========================== ============
 
 12 Spare cells

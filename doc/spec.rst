@@ -752,8 +752,11 @@ The number of lanes is the parameter LANES, a multiple of 8 from 48 to 96. It
 was set from the first synthesis to come nearest the planned 31,000 cells. At
 LANES 64 the design came to 39,713 cells, with about 433 cells a lane, so
 LANES is 48, where the flat netlist has 31,967 cells (runs/r01). That is 3%
-above the plan, which is kept as the planned size. The cells of each unit are
-given in the following table.
+above the plan, which is kept as the planned size. Release 1.4 adds the
+memory BIST (section 16), 1,018 cells, so that synthesis now gives 32,321
+cells, 4% above the plan, with LANES at its floor of 48. The planned size of
+31,000 cells therefore stands for the detector without the BIST. The cells of
+each unit are given in the following table, from the first synthesis.
 
 ============== ======== ==========
 Unit           Cells    Registers
@@ -920,12 +923,12 @@ netlist with spares connected wrongly fails the proof with a counterexample
 12 Measured figures
 ===================
 
-The RTL is frozen. It was last changed for the clock gating of release 1.1
-(section 9.5, design review C12 to C14), and a later change needs a reason
-from a report, a review finding or a failing test. The figures of both levels
-are given in the following table, from the whole sign-off of each level in one
-``make signoff`` from a clean checkout of release 1.3 (runs/r20) unless
-another source is named.
+The RTL was last changed for the memory BIST of release 1.4 (section 16,
+design review M1 to M5), and before that for the clock gating of release 1.1
+(section 9.5). A later change needs a reason from a report, a review finding
+or a failing test. The figures of both levels are given in the following
+table, from the whole sign-off of each level in one ``make signoff`` from a
+clean clone of release 1.4 (runs/r22) unless another source is named.
 
 =================================== ================= ================= ==========================
 Figure                              vsb_sync          vsb_sync_eco      Source
@@ -935,26 +938,29 @@ estimate latency, four rounds       47,196 cycles     same RTL          bench +t
 estimate latency, one round         29,576 cycles     same RTL          bench +test=main_path
 estimate latency at LANES 64, 96    39,575, 34,887    same RTL          make lanes-check
 timing error latency                6 cycles          same RTL          every bench run (limit 9)
-worst setup slack, slow corner      +1.280 ns         +1.156 ns         sign-off
-worst hold slack, fast corner       +0.089 ns         +0.092 ns         sign-off
-setup with crosstalk, slow corner   +0.821 ns         +0.186 ns         make crosstalk (section 15.1)
-hold with crosstalk, fast corner    +0.051 ns         +0.046 ns         make crosstalk (section 15.1)
-synthesized cells                   31,303            29,953            sign-off (limit 46,500)
-placed cells without fill           37,886            43,319            sign-off
+memory test                         13,836 cycles     same RTL          mbist_tb, section 16.5
+worst setup slack, slow corner      +1.247 ns         +1.059 ns         sign-off
+worst hold slack, fast corner       +0.067 ns         +0.065 ns         sign-off
+setup with crosstalk, slow corner   +0.979 ns         +0.023 ns         make crosstalk (section 15.1)
+hold with crosstalk, fast corner    +0.048 ns         +0.049 ns         make crosstalk (section 15.1)
+memory test paths with crosstalk,   broadcast +3.598, broadcast +3.254, make crosstalk
+setup at slow                       compare +2.379    compare +2.408
+synthesized cells                   32,321            31,131            sign-off (limit 46,500)
+placed cells without fill           39,463            44,882            sign-off
 spare cells                         1,056 in 48       the same          reports/spares.csv
                                     islands, 13,151
                                     um2 (1.9%)
-largest flop-to-spare distance      203 um (OR2) to   the same          reports/spares_distances.txt
-                                    218 um (clock
-                                    gate), by type
-standard-cell area                  695,737 um2       737,418 um2       sign-off
-power on the workload               11.7 mW           11.9 mW           sign-off (goals 15.5, 15.7)
+standard-cell area                  724,686 um2       767,547 um2       sign-off
+power on the workload               11.8 mW           12.0 mW           sign-off (goals 15.5, 15.7)
+power in the memory test            24.5 mW (30.6 at  24.7 mW (30.8 at  make em-mbist, em-mbist-eco
+                                    the fast corner)  the fast corner)
 power averaged over a field         5.33 mW           5.44 mW           runs/r13 (windows, release
                                                                         1.1, not run again)
-static IR drop                      0.031%            0.035%            sign-off
-supply current over DC limit        0.136 (0.315      0.104 (0.216      make em (section 15.2),
-                                    scaled)           scaled)           sweep window
-clk insertion, mean at slow         1.595 ns          1.632 ns          make clock-latency
+static IR drop                      0.027%            0.029%            sign-off
+supply current over DC limit        0.127 (0.142 at   0.116 (0.129 at   make em (section 15.2),
+                                    fast, 0.292       fast, 0.246       sweep window
+                                    scaled)           scaled)
+clk insertion, mean at slow         1.841 ns          1.883 ns          make clock-latency
                                                                         (integration notes 2.1)
 wire rings                          0                 0                 make loops, loops-eco
 core                                1,664.64 x        the same          section 11.1
@@ -1418,9 +1424,9 @@ test, keeps the injection fields of the same write and sets
 MBIST_STATUS.pending. The start takes effect in the first cycle in which no
 estimate is being sent and regs has no window read in flight. An estimate is
 being sent from the start of sweep_seq's output phase, at least five cycles
-before its first beat is offered, to its last beat taken. A beat already offered therefore stays
-on est_data until it is taken, and the last beat is sent. Field work that has
-not reached the estimate output is dropped. A write with abort set while the
+before its first beat is offered, to its last beat taken. A beat already
+offered therefore stays on est_data until it is taken, and the last beat is
+sent. Field work that has not reached the estimate output is dropped. A write with abort set while the
 start is pending cancels it and sets MBIST_STATUS.aborted, and the detector is
 not disturbed.
 
@@ -1443,8 +1449,10 @@ runs in the following order.
    unlocked state.
 
 The test takes 13,836 cycles (116.9 us at 118.4 MHz), from the edge at which
-pending falls to the edge at which done rises. The testbench measures it and
-prints it as ``FIGURE mbist_cycles``.
+pending falls to the edge at which done rises. The testbench prints ``FIGURE
+mbist_cycles`` from the acceptance of the start write to that of the first
+MBIST_STATUS read that shows done, 13,844 cycles with a read every 10
+cycles.
 
 While the detector reset is asserted, the detector's outputs are as in a
 reset of rst_n (ted_valid, sync_seg, sync_field, sync_parity, sync_lock and
@@ -1452,8 +1460,10 @@ est_valid low) and samples are ignored. STATUS.ready is low, but axil_slave
 accepts transfers. Registers are read and written as usual, and a write to a
 configuration register takes effect as in section 10. Window accesses are
 answered with SLVERR from the moment a start is pending until running falls
-after the clear pass that follows the test. If a window read is in flight when the detector
-reset asserts, regs answers it with SLVERR and returns to idle. While a test
+after the clear pass that follows the test. If a window read is in flight
+when the detector reset asserts, regs answers it with SLVERR and returns to
+idle. axil_slave serves one transfer at a time, so no bus sequence leaves a
+window read in flight as a start takes effect, and this answer is a guard. While a test
 is pending or running, a write of MBIST_CONTROL changes nothing except that
 abort cancels a pending start.
 
@@ -1474,7 +1484,9 @@ The detector's clock gates open in rst_n's reset but not in the detector
 reset, so they stay closed during the test and only mbist_ctrl, the wrappers'
 read registers, regs and axil_slave are clocked. No group of the detector
 needs its clock while the detector reset is asserted, because each register
-that the clear pass and acquisition rely on is reset asynchronously.
+that the clear pass and acquisition rely on is reset asynchronously. The
+lanes' and boundary registers have no reset, and each batch loads them before
+use.
 
 A_BIST_CLK of each macro is on the same net as A_CLK, and the clock stage moves
 both together onto the early macro clock net. The macros' Liberty times

@@ -6,8 +6,9 @@ The memory BIST of doc/spec.rst section 16 was added to the RTL, the layout
 flow and the tests, both levels were rebuilt from it, and each level went
 through one whole sign-off run in the checkout (``signoff run`` with its own
 ``--out``, not ``make signoff``). The figures below come from those
-development builds at commit 1caf0e3 and its parent 4b66b78 for the RTL,
-unless another run is named. The release run of that commit is runs/r22.
+development builds, at commit 1caf0e3 for the frozen level and the first
+ECO and at 3152081 for the second ECO, unless another run is named. The
+release runs are runs/r22.
 
 1 RTL and size
 ==============
@@ -68,14 +69,17 @@ Stage           setup slow   hold slow    setup fast   hold fast
 clock tree      +1.361       +0.288       +2.181       +0.101
 global route    +1.170       +0.207
 final (frozen)  +1.247       +0.208       +2.181       +0.067
-ECO final       +0.991       +0.221       +2.160       +0.074
+ECO final, 1    +0.991       +0.221       +2.160       +0.074
+ECO final, 2    +0.966       +0.221       +2.161       +0.069
 =============== ============ ============ ============ ============
 
-The final rows are sign-off's for the frozen level and the flow's for the
-ECO level. The ECO added 580 cells and resized 146 (1.84% of the 39,470
-placed instances of the frozen level, against 2.66% in release 1.3), removed
-the 4,568 banned cells, and left the 1,056 spares and the seven macros as
-they were.
+The final frozen row is sign-off's, the ECO rows the flow's. The first ECO
+added 580 cells and resized 146 (1.84% of the 39,470 placed instances of the
+frozen level, against 2.66% in release 1.3), removed the 4,568 banned cells,
+and left the 1,056 spares and the seven macros as they were. Its crosstalk
+report failed in the first release run (section 5), and the second ECO, with
+a margin in the crosstalk-aware setup repair, added 550 cells and resized 720
+(3.22%).
 
 clk's mean insertion at the slow corner rose from 1.595 to 1.841 ns on the
 frozen level, and axi_aclk now arrives 0.121 ns after it at the slow corner
@@ -155,8 +159,8 @@ With the new run in place, both levels passed every check but the record:
 
 .. code-block:: text
 
-    vsb_sync      28 passed, mutants failed before mbist_test_mode (passed after, --only mutants,coverage); record
-    vsb_sync_eco  see runs/r22
+    vsb_sync      28 passed; failed: mutants (before mbist_test_mode; passed after, --only mutants,coverage), record
+    vsb_sync_eco  30 passed; failed: record (first ECO)
 
 The frozen level's figures are setup +1.247 ns and hold +0.067 ns
 (+11.626 and +0.067 ns in shift), 11.795 mW on the workload, a static IR drop
@@ -204,6 +208,33 @@ ECO level, whose loss spreads over about 40 drive-1 stages). A fix at the
 cause needs drive-2 register outputs for far loads, held against later
 resizing, with the spacing rule; it was not tried.
 
+The ECO level's report on the first ECO, in the first release run of r22,
+failed by 0.013 ns:
+
+.. code-block:: text
+
+    func   slow_1p08V_125C       1.087     -0.013   -1.100      0.222      0.161   -0.061
+    endpoint setup u_mbist_ctrl.address_q[1]$_DFFE_PP0P_/D 1.0872 -0.0129 from u_axil_slave.request_address[1]$_DFF_PP0_/Q
+    CROSSTALK FAIL: func slow_1p08V_125C setup -0.013
+
+The paths that fail run from the AXI4-Lite request address through the
+decode of MBIST_CONTROL to the reset of mbist_ctrl's address counter at a
+start, and lose about 1.03 to 1.10 ns to crosstalk at the updated kit. The
+ECO's setup repair with crosstalk counted, by sizing alone and at a margin of
+0, had found no miss on them (RSZ-0098), since it runs on placement estimates
+of the wires. With a margin of 0.30 ns it resized 720 cells instead of 146,
+and the report then passed, with the same paths worst:
+
+.. code-block:: text
+
+    func   slow_1p08V_125C       1.058      0.023   -1.035      0.223      0.162   -0.061
+    CROSSTALK PASS: vsb_sync_eco, 2 modes at 3 corners, no negative slack with crosstalk
+
+The margin buys only 0.036 ns on those paths, because the sizes that the
+repair chose on its estimates do not shorten the long coupled nets. A fix at
+the cause (a register on the start pulse in regs, or mbist_ctrl placed next
+to regs) changes the frozen level and was not tried in this release.
+
 6 Electromigration at the fast corner and in the test (design review C35)
 =========================================================================
 
@@ -238,8 +269,9 @@ detector's gates closed, and the macros' 19 mW are the larger part of it.
 The test change of runs/r17 was mapped again onto the new ECO level: the
 patch now decodes STATUS on all twelve address bits, because MBIST_STATUS
 (word 17) shares its low four, and the ECO list uses the new netlist's nets.
-``make meco meco-check meco-case meco-base-layers`` passed (55 minutes for
-meco-check):
+On the first ECO, ``make meco meco-check meco-case meco-base-layers`` passed
+(55 minutes for meco-check), with the changed paths at least +0.962 ns of
+setup and +0.085 ns of hold:
 
 .. code-block:: text
 
@@ -253,10 +285,28 @@ meco-check):
     PASS  drc          3 of 3 items passed, 2257 s
     PASS  equiv        6 of 6 items passed, 32 s
 
-The changed paths keep at least +0.962 ns of setup and +0.085 ns of hold,
-less than in release 1.3 (+1.797 and +0.257 ns): the worst setup path is the
-existing one into reply_data[6] with the new mux on it. The crosstalk report
-was not run on the changed database.
+The second ECO renamed two of the nets that the list names (the hold buffers
+on reply_data[6]'s data and on an inverted address bit are gone), so the
+list was written again. Both inverted copies of request_address[3] already
+drive eight loads, the cells' fanout limit, so the complement of a STATUS
+read is now made by a NAND2 and an OR2 from the register's own output. On the
+second ECO:
+
+.. code-block:: text
+
+    Map: 5 gates on spares, 1 pins moved, 17 nets touched
+    Route: 0 cells changed, 0 router violations, 0 antenna violations, 0 wire rings
+    Paths: 306 changed paths, one from each startpoint, meet setup at slow and hold at fast
+    EQUIVALENCE PASS: the metal-only ECO netlist equals the patched RTL
+    UNCHANGED RTL PASS: not proved equal (exit 2); the points left rest only on the new spare_15_sdfrbpq_1_0
+    BASE LAYERS PASS: 10 layers equal (31.3 s)
+
+The changed paths keep at least +0.531 ns of setup (into the new register)
+and +0.038 ns of hold (from it through the mux to reply_data[6]), less than
+in release 1.3 (+1.797 and +0.257 ns). ``make meco-case`` failed each bad
+input for its own reason. The sign-off checks of meco-check on the second
+ECO are given in runs/r22. The crosstalk report was not run on the changed
+database.
 
 8 Not run
 =========

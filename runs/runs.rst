@@ -49,6 +49,21 @@ r20   83702b5   sign-off           +1.280   0.000    +0.089   0          0     6
 r20   83702b5   ECO sign-off       +1.156   0.000    +0.092   n/a        0     737,418   r20_release.rst
 r20   83702b5   crosstalk (3)      +0.821   0.000    +0.051   n/a        n/a   695,737   r20_release.rst
 r20   83702b5   ECO crosstalk (3)  +0.186   0.000    +0.046   n/a        n/a   737,418   r20_release.rst
+r21   4b66b78   global placement   n/a      n/a      n/a      n/a        n/a   n/a       r21_memory_bist.rst
+r21   50e4c10   placement          +0.594   0.000    -0.565   n/a        n/a   693,886   r21_memory_bist.rst
+r21   50e4c10   clock tree         +1.361   0.000    +0.101   n/a        n/a   714,092   r21_memory_bist.rst
+r21   50e4c10   global route       +1.170   0.000    +0.207   0          n/a   724,686   r21_memory_bist.rst
+r21   50e4c10   sign-off (2)       +1.247   0.000    +0.067   0          0     724,686   r21_memory_bist.rst
+r21   50e4c10   ECO sign-off (2)   +1.088   0.000    +0.074   n/a        0     763,536   r21_memory_bist.rst
+r21   50e4c10   crosstalk (3)      +0.979   0.000    +0.048   n/a        n/a   724,686   r21_memory_bist.rst
+r21   c353c04   meco (1)           +1.042   0.000    +0.074   n/a        0     763,536   r21_memory_bist.rst
+r22   0e3bfd6   sign-off           +1.247   0.000    +0.067   0          0     724,686   r22_release.rst
+r22   0e3bfd6   ECO sign-off       +1.088   0.000    +0.074   n/a        0     763,536   r22_release.rst
+r22   0e3bfd6   ECO crosstalk (3)  -0.013   -0.013   +0.049   n/a        n/a   763,536   r22_release.rst
+r22   4f81f7b   sign-off           +1.247   0.000    +0.067   0          0     724,686   r22_release.rst
+r22   4f81f7b   ECO sign-off       +1.059   0.000    +0.065   n/a        0     767,547   r22_release.rst
+r22   4f81f7b   crosstalk (3)      +0.979   0.000    +0.048   n/a        n/a   724,686   r22_release.rst
+r22   4f81f7b   ECO crosstalk (3)  +0.023   0.000    +0.049   n/a        n/a   767,547   r22_release.rst
 ===== ========= ================== ======== ======== ======== ========== ===== ========= ===============================
 
 Hold is the worst of the slow and fast corners. The mutant runs of the
@@ -65,3 +80,9 @@ marked (3) are the crosstalk report on the parasitics of that commit's
 sign-off run of the same level (r18 for e40dbf9): setup at the slow corner
 and hold at the fast corner with crosstalk, which are the worst of both
 modes and all three corners.
+The r21 global placement row stopped on a spare island that could not leave
+two macro halos; its commit is that of the RTL. The r21 rows marked (2) are
+whole sign-off runs in the checkout, which failed only the record of release
+1.3's figures, and, at the frozen level, the mutants, before the run
+mbist_test_mode was added (1caf0e3); the layouts of 50e4c10 and 1caf0e3 are
+the same.

@@ -6,8 +6,9 @@ interpolator, returns a 12-bit timing error per segment, gives segment and
 field strobes, field parity and lock to the equalizer, and once per field sends
 a channel estimate (main path and up to sixteen echoes) as a valid/ready
 stream. It is one flat block on IHP SG13G2 at 118.4 MHz with 48 correlator
-lanes, about 31,000 cells and seven SRAM macros, configured over AXI4-Lite,
-and takes 11.7 mW on its workload and 5.3 mW averaged over a field.
+lanes, about 32,000 cells (31,000 planned) and seven SRAM macros, configured over AXI4-Lite,
+and takes 11.8 mW on its workload and 5.3 mW averaged over a field (release
+1.1). It carries a memory BIST of its SRAMs, run over AXI4-Lite.
 It exists at two levels: the frozen level (vsb_sync) on the kit as installed,
 and the kit-update ECO level (vsb_sync_eco), the same routed layout after the
 foundry's late update. Both levels carry 48 islands of spare cells, so that a
@@ -23,97 +24,131 @@ islands alone with the macros.
 
 ## Status
 
-Release 1.3 (commit 83702b5) is signed off at both levels. It times both
-routed levels with crosstalk in both modes at the slow, typical and fast
-corners, checks both supply rails against the kit's DC current densities,
-and adds a scan description to the hand-off views. The RTL, the testbench
-and the model are unchanged. With crosstalk, release 1.2 missed hold at the
-fast corner (frozen -0.080 ns, ECO -0.052 ns, on the register-file paths
-from axi_aclk to clk), so the layout flow now buffers the nets that
-crosstalk throws far and repairs hold with crosstalk counted at global route,
-and the ECO repairs hold and, by sizing alone, setup with it counted
-(doc/spec.rst section 15, runs/r19). One `make signoff` on a clean clone of
-that commit, placed beside the locked files so that the lock check ran,
-rebuilt both levels from the RTL to GDS, took the kit update and the ECO,
-passed every own check, gave SIGNOFF PASS for vsb_sync (29 checks passed)
-and for vsb_sync_eco (30 checks passed), and then passed the crosstalk and
-electromigration reports of both levels, in 112 minutes (runs/r20).
-Later commits change only documents and run records. Releases 1.2 (commit
-e40dbf9), 1.1 (commit 672b978) and 1.0 (commit 129adab) were built again from
-clean clones at their commits through both levels' GDS: release 1.2's DEFs
-equal those of its release run byte for byte, and 1.1 and 1.0 give the cell
-areas of their records (683,303 and 683,866 um2). Their sign-off was not run
-again (runs/r20).
+Release 1.4 (commit 4f81f7b) adds a memory BIST of the seven SRAMs, which
+tests all 81,920 bits at speed through the macros' BIST ports in 13,836
+cycles (116.9 us), started and read over AXI4-Lite (doc/spec.rst section 16,
+doc/interface.rst section 5.4, doc/integration.rst section 4.1). The
+detector's function is unchanged, and the locked testbench and model pass
+as they are on the RTL and on both routed netlists. One `make signoff` on a
+clean clone of that commit, placed beside the locked files so that the lock
+check ran, rebuilt both levels from the RTL to GDS, took the kit update and
+the ECO, passed every own check, gave SIGNOFF PASS for vsb_sync (29
+checks passed) and for vsb_sync_eco (30 checks passed), and then passed
+the crosstalk and electromigration reports of both levels, in 151 minutes
+(runs/r22). Releases 1.3 (commit 83702b5), 1.2 (commit e40dbf9), 1.1
+(commit 672b978) and 1.0 (commit 129adab) still build from clean clones at
+their commits through both levels' GDS (runs/r22); their sign-off was not
+run again.
+
+The BIST is one sequencer, mbist_ctrl (141 flops, 787 cells, 13,173 um2),
+which runs March C- on a solid and on a checkerboard background and a
+bit-mask pass on all seven macros in parallel, with its record of the first
+failing read aligned with the compare, fail injection by macro, element and
+address, and a reset of its own for the detector during the test. It adds
+1,018 synthesized cells and about 20,060 um2 with its scan flops, and the
+starting utilization rises from 52.8% to 53.8%. An own fault-model test
+(`make mbist-faults`) replaces the macros' model with a faulty memory and
+finds each of 48 faults (stuck-at 0 and 1, transitions up and down, aliased
+addresses, an address that writes nowhere, coupling between neighbouring
+words and a masked bit written anyway, at the first, a middle and the last
+word of a 16-bit and a 32-bit macro) with its macro and address (runs/r21).
 
 Both levels still carry the 48 islands of 22 spare cells of release 1.2
 (1,056 cells, 13,151 um2). The metal-only ECO flow's test change, kept in
-`tests/cases/meco` and not released, was run again on this release's ECO
-level (`make meco meco-check`): no cell changed, the 293 changed paths meet
-timing with at least +1.797 ns of setup and +0.257 ns of hold, the base
-layers compare equal, the changed netlist is proved equal to the changed
-RTL, and sign-off's frozen, slack, LVS, DRC and equiv checks passed on the
-changed database (runs/r20, first made in runs/r17).
+`tests/cases/meco` and not released, was mapped again onto this release's
+ECO level (`make meco meco-check`): no cell changed, the 306 changed paths
+meet timing with at least +0.962 ns of setup and +0.085 ns of hold, the base
+layers compare equal, the changed netlist is proved equal to the changed RTL,
+and sign-off's frozen, slack, LVS, DRC and equiv checks passed on the changed
+database (runs/r21).
 
 The targets against the measured figures of both levels are given in the
-following table, with release 1.2's in brackets. Slack is in ns, at the slow
+following table, with release 1.3's in brackets. Slack is in ns, at the slow
 corner (1.08 V, 125 C) for setup and at the fast corner for hold, with 5% OCV
 and the specification's uncertainties. The ECO level is timed with the
 updated kit's Liberty and capacitance. Power is sign-off's, at the typical
-corner on the testbench's workload run.
+corner on the testbench's workload run unless a corner is named.
 
 | Target | Limit | vsb_sync (frozen) | vsb_sync_eco (updated kit) |
 |---|---|---|---|
-| Power on the workload (release 1.0: 19.35 and 19.63 mW) | at most 15.5 and 15.7 mW | 11.70 mW (11.67) | 11.91 mW (11.87) |
-| Setup, clk 8.445 ns, slow corner | no negative slack | +1.280 (+1.295) | +1.156 (+1.219) |
-| Hold, fast corner | no negative slack | +0.089 (+0.053) | +0.092 (+0.057) |
-| Setup with crosstalk, slow and typical corners, both modes | no negative slack | +0.821 at slow, func (+0.536) | +0.186 at slow, func (+0.276) |
-| Hold with crosstalk, fast and typical corners, both modes | no negative slack | +0.051 at fast, func (-0.080) | +0.046 at fast, func (-0.052) |
-| Scan shift at 25 MHz (setup, hold) | no negative slack | +13.528, +0.089 (+13.524, +0.053) | +10.608, +0.092 (+10.102, +0.057) |
+| Power on the workload (release 1.0: 19.35 and 19.63 mW) | at most 15.5 and 15.7 mW | 11.80 mW (11.70) | 12.00 mW (11.91) |
+| Setup, clk 8.445 ns, slow corner | no negative slack | +1.247 (+1.280) | +1.059 (+1.156) |
+| Hold, fast corner | no negative slack | +0.067 (+0.089) | +0.065 (+0.092) |
+| Setup with crosstalk, slow and typical corners, both modes | no negative slack | +0.979 at slow, func (+0.821) | +0.023 at slow, func (+0.186) |
+| Hold with crosstalk, fast and typical corners, both modes | no negative slack | +0.048 at fast, func (+0.051) | +0.049 at fast, func (+0.046) |
+| Memory test broadcast and compare, setup with crosstalk at slow | no negative slack | +3.598 and +2.379 | +3.254 and +2.408 |
+| Scan shift at 25 MHz (setup, hold) | no negative slack | +11.626, +0.067 (+13.528, +0.089) | +9.841, +0.075 (+10.608, +0.092) |
 | Port budgets (65%, 50%, 45%, 40%) and skew | the specification's | met (sdc, slack, clocks pass) | met (sdc, slack, clocks pass) |
 | Estimate latency | 54,900 cycles | 47,196 cycles | 47,196 cycles (same RTL) |
 | Timing error latency | 9 cycles | 6 cycles | 6 cycles (same RTL) |
-| Cells | about 31,000 (synthesis at most 46,500) | 31,303 synthesized, 37,886 placed (37,004) | 29,953 synthesized at the updated kit, 43,319 placed (42,277) |
+| Memory test time | none set | 13,836 cycles, 116.9 us | the same RTL |
+| Memory faults found (fault-model test) | every fault with its macro and address | 48 of 48 on the RTL; the good model and one fault on the routed netlist | the good model and one fault on the routed netlist |
+| Cells | about 31,000 (synthesis at most 46,500) | 32,321 synthesized, 39,463 placed (31,303, 37,886) | 31,131 synthesized at the updated kit, 44,882 placed (29,953, 43,319) |
 | Spare cells | islands over the placed logic, kept by the ECO | 48 islands, 1,056 cells, 13,151 um2 | the same 1,056, unchanged (ECO check) |
-| Starting utilization | 53% | 52.8% at floorplan, 53.4% with the spares | the same floorplan |
+| Starting utilization | 53% | 53.8% at floorplan (52.8%) | the same floorplan |
 | Outline | 1.4:1, die at most 2,026,000 um2 | core 1,664.64 x 1,190.70 um, die 2,025,778 um2 | the same (frozen check) |
 | Pins | as frozen in doc/pin_order.csv | placed from it, written again unchanged | as frozen (frozen check) |
-| Static IR drop | 3% per rail | 0.031% at 11.70 mW (0.033%) | 0.035% at 11.91 mW (0.036%) |
-| Supply grid EM, DC current over the LEF's limit | at most 1 on every layer and via | worst 0.136 in the sweep window, 0.315 scaled (Metal1 cell pin) | worst 0.104 in the sweep window, 0.216 scaled (Metal1 rail) |
+| Static IR drop | 3% per rail | 0.027% at 11.80 mW (0.031%) | 0.029% at 12.00 mW (0.035%) |
+| Power and IR drop in the memory test | none set (the chip's supply plan) | 24.50 mW, 0.029% (30.63 mW at the fast corner) | 24.68 mW, 0.030% (30.84 mW at the fast corner) |
+| Supply grid EM, DC current over the LEF's limit | at most 1 on every layer and via | worst 0.127 in the sweep window, 0.142 at the fast corner, 0.292 scaled (Metal1 cell pin) | worst 0.116 in the sweep window, 0.129 at the fast corner, 0.246 scaled (Metal1 cell pin) |
 | DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Wire rings | none | 0 | 0 |
-| Scan | chains of at most 1,000 flops | 10 chains, every flop as its scan description predicts | the same chains, every flop as predicted |
+| Scan | chains of at most 1,000 flops | 10 chains of at most 669 flops, the BIST's among them, every flop as its scan description predicts | the same chains, every flop as predicted |
 | No control output unknown after reset | four-state run | none unknown (RTL, routed netlist) | none unknown (routed netlist) |
-| Banned cells | none in the ECO, clock and hold buffers included | 4,738 before the ECO | 0 (4,738 replaced) |
-| ECO changes beyond banned cells | at most 5% of placed instances | | 2.66% (1,009 of 37,893: 384 added, 625 resized) (0.90%) |
+| Banned cells | none in the ECO, clock and hold buffers included | 4,568 before the ECO | 0 (4,568 replaced) |
+| ECO changes beyond banned cells | at most 5% of placed instances | | 3.22% (1,270 of 39,470: 550 added, 720 resized) (2.66%) |
 | Macros | kept by the ECO | | 7 macros as frozen |
 
-Coverage is 97.7% of lines and 95.6% of branches, and the mutants caught are
-27 of 30 (bar 26) and 20 of 20 in control logic, as in release 1.1. The clock
-insertion delay of each clock at the slow, typical and fast corners, at the
-registers and at the SRAM clock pins, is in doc/integration.rst (sections 2.1
-and 11): clk's mean is 1.595 ns at slow on the frozen level and axi_aclk's
-lies within 0.040 ns of it at every corner of both levels. On a 313-segment
-field the block averages 5.33 mW (vsb_sync) and 5.44 mW (vsb_sync_eco) in
-release 1.1 (runs/r13). The sweep window, the workload's highest power, was
-run again for the EM check and takes 32.96 mW (frozen) and 33.53 mW (ECO);
-the tracking window and the field average were not run again. Every other
-figure comes from the release run (runs/r20): the sign-off command's whole
-run of each level (with `--record`, runs/signoff.csv) and the own checks,
-crosstalk and EM reports that it runs.
+Coverage is 97.3% of lines and 95.5% of branches, with the locked
+testbench and the memory test bench (`tests/mbist_tb.sv`) together, and the
+mutants caught are 26 of 30 (bar 26) and 20 of 20 in control logic. The
+clock insertion delay of each clock at the slow, typical and fast corners, at the registers and at the SRAM clock pins, is in
+doc/integration.rst (sections 2.1 and 11): clk's mean is 1.841 ns at slow on
+the frozen level, and axi_aclk's lies 0.121 ns after it at slow (0.040 ns in
+release 1.3). The sweep window, the workload's highest power, takes 33.49 mW
+(frozen) and 34.05 mW (ECO) at the typical corner; the tracking window and the
+field average were not run again. Every other figure comes from the release
+run (runs/r22): the sign-off command's whole run of each level (with
+`--record`, runs/signoff.csv) and the own checks, crosstalk and EM reports
+that it runs.
 
-Closed in release 1.3: crosstalk timing of both levels in both modes, with
-its fix in the route and ECO repair stages and its bad cases (design review
-C30), electromigration of both supply rails against the technology LEF's
-DC densities (C31), and the scan description in the hand-off views, from
-which the scan shift test predicts every flop (C32).
+Closed in release 1.4: the memory BIST of the seven SRAMs (design review
+C33, reviewed as M1 to M5), the cause of the largest crosstalk changes as
+far as a table of the routed nets and two trials establish it (C34), and
+grid EM at the fast corner and in the memory test, with the temperature of
+the kit's DC limits (C35).
 
 Open and listed (`tb/pending`, the one list of open items that sign-off
 allows, holds no row, since no check fails):
 
-- The seven SRAM macros (81,920 bits) are reached by no production test:
-  each wrapper ties the macro's BIST port off, test mode holds A_MEN low and
-  the block has no memory BIST (design review C33, doc/spec.rst section 9.4,
-  doc/integration.rst section 4). A memory BIST is left to a later release.
+- The memory test runs only in the functional mode at 118.4 MHz. It gives the
+  first failing read and a fail flag per macro, not a bitmap or a repair
+  (the macros have no redundancy). The new bench reaches the BIST on the RTL
+  alone, since sign-off runs an extra bench on neither netlist; the
+  fault-model test runs the good model and one fault on both routed
+  netlists.
+- At a release bar (`signoff run --release`, which this project does not
+  use) only the design's own testbench counts for coverage and mutants. The
+  locked testbench alone reaches 89.0% of lines and 84.4% of branches,
+  below the bar, because it cannot reach the BIST's registers. Its eleven
+  runs take 46 s in the release run, over the 40 s that sign-off notes (43
+  s in release 1.3).
+- At the ECO level, setup with crosstalk at the slow corner keeps only
+  +0.023 ns, on the paths from the AXI4-Lite request address through the
+  decode of MBIST_CONTROL to mbist_ctrl's address counter, which lose about
+  1.03 ns to crosstalk at the updated kit. The ECO's repair reaches them by
+  sizing alone with a margin of 0.30 ns (runs/r21 section 5). A register on
+  the start pulse, or mbist_ctrl placed next to regs, would fix them at the
+  cause but changes the frozen level, and was not tried.
+- The ten nets most slowed by crosstalk at each level (up to 0.79 ns) are
+  bus bits driven by the smallest scan flop beside another bit of their bus.
+  A spacing rule and larger drivers were tried and not kept, because the
+  later repairs sized the drivers back and worst slack with crosstalk fell;
+  every net meets timing with crosstalk (design review C34, runs/r21).
+- axi_aclk's mean insertion lies 0.121 ns after clk's at the slow corner of
+  the frozen level (0.098 ns at the ECO level), since the clock stage
+  balances them before routing; the constraints' 0.20 ns between the clocks
+  cover it (doc/integration.rst section 2.1).
 - The crosstalk model is the router's, and no second model was run against
   it. It leaves clock arrivals unchanged, so `make crosstalk` does not count
   crosstalk on the clock trees; a one-off probe with the clock nets' coupling
@@ -126,9 +161,9 @@ allows, holds no row, since no check fails):
   crosstalk, because the router's timer takes the register's early clock
   arrival and sign-off's its late one; every other path agrees within 10 ps.
 - Electromigration is checked on the supply grid only: the kit gives no AC
-  current limits for signal and clock nets. The DC limits are used without a
-  derating to 125 C, at the typical corner's currents, and a via array's
-  current is taken as shared evenly by its cuts.
+  current limits for signal and clock nets. The DC limits are the LEF's, which
+  the kit's process specification gives at 105 C without a derating, and a
+  via array's current is taken as shared evenly by its cuts.
 - The crosstalk report was not run on the metal-only test change's
   database.
 - A fix that uses a spare register gets a register outside the scan chains,
@@ -150,12 +185,14 @@ allows, holds no row, since no check fails):
   its metal. The block carries no fill. The kit's density rules ran on both
   levels' GDS without fill in release 1.1, and the density after fill is an
   estimate (runs/r08, runs/r13, doc/integration.rst section 10).
-- Three mutants survive, each in a counter's arithmetic (sweep_seq.sv:292,
-  axil_slave.sv:166, field_sync.sv:247). The score is above its bar, and the
-  testbench is locked in this release, so no run was added for them.
-- The crosstalk fix costs 882 cells (1.1% of the cell area) at the frozen
-  level and lowers setup slack without crosstalk to +1.280 ns (frozen) and
-  +1.156 ns (ECO); the ECO share rises from 0.90% to 2.66% (runs/r19).
+- Four mutants survive, and the score is above its bar. Three are in
+  counters' arithmetic as in earlier releases (sweep_seq.sv:306, a rotated
+  order of the echo updates; axil_slave.sv:167, a tag that the link
+  handshake already makes redundant; field_sync.sv:249, a segment count that
+  reaches 0 and 312 at the same steps), and one is a wrapper's read enable
+  stuck at 1 (sram_512x16.sv:79), which only clocks read_data_q in more
+  cycles. Read from the RTL, none of them changes an output, but the proof
+  did not finish (runs/r21).
 - The configuration registers share one gate, opened by any write request,
   and not one gate per word: a further gate would be clocked in every cycle
   and save nothing measurable (doc/spec.rst section 9.5).
@@ -187,11 +224,11 @@ allows, holds no row, since no check fails):
 | `rtl/` | SystemVerilog RTL, one module per file, top `vsb_sync` |
 | `model/` | bit-accurate reference model used by the testbench |
 | `tb/` | self-checking top-level testbench (eleven runs), locked, and `tb/pending`, the list of open items |
-| `tests/` | own checks: model self-test, four-state reset, scan shift, lane counts, kit update, ECO checks, wire rings, clock insertion, base layers, crosstalk, electromigration, power by unit and the power windows, and their bad cases and the metal-only ECO test change in `tests/cases/` |
+| `tests/` | the memory test bench (`mbist_tb.sv`, an extra bench of both levels), own checks: the memory BIST against a faulty SRAM model (`mbist_fault_*.sv`, `mbist_faults.mk`), model self-test, four-state reset, scan shift, lane counts, kit update, ECO checks, wire rings, clock insertion, base layers, crosstalk, electromigration, power by unit and the power windows, and their bad cases and the metal-only ECO test change in `tests/cases/` |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | layout flow in Tcl, one file per stage, the spare cells (`spares.tcl`), the ring step (`open_rings.tcl`), the ECO stages (`eco_*.tcl`, `eco.mk`), the metal-only ECO stages (`meco_*.tcl`, `meco.mk`) and the GDS merge |
 | `scripts/` | floorplan, kit-update, ECO, wire-ring, base-layer, crosstalk and electromigration checks, the scan probes, the clock insertion table, power by unit, the kit-update script and the pin order writer |
-| `signoff/` | sign-off configuration of both levels and of the metal-only ECO test (`vsb_sync_eco_meco.toml`), their power windows (`*_sweep.toml`, `*_tracking.toml`), locked limits and IR feed points |
+| `signoff/` | sign-off configuration of both levels and of the metal-only ECO test (`vsb_sync_eco_meco.toml`), their power windows (`*_sweep.toml`, `*_tracking.toml`, the memory test's `*_mbist.toml`, and `*_fast.toml` at the fast corner), locked limits and IR feed points |
 | `doc/` | specification, interface, integration notes, design review, pin order and layout pictures |
 | `runs/` | run table, sign-off figures and the records of the runs that decided something |
 | `tools/` | commands of the tools, the equivalence jobs, the synthesis script and the router's own commands and options |
@@ -215,14 +252,19 @@ The test command, which CI runs on every landing, is
 It runs the sign-off command on the locked limits, the design rules, the
 testbench on the RTL, its coverage and its mutants. CI (`.ci/run`) also runs
 the model self-test against the typed standard sequences and its bad cases,
-the four-state reset check and its bad cases, the bad cases of the
+the four-state reset check and its bad cases, the memory BIST against the
+faulty SRAM model and its bad case (`make mbist-faults mbist-faults-case`),
+the bad cases of the
 power-by-unit script, the lock check, the other lane counts, the flow through global
 placement with its checks (`make ci-flow`), the equivalence of the placed
 netlist with the RTL, the sign-off command's early run on the placed design,
 the floorplan, outline and scan checks with their bad cases, the scan shift
 simulation with the placed level's scan description and its bad case
 (`make scan-description-case`), the kit-update test, and then the routed
-frozen level, the ECO, its checks with their bad cases, the early run of the
+frozen level, the check that both clock pins of each SRAM share one net with
+its bad case (`make check-macro-clocks check-macro-clocks-case`, and
+`check-macro-clocks-eco`), the memory BIST on the routed netlist (`make
+mbist-faults-netlist`), the ECO, its checks with their bad cases, the early run of the
 ECO level (`make early-eco`), the wire-ring check of both levels with its
 cases (`make loops loops-eco loops-case rings-case`), the bad cases of the
 crosstalk and EM reports (`make crosstalk-case em-case`), the base-layer
@@ -233,14 +275,16 @@ ECO test (`make meco-base-layers`, which builds its layout).
 `make signoff` rebuilds both levels from the RTL to GDS with their hand-off
 views, the kit update and the ECO included, runs the own checks (floorplan
 and spares, four-state reset and scan shift on both routed netlists, kit
-update, banned cells, ECO share, macros and spares, wire rings, clock
-insertion by corner, and the bad cases of the ring step, base-layer and
+update, banned cells, ECO share, macros and spares, both SRAM clock pins on
+one net, the fault-model test on the RTL and both routed netlists, wire
+rings, clock insertion by corner, and the bad cases of the ring step, base-layer and
 clock insertion checks, and the scan description's) and then the whole
 sign-off of each level in turn, and fails unless each gives SIGNOFF PASS.
 Last it runs the crosstalk and electromigration reports of both levels on
-those sign-off runs, with their bad cases (`make crosstalk crosstalk-eco
-em em-eco`, each level's report in `build/crosstalk/` and `build/em/`), and
-fails unless each passes (about 110 minutes in all). Other targets:
+those sign-off runs, with their bad cases, and the EM of the memory test
+window (`make crosstalk crosstalk-eco em em-eco em-mbist em-mbist-eco`, each
+level's report in `build/crosstalk/` and `build/em/`), and fails unless each
+passes (about 151 minutes in all). Other targets:
 `make synth floorplan place cts route finish gds` (frozen layout stages, each
 redone only when the content of its inputs changes), `make handoff` (GDS,
 LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the scan
