@@ -123,9 +123,11 @@ module mbist_ctrl (
   logic         mbist_clock_on;
   logic         mbist_clk;
 
+  // An abort that arrives with the start wins, so the test is not begun and
+  // the previous results stay.
   assign pending    = state_q == PENDING;
   assign running    = (state_q != IDLE) & (state_q != PENDING);
-  assign begin_test = start & (state_q == IDLE);
+  assign begin_test = start & ~abort & (state_q == IDLE);
   assign start_now  = pending & ~abort & ~window_busy & ~estimate_sending;
   assign launch     = state_q == MARCH;
 

@@ -106,6 +106,7 @@ module regs #(
   logic        in_words;
   logic        in_prof;
   logic        in_acc;
+  logic        start_held;
   logic        mbist_busy;
   logic        window_read;
   logic [27:0] strobe_mask;
@@ -122,8 +123,10 @@ module regs #(
 
   // Window reads are refused from a pending memory test start until the
   // clear pass after the test, so no readback is in flight when the detector
-  // reset asserts.
-  assign mbist_busy  = mbist_pending | mbist_running;
+  // reset asserts. A start still in its flop counts as pending, unless an
+  // abort goes with it.
+  assign start_held  = mbist_start & ~mbist_abort;
+  assign mbist_busy  = mbist_pending | mbist_running | start_held;
   assign window_read = ~request_write & (in_prof | in_acc) & ~mbist_busy;
   assign window_busy = state_q != IDLE;
 
@@ -237,8 +240,18 @@ module regs #(
   assign control_write   = new_request & request_write & in_mbist & (request_address[1:0] == 2'd0);
   assign unused_control  = {control_written[27:25], control_written[15], control_written[3]};
 
-  assign mbist_start = control_write & control_written[0] & ~control_written[1] & ~mbist_busy;
-  assign mbist_abort = control_write & control_written[1] & mbist_pending;
+  // Start and abort are registered here, because they cross the die to
+  // mbist_ctrl. An abort is passed on in any state, and mbist_ctrl lets it win
+  // over a start that reaches it in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_start <= 1'b0;
+      mbist_abort <= 1'b0;
+    end else begin
+      mbist_start <= control_write & control_written[0] & ~mbist_busy;
+      mbist_abort <= control_write & control_written[1];
+    end
+  end
 
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,6 +322,8 @@ module regs #(
   // ==========================================================================
 
   logic [31:0] register_value;
+  logic [31:0] status_word;
+  logic [31:0] fail_word;
   logic [31:0] mbist_value;
   logic [31:0] word_value;
 
@@ -331,13 +346,21 @@ module regs #(
     endcase
   end
 
+  // While a start is held, both words read as mbist_ctrl will hold them one
+  // edge later (pending alone, no results), so a read that meets the start
+  // never mixes the new pending bit with the previous test's results.
+  assign status_word = start_held ? 32'd1
+                                  : {8'd0, fail_count, 1'b0, fail_flags, 3'd0,
+                                     mbist_pass, mbist_aborted, mbist_done, mbist_running, mbist_pending};
+  assign fail_word   = start_held ? 32'd0
+                                  : {fail_valid, 4'd0, fail_macro, 4'd0, fail_expected, fail_operation,
+                                     fail_element, 3'd0, fail_address};
+
   always_comb begin
     case (request_address[1:0])
       2'd0:    mbist_value = {4'd0, control_word};
-      2'd1:    mbist_value = {8'd0, fail_count, 1'b0, fail_flags, 3'd0,
-                              mbist_pass, mbist_aborted, mbist_done, mbist_running, mbist_pending};
-      2'd2:    mbist_value = {fail_valid, 4'd0, fail_macro, 4'd0, fail_expected, fail_operation,
-                              fail_element, 3'd0, fail_address};
+      2'd1:    mbist_value = status_word;
+      2'd2:    mbist_value = fail_word;
       default: mbist_value = '0;
     endcase
   end
