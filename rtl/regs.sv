@@ -349,6 +349,8 @@ module regs #(
   // While a start is held, both words read as mbist_ctrl will hold them one
   // edge later (pending alone, no results), so a read that meets the start
   // never mixes the new pending bit with the previous test's results.
+  // axil_slave serves one transfer at a time, so no request is decoded while
+  // a start is held, and this and the held start in mbist_busy are guards.
   assign status_word = start_held ? 32'd1
                                   : {8'd0, fail_count, 1'b0, fail_flags, 3'd0,
                                      mbist_pass, mbist_aborted, mbist_done, mbist_running, mbist_pending};
