@@ -15,6 +15,29 @@ set reports $build/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------------
+# axi_aclk against clk
+# ----------------------------------------------------------------------------
+
+# Timed on the routed stage's extraction, and routed with the route stage's
+# layer capacities
+set layer_adjustments {
+    Metal1 0.65
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+source flow/clock_balance.tcl
+foreach corner $corners {
+    read_spef -corner $corner $build/4_route_$corner.spef
+}
+set balanced [balance_axi_clock $reports/clock_balance.txt]
+if {[llength $balanced]} {
+    reroute_chain $balanced $reports/clock_balance_drc.rpt
+}
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -45,6 +68,13 @@ write_def $build/5_final.def
 
 extract_corners $build/5_final
 report_corners $reports/final_corners.txt
+set gap [clock_gap]
+set file [open $reports/clock_balance.txt a]
+puts $file [format "%-34s %7.3f ns" "axi_aclk after clk, extracted" $gap]
+close $file
+if {abs($gap) > $clock_balance_limit} {
+    error [format "finish: axi_aclk arrives %.3f ns after clk at the slow corner, over %.2f ns" $gap $clock_balance_limit]
+}
 set report_stage final
 source flow/report.tcl
 
