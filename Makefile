@@ -71,7 +71,7 @@ GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/setup.tcl flow/global_place.tcl f
 PLACE_INPUTS        = $(STAMPS)/global_place flow/setup.tcl flow/place.tcl flow/reset_tree.tcl flow/report.tcl $(FUNC_SDC)
 CTS_INPUTS          = $(STAMPS)/place flow/setup.tcl flow/corners.tcl flow/clock.tcl flow/report.tcl $(FUNC_SDC) $(SDC_ARRIVAL)
 ROUTE_INPUTS        = $(STAMPS)/cts flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/route.tcl flow/open_rings.tcl flow/report.tcl $(FUNC_SDC)
-FINISH_INPUTS       = $(STAMPS)/route flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/finish.tcl flow/reset_tree.tcl flow/report.tcl flow/spares.tcl $(FUNC_SDC)
+FINISH_INPUTS       = $(STAMPS)/route flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/finish.tcl flow/clock_balance.tcl flow/reset_tree.tcl flow/report.tcl flow/spares.tcl $(FUNC_SDC)
 GDS_INPUTS          = $(STAMPS)/finish flow/gds.py
 HANDOFF_INPUTS      = $(STAMPS)/gds flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/handoff.tcl flow/spares.tcl \
                       flow/scan_description.tcl $(FUNC_SDC) $(SHIFT_SDC)
