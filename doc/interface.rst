@@ -175,16 +175,19 @@ Offset  Name             Type Reset   Fields
                                       [19:18] expected pattern code, [26:24] macro, [31] valid
 ======= ================ ==== ======= ==========================================================
 
-A write of MBIST_CONTROL with start set while no test is pending or running
+A test is busy from the cycle after its start write is decoded, in which the
+start waits in a flop of regs, until done or aborted rises (specification
+section 16.5). A write of MBIST_CONTROL with start set while no test is busy
 stores the injection fields of the same write, clears MBIST_STATUS (except
 pending) and MBIST_FAIL, and sets pending. A write without start while no test
-is pending or running stores the injection fields only. While a test is
-pending or running, a write changes nothing, except that abort cancels a
-pending start. Start and abort set in one write start nothing and store the
+is busy stores the injection fields only. While a test is busy, a write
+changes nothing, except that abort cancels a pending start. Start and abort
+set in one write start nothing, keep the previous results and store the
 injection fields, as a write without start does. An abort while no start is
-pending changes nothing. The strobes
-select the bytes written, as for any register. done, aborted, pass, the flags,
-the count and MBIST_FAIL hold until the next start or rst_n.
+pending changes nothing. The strobes select the bytes written, as for any
+register. done, aborted, pass, the flags, the count and MBIST_FAIL hold until
+the next start or rst_n. A read of MBIST_STATUS or MBIST_FAIL returns the
+whole word of one test, never fields of two.
 
 5.5 Requests that meet
 ----------------------
@@ -231,4 +234,28 @@ axi_aresetn alone during a memory test      The test runs on, and its results ar
                                             outputs rise again.
 Access in the first cycle after a test      Completed normally. A window read returns its data, because the
                                             clear pass has ended when done rises.
+Start write and MBIST_STATUS or MBIST_FAIL  The write is accepted first (section 5.1). The read returns the
+read valid on the same axi_aclk edge, after whole new word: MBIST_STATUS pending (0x0000_0001) or running
+a failing test                              (0x0000_0002) with every result field 0, MBIST_FAIL 0. A read
+                                            valid on an earlier edge is accepted before the write and returns
+                                            the whole word of the failing test. No read returns a mix.
+Start and abort in one write                Nothing starts. MBIST_STATUS and MBIST_FAIL keep the previous
+                                            results, aborted is not set, the injection fields are stored, and
+                                            the detector runs on undisturbed (sync_lock held).
+Abort decoded in the cycle after the start  The start is cancelled while pending: MBIST_STATUS reads
+write's decode                              0x0000_0008, MBIST_FAIL 0, no detector reset asserts and
+                                            sync_lock is held. Over AXI4-Lite the abort is decoded at least
+                                            eight cycles after the start, and then cancels the start if it is
+                                            still pending (held by an estimate) and is ignored by a running
+                                            test.
+Second start write back to back             Answered with OKAY and changes nothing. The first test runs with
+                                            the injection fields of the first write and reports its own
+                                            results.
+MBIST_STATUS read in the first cycle after  Shows pending or running (0x0000_0001 or 0x0000_0002), never the
+the start write's response                  previous test's result. The read is decoded at least seven clk
+                                            cycles after the start flop is set.
+rst_n alone or axi_aresetn alone as a start rst_n clears the start with the clk domain: no test runs and the
+write is decoded                            memory test registers read 0. axi_aresetn alone leaves a decoded
+                                            start, so the test runs and its results are read once axil_slave
+                                            is ready, even if the reset took the write response.
 =========================================== ===============================================================

@@ -1325,7 +1325,8 @@ sram_512x32 with data and bit mask expanded to the word at the wrapper.
             read_data_q is clocked after a BIST read as after a functional one,
             and compared with the expected pattern, giving one mismatch bit.
 regs        MBIST_CONTROL, MBIST_STATUS and MBIST_FAIL (doc/interface.rst),
-            and SLVERR on window accesses while a test is pending or running.
+            the start and abort flops (one each, on clk), and SLVERR on window
+            accesses from the start flop until the test has ended.
 vsb_sync    The detector reset, which holds every unit except regs,
             mbist_ctrl, axil_slave and the SRAM wrappers.
 =========== ====================================================================
@@ -1419,19 +1420,71 @@ above 13 injects nothing.
 16.5 Sequence
 -------------
 
-A write of MBIST_CONTROL with start set clears the results of the previous
-test, keeps the injection fields of the same write and sets
-MBIST_STATUS.pending. The start takes effect in the first cycle in which no
-estimate is being sent and regs has no window read in flight. An estimate is
-being sent from the start of sweep_seq's output phase, at least five cycles
+A write of MBIST_CONTROL with start set is decoded by regs in the clk cycle
+after axil_slave registers the request, and regs sets its start flop at the
+end of that cycle. mbist_ctrl takes the start from the flop one cycle later. It
+then clears the results of the previous test, keeps the injection fields of
+the same write and sets MBIST_STATUS.pending. A write with abort set sets the
+abort flop in the same way, whatever the state of the test, and mbist_ctrl
+acts on it one cycle later. The flops hold a start or an abort for one cycle
+only and are not visible in MBIST_CONTROL.
+
+The start flop counts as part of the test. From the cycle in which it is set,
+a second start and an injection write change nothing, an abort is taken as
+the abort of a pending start, and window accesses are answered with SLVERR.
+While the start flop is set (and the abort flop is not), MBIST_STATUS and
+MBIST_FAIL read as mbist_ctrl will hold them one cycle later: pending set, every other field of
+MBIST_STATUS zero, and MBIST_FAIL zero. A read therefore returns either the
+whole word of the previous test or the whole word of the new one.
+
+The start takes effect in the first cycle in which mbist_ctrl holds it pending,
+no estimate is being sent and regs has no window read in flight. An estimate
+is being sent from the start of sweep_seq's output phase, at least five cycles
 before its first beat is offered, to its last beat taken. A beat already
 offered therefore stays on est_data until it is taken, and the last beat is
-sent. Field work that has not reached the estimate output is dropped. A write with abort set while the
-start is pending cancels it and sets MBIST_STATUS.aborted, and the detector is
-not disturbed.
+sent. Field work that has not reached the estimate output is dropped. An abort
+that reaches mbist_ctrl while the start is pending cancels it and sets
+MBIST_STATUS.aborted, and the detector is not disturbed.
+
+When nothing holds the start back, the write proceeds as given in the
+following table. Edges are rising clk edges, numbered from the axi_aclk edge
+at which axil_slave takes the write's address and data (edge 0). axi_aclk
+rises with every even edge. A request decoded in the cycle after edge n reads
+the state that edge n has left. The write response leaves axil_slave no
+earlier than the edge after the start flop is set.
+
+==== ======== ========================= ========================== =============================== ==============
+Edge axi_aclk regs                      mbist_ctrl                 AXI4-Lite port                  MBIST_STATUS
+                                                                                                   read after it
+==== ======== ========================= ========================== =============================== ==============
+0    rises    decodes the write in the  IDLE                       address and data taken, request previous word
+              next cycle                                           registered
+1             start flop set, reply     IDLE, start seen           axil_bvalid low                 0x0000_0001
+              registered
+2    rises    start flop clear          PENDING                    axil_bvalid rises (OKAY)        0x0000_0001
+3                                       ENTER, detector reset                                      0x0000_0002
+                                        request set
+4    rises                                                         earliest response handshake     0x0000_0002
+                                                                   (axil_bready high)
+5                                       detector reset asserts                                     0x0000_0002
+6    rises                                                         axil_arready for a read valid   0x0000_0002
+                                                                   since edge 4 or earlier
+8    rises    decodes the read in the                              read address taken              0x0000_0002
+              next cycle
+9             reply registered                                                                     0x0000_0002
+10   rises                                                         axil_rvalid with the word       0x0000_0002
+==== ======== ========================= ========================== =============================== ==============
+
+The earliest read that follows the write's response is therefore decoded
+seven cycles after the start flop is set, and shows pending or running. A read
+whose address is valid on the same axi_aclk edge as the write's address and
+data is accepted after the write (doc/interface.rst, section 5.1) and is the
+read of this table.
 
 When the start takes effect, pending falls, running rises and the sequence
-runs in the following order.
+runs in the following order. The edges of this list are counted from the one
+at which pending falls (edge 3 of the table above when nothing holds the start
+back).
 
 1. At edge 0 mbist_ctrl sets the detector reset request. The detector reset
    asserts through its reset_sync at edge 2.
@@ -1449,23 +1502,27 @@ runs in the following order.
    unlocked state.
 
 The test takes 13,836 cycles (116.9 us at 118.4 MHz), from the edge at which
-pending falls to the edge at which done rises. The testbench prints ``FIGURE
-mbist_cycles`` from the acceptance of the start write to that of the first
-MBIST_STATUS read that shows done, 13,844 cycles with a read every 10
-cycles.
+pending falls to the edge at which done rises. When nothing holds the start
+back, done rises 13,839 edges after the start write is taken, one edge later
+than in release 1.4 because of the start flop. An MBIST_STATUS read taken on
+an axi_aclk edge up to 13,838 cycles after the start write shows running, and
+one taken 13,840 cycles or more after it shows done. The testbench prints
+``FIGURE mbist_cycles`` from the acceptance of the start write to that of the
+first MBIST_STATUS read that shows done, with a read every 10 cycles (run
+mbist_pass, 13,844 cycles in release 1.4).
 
 While the detector reset is asserted, the detector's outputs are as in a
 reset of rst_n (ted_valid, sync_seg, sync_field, sync_parity, sync_lock and
 est_valid low) and samples are ignored. STATUS.ready is low, but axil_slave
 accepts transfers. Registers are read and written as usual, and a write to a
 configuration register takes effect as in section 10. Window accesses are
-answered with SLVERR from the moment a start is pending until running falls
-after the clear pass that follows the test. If a window read is in flight
-when the detector reset asserts, regs answers it with SLVERR and returns to
-idle. axil_slave serves one transfer at a time, so no bus sequence leaves a
-window read in flight as a start takes effect, and this answer is a guard. While a test
-is pending or running, a write of MBIST_CONTROL changes nothing except that
-abort cancels a pending start.
+answered with SLVERR from the cycle in which the start flop is set until
+running falls after the clear pass that follows the test. If a window read is
+in flight when the detector reset asserts, regs answers it with SLVERR and
+returns to idle. axil_slave serves one transfer at a time, so no bus sequence
+leaves a window read in flight as a start takes effect, and this answer is a
+guard. While the start flop is set or a test is pending or running, a write of
+MBIST_CONTROL changes nothing except that abort cancels a pending start.
 
 16.6 Resets
 -----------
@@ -1476,6 +1533,13 @@ after release as after any rst_n. rst_n may cut a BIST access, so one word
 may be corrupted. The clear pass overwrites the acc_banks and prof, and
 capture rewrites the history before it is used. axi_aresetn alone leaves the
 test running, and its results can be read when axil_slave is ready again.
+
+The start and abort flops are cleared by rst_n's reset with the rest of the
+clk domain, so a start that rst_n meets in its flop never reaches mbist_ctrl
+and no test runs. axi_aresetn alone leaves both flops. A start write that
+regs has decoded therefore runs, even when the reset takes its write response
+from the bus. A write that the reset meets in axil_slave before regs has
+decoded it is dropped, as any request is (section 9.2).
 
 16.7 Clocks, test mode and timing
 ---------------------------------
@@ -1504,3 +1568,27 @@ detector reset is bypassed to rst_n, as each reset_sync is. The test runs
 only in the functional mode. A test started with test_mode high reaches no
 macro, so every read compares the read data from before the test, and every
 macro fails with the failure count saturated.
+
+16.8 Requests that meet the start
+---------------------------------
+
+A write with start and abort both set starts nothing. regs sets both flops,
+and mbist_ctrl takes the abort first and stays idle: the results of the
+previous test and MBIST_FAIL are kept, aborted is not set, and the detector
+is not disturbed. The injection fields of the write are stored, as by a write
+without start. While both flops are set, MBIST_STATUS and MBIST_FAIL read the
+previous words, since no test will start.
+
+An abort decoded in the cycle in which the start sits in its flop sets the
+abort flop as mbist_ctrl enters PENDING, so mbist_ctrl cancels the test there.
+pending falls one cycle later, aborted is set, the results read zero, and the
+detector reset never asserts, so sync_lock and the detector's outputs run on.
+An abort that reaches mbist_ctrl after it has taken the start acts as in
+release 1.4: it cancels the start while mbist_ctrl holds it pending, and a
+running test ignores it and ends with its clear pass and relock.
+
+axil_slave serves one transfer at a time, and two requests are decoded by regs
+at least eight cycles apart. A second write, a read or an abort sent over
+AXI4-Lite therefore finds the start taken by mbist_ctrl, and the rules of this
+section for the start flop's cycle hold at regs' request port. The outcome of
+each case at the AXI4-Lite port is given in doc/interface.rst (section 5.5).
