@@ -136,7 +136,7 @@ files    = ["model/vsb_model_pkg.sv", "tb/vsb_stream_pkg.sv", "tb/vsb_channel_pk
 plusargs = ["+test=mbist_pass", "+test=mbist_access", "+test=mbist_pending", "+test=mbist_window",
             "+test=mbist_clk_reset", "+test=mbist_axi_reset", "+test=inject_up", "+test=inject_down",
             "+test=inject_pattern", "+test=inject_every",
-            "+test=mbist_test_mode"]
+            "+test=mbist_test_mode", "+test=mbist_meet"]
 
 # ------------------------------------------------------------------------------
 # Power

@@ -1053,6 +1053,119 @@ module mbist_tb;
   endtask
 
   // ==========================================================================
+  // Requests that meet the start
+  // ==========================================================================
+
+  function automatic string status_fields(logic [31:0] status);
+    return $sformatf("pending %b running %b done %b aborted %b pass %b flags %b count %0d", status[0], status[1],
+                     status[2], status[3], status[4], status[14:8], status[23:16]);
+  endfunction
+
+  function automatic string record_fields(logic [31:0] record);
+    return $sformatf("valid %b macro %0d pattern %0d operation %0d element %0d address %0d", record[31],
+                     record[26:24], record[19:18], record[17:16], record[15:12], record[8:0]);
+  endfunction
+
+  function automatic string word_fields(logic [13:0] address, logic [31:0] word);
+    return (address == MBIST_FAIL) ? record_fields(word) : status_fields(word);
+  endfunction
+
+  // A read that meets a start must return one test's whole word, never fields of both.
+  function automatic void judge_word(string what, logic [13:0] address, logic [31:0] data,
+                                     logic [31:0] allowed[$], logic [31:0] old_word);
+    string text;
+    if (data inside {allowed})
+      return;
+    text = "";
+    foreach (allowed[i])
+      text = {text, $sformatf("\n    allowed  %s", word_fields(address, allowed[i]))};
+    fail($sformatf("%s: %h reads %h\n    read     %s\n    previous %s%s", what, address, data,
+                   word_fields(address, data), word_fields(address, old_word), text));
+  endfunction
+
+  function automatic void lock_held(string what);
+    if (sync_lock !== 1'b1)
+      fail($sformatf("sync_lock %b after %s", sync_lock, what));
+  endfunction
+
+  // Start a test with a read of the given address whose valid leads the write's by lead axi_aclk
+  // edges (0: the same edge, negative: after it).
+  task automatic start_meeting_read(injection_t injection, logic [13:0] address, int lead,
+                                    output logic [31:0] data);
+    logic [1:0] response;
+    bit         completed;
+    running_seen_cycle = -1;
+    fork
+      begin
+        repeat ((lead < 0) ? -lead : 0)
+          u_axi.step();
+        u_axi.read(address, data, response, completed);
+      end
+      begin
+        repeat ((lead > 0) ? lead : 0)
+          u_axi.step();
+        write_exact(MBIST_CONTROL, control_word(injection) | START, 4'hF, OKAY);
+        start_write_cycle = write_accept_cycle;
+      end
+    join
+    if (!completed || response !== OKAY)
+      fail($sformatf("read of %h beside the start: completed %b response %0d", address, completed, response));
+    else if (address == MBIST_STATUS && data[1] === 1'b1)
+      running_seen_cycle = read_accept_cycle;
+    if (lead > 0 && read_accept_cycle > start_write_cycle)
+      fail("a read valid before the start write was accepted after it");
+    if (lead <= 0 && read_accept_cycle < start_write_cycle)
+      fail("a read valid with or after the start write was accepted before it");
+  endtask
+
+  // A status read whose address is valid from the first cycle after the start write's response
+  task automatic start_read_after_response(injection_t injection, output logic [31:0] status);
+    running_seen_cycle = -1;
+    fork
+      begin
+        write_exact(MBIST_CONTROL, control_word(injection) | START, 4'hF, OKAY);
+        start_write_cycle = write_accept_cycle;
+      end
+      begin
+        do
+          @(negedge clk);
+        while (!(axil_bvalid === 1'b1 && axil_bready === 1'b1 && axi_aclk === 1'b1));
+        read_test_status(status);
+      end
+    join
+  endtask
+
+  // The bench places the read so that it is taken on the given edge, an axi_aclk edge.
+  task automatic read_status_at(longint accept_cycle, output logic [31:0] status);
+    wait_until(accept_cycle - 4);
+    read_test_status(status);
+    if (read_accept_cycle != accept_cycle)
+      fail($sformatf("status read taken at cycle %0d, placed for %0d", read_accept_cycle, accept_cycle));
+  endtask
+
+  // The reset pin falls in the cycle before the write's handshake. The clk domain's reset then
+  // asserts at the edge that sets the start flop, and axil_slave's two edges later.
+  // The bus monitor does not count a handshake under axi_aresetn, so the start is timed here.
+  task automatic start_into_reset(injection_t injection, bit clk_domain, output logic [1:0] response,
+                                  output bit completed);
+    running_seen_cycle = -1;
+    fork
+      u_axi.write(MBIST_CONTROL, control_word(injection) | START, 4'hF, 0, response, completed);
+      begin
+        do
+          @(negedge clk);
+        while (axil_awready !== 1'b1);
+        start_write_cycle = cycle + 1;
+        @(negedge clk);
+        if (clk_domain)
+          clk_reset_assert();
+        else
+          axi_aresetn = 1'b0;
+      end
+    join
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -1241,8 +1354,9 @@ module mbist_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // mbist_pending: a start held by an estimate with est_ready low, abort, start again,
-  // window reads while pending and as the start takes effect, relock
+  // mbist_pending: a start held by an estimate with est_ready low, abort, start and abort in one
+  // write, an abort right behind a start, start again, window reads while pending and as the start
+  // takes effect, relock
   // --------------------------------------------------------------------------
 
   task automatic run_mbist_pending();
@@ -1290,6 +1404,23 @@ module mbist_tb;
     prof_check(64);
     prof_check(64 + 150);
     read_exact(STATUS, 32'h1, OKAY, data, 32'h0000_0001);
+
+    // start and abort in one write start nothing, and the aborted result stands
+    write_exact(MBIST_CONTROL, control_word(second) | START | ABORT, 4'hF, OKAY);
+    check_exact(MBIST_STATUS, 32'h0000_0008);
+    check_exact(MBIST_FAIL, 32'd0);
+    check_exact(MBIST_CONTROL, control_word(second));
+    lock_held("start and abort in one write");
+
+    // an abort right behind a start that the estimate holds cancels it
+    write_exact(MBIST_CONTROL, control_word(held) | START, 4'hF, OKAY);
+    write_exact(MBIST_CONTROL, ABORT, 4'hF, OKAY);
+    check_exact(MBIST_STATUS, 32'h0000_0008);
+    check_exact(MBIST_FAIL, 32'd0);
+    check_exact(MBIST_CONTROL, control_word(held));
+    wait_cycles(100);
+    lock_held("an abort right behind the start");
+    prof_check(64 + 30);
 
     // start again behind the same estimate
     start_test(second, 1'b1);
@@ -1609,6 +1740,149 @@ module mbist_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // mbist_meet: reads and writes that meet the start write after failing tests, a second start,
+  // start with abort, the test's length to the edge, and each reset alone with a start in its flop
+  // --------------------------------------------------------------------------
+
+  task automatic run_mbist_meet();
+    injection_t  first;
+    injection_t  second;
+    injection_t  third;
+    injection_t  refused;
+    injection_t  fourth;
+    injection_t  fifth;
+    injection_t  kept;
+    injection_t  cleared;
+    injection_t  survived;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] allowed[$];
+    logic [1:0]  response;
+    bit          completed;
+    longint      test_cycles;
+    watchdog_cycles = 7 * TEST_LIMIT + 20000;
+    first    = '{7, 7'b000_0101, 33, 1'b0};
+    second   = '{4, 7'b100_0000, 400, 1'b0};
+    third    = '{12, 7'b001_0010, 5, 1'b0};
+    refused  = '{1, 7'b111_1111, 0, 1'b1};
+    fourth   = '{9, 7'b000_1000, 200, 1'b0};
+    fifth    = '{2, 7'b010_0100, 511, 1'b0};
+    kept     = '{13, 7'b000_0001, 77, 1'b0};
+    cleared  = '{5, 7'b100_0001, 9, 1'b0};
+    survived = '{10, 7'b000_0010, 300, 1'b0};
+
+    bring_up();
+    check_mode = CHECK_QUIET;
+
+    // a status read from the first cycle after the write's response sees the new test
+    start_read_after_response(first, status);
+    allowed = '{32'h0000_0001, 32'h0000_0002};
+    judge_word("status read right after the start write's response", MBIST_STATUS, status, allowed, 32'd0);
+    if (read_accept_cycle - start_write_cycle != 8)
+      fail($sformatf("status read after the response taken %0d cycles after the start write, expected 8",
+                     read_accept_cycle - start_write_cycle));
+    wait_test_done(start_write_cycle + 13500, start_write_cycle, test_cycles);
+    check_result(first);
+
+    // status read valid on the same edge as the start write: the write goes first
+    start_meeting_read(second, MBIST_STATUS, 0, status);
+    judge_word("status read valid with the start write", MBIST_STATUS, status, allowed, expected_status(first));
+    check_exact(MBIST_FAIL, 32'd0);
+
+    // done rises 13,839 edges after the start write, so the read taken on edge 13,838 sees running
+    read_status_at(start_write_cycle + 13838, status);
+    if (status !== 32'h0000_0002)
+      fail($sformatf("status read 13838 cycles after the start write: %s, expected running",
+                     status_fields(status)));
+    wait_test_done(start_write_cycle + 13839, start_write_cycle, test_cycles);
+    check_result(second);
+
+    // status read valid one edge before the start write, and a second start right behind the first
+    start_meeting_read(third, MBIST_STATUS, 1, status);
+    allowed = '{expected_status(second)};
+    judge_word("status read valid an edge before the start write", MBIST_STATUS, status, allowed,
+               expected_status(second));
+    write_exact(MBIST_CONTROL, control_word(refused) | START, 4'hF, OKAY);
+    check_exact(MBIST_CONTROL, control_word(third));
+    read_test_status(status);
+    if (status !== 32'h0000_0002)
+      fail($sformatf("MBIST_STATUS after a second start: %s, expected running", status_fields(status)));
+
+    // and the read taken on edge 13,840 sees done
+    read_status_at(start_write_cycle + 13840, status);
+    if (status !== expected_status(third))
+      fail($sformatf("status read 13840 cycles after the start write: %s, expected %s", status_fields(status),
+                     status_fields(expected_status(third))));
+    wait_test_done(start_write_cycle + 13841, start_write_cycle, test_cycles);
+    check_result(third);
+
+    // status read valid one edge after the start write
+    start_meeting_read(fourth, MBIST_STATUS, -1, status);
+    allowed = '{32'h0000_0001, 32'h0000_0002};
+    judge_word("status read valid an edge after the start write", MBIST_STATUS, status, allowed,
+               expected_status(third));
+    if (read_accept_cycle - start_write_cycle != 8)
+      fail($sformatf("status read valid an edge after the start write taken %0d cycles after it, expected 8",
+                     read_accept_cycle - start_write_cycle));
+    wait_test_done(start_write_cycle + 13500, start_write_cycle, test_cycles);
+    check_result(fourth);
+
+    // fail record read valid on the same edge as the start write
+    start_meeting_read(fifth, MBIST_FAIL, 0, data);
+    allowed = '{32'd0};
+    judge_word("fail record read valid with the start write", MBIST_FAIL, data, allowed, expected_fail(fourth));
+    read_test_status(status);
+    wait_test_done(start_write_cycle + 13500, start_write_cycle, test_cycles);
+    check_result(fifth);
+
+    // start and abort in one write, with a status read on the same edge: the failing result stands
+    fork
+      write_exact(MBIST_CONTROL, control_word(kept) | START | ABORT, 4'hF, OKAY);
+      u_axi.read(MBIST_STATUS, status, response, completed);
+    join
+    allowed = '{expected_status(fifth)};
+    judge_word("status read valid with a start and abort", MBIST_STATUS, status, allowed, expected_status(fifth));
+    check_exact(MBIST_CONTROL, control_word(kept));
+    wait_cycles(100);
+    check_exact(MBIST_STATUS, expected_status(fifth));
+    check_exact(MBIST_FAIL, expected_fail(fifth));
+    read_exact(STATUS, 32'h1, OKAY, data, 32'h0000_0001);
+    check_exact(ACC_FIRST + 14'(4 * $urandom_range(1663, 0)), 32'd0);
+
+    // rst_n alone clears the start in its flop: the write is answered with SLVERR and nothing runs
+    start_into_reset(cleared, 1'b1, response, completed);
+    if (!completed || response !== SLVERR)
+      fail($sformatf("start write under rst_n: completed %b response %0d, expected SLVERR", completed, response));
+    wait_cycles(20);
+    clk_reset_release();
+    check_exact(MBIST_STATUS, 32'd0);
+    check_exact(MBIST_CONTROL, 32'd0);
+    check_exact(MBIST_FAIL, 32'd0);
+    wait_cycles(200);
+    check_exact(MBIST_STATUS, 32'd0);
+    read_exact(STATUS, 32'h1, OKAY, data, 32'h0000_001F);
+    check_exact(PROF_FIRST + 14'(4 * $urandom_range(511, 0)), 32'd0);
+
+    // axi_aresetn alone leaves it: the response is lost and the test runs
+    check_mode = CHECK_QUIET;
+    start_into_reset(survived, 1'b0, response, completed);
+    if (completed)
+      $display("run %s: the start write was answered %0d before axi_aresetn reached axil_slave", test_name,
+               response);
+    repeat (6)
+      u_axi.step();
+    axi_aresetn = 1'b1;
+    read_test_status(status);
+    if (status !== 32'h0000_0002)
+      fail($sformatf("MBIST_STATUS after axi_aresetn with the start in its flop: %s, expected running",
+                     status_fields(status)));
+    check_exact(MBIST_CONTROL, control_word(survived));
+    wait_test_done(start_write_cycle + 13500, start_write_cycle, test_cycles);
+    first_access_after_test();
+    check_result(survived);
+  endtask
+
+  // --------------------------------------------------------------------------
   // inject_*: fail injection, each test against its exact record
   // --------------------------------------------------------------------------
 
@@ -1635,6 +1909,7 @@ module mbist_tb;
       "mbist_clk_reset": run_mbist_clk_reset();
       "mbist_axi_reset": run_mbist_axi_reset();
       "mbist_test_mode": run_mbist_test_mode();
+      "mbist_meet":      run_mbist_meet();
 
       // up elements at both ends and inside, one, two and seven macros
       "inject_up": begin
