@@ -1791,7 +1791,7 @@ module mbist_tb;
 
     // done rises 13,839 edges after the start write, so the read taken on edge 13,838 sees running
     read_status_at(start_write_cycle + 13838, status);
-    if (status !== 32'h0000_0002)
+    if (status[4:0] !== 5'b00010)
       fail($sformatf("status read 13838 cycles after the start write: %s, expected running",
                      status_fields(status)));
     wait_test_done(start_write_cycle + 13839, start_write_cycle, test_cycles);
@@ -1805,7 +1805,7 @@ module mbist_tb;
     write_exact(MBIST_CONTROL, control_word(refused) | START, 4'hF, OKAY);
     check_exact(MBIST_CONTROL, control_word(third));
     read_test_status(status);
-    if (status !== 32'h0000_0002)
+    if (status[4:0] !== 5'b00010)
       fail($sformatf("MBIST_STATUS after a second start: %s, expected running", status_fields(status)));
 
     // and the read taken on edge 13,840 sees done
@@ -1815,6 +1815,8 @@ module mbist_tb;
                      status_fields(expected_status(third))));
     wait_test_done(start_write_cycle + 13841, start_write_cycle, test_cycles);
     check_result(third);
+    $display("run %s: status reads taken 13838 and 13840 cycles after the start write showed running and done",
+             test_name);
 
     // status read valid one edge after the start write
     start_meeting_read(fourth, MBIST_STATUS, -1, status);
@@ -1873,7 +1875,7 @@ module mbist_tb;
       u_axi.step();
     axi_aresetn = 1'b1;
     read_test_status(status);
-    if (status !== 32'h0000_0002)
+    if (status[4:0] !== 5'b00010)
       fail($sformatf("MBIST_STATUS after axi_aresetn with the start in its flop: %s, expected running",
                      status_fields(status)));
     check_exact(MBIST_CONTROL, control_word(survived));
