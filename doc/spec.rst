@@ -1506,10 +1506,11 @@ pending falls to the edge at which done rises. When nothing holds the start
 back, done rises 13,839 edges after the start write is taken, one edge later
 than in release 1.4 because of the start flop. An MBIST_STATUS read taken on
 an axi_aclk edge up to 13,838 cycles after the start write shows running, and
-one taken 13,840 cycles or more after it shows done. The testbench prints
-``FIGURE mbist_cycles`` from the acceptance of the start write to that of the
-first MBIST_STATUS read that shows done, with a read every 10 cycles (run
-mbist_pass, 13,844 cycles in release 1.4).
+one taken 13,840 cycles or more after it shows done (run mbist_meet). The
+testbench prints ``FIGURE mbist_cycles`` from the acceptance of the start
+write to that of the first MBIST_STATUS read that shows done, with a read
+every 10 cycles. Run mbist_pass gives 13,844 cycles, as in release 1.4,
+because that read is taken 5 cycles after done rises (6 in release 1.4).
 
 While the detector reset is asserted, the detector's outputs are as in a
 reset of rst_n (ted_valid, sync_seg, sync_field, sync_parity, sync_lock and
