@@ -219,7 +219,8 @@ Access in the first cycle after a reset     Accepted once the ready outputs rise
 Start while an estimate is sent, est_ready  The start stays pending. The beat on est_data holds until it is
 held low                                    taken, and the start takes effect once the last beat is taken.
 Abort of a pending start                    The start is cancelled, MBIST_STATUS.aborted is set, and the
-                                            detector runs on undisturbed.
+                                            detector runs on undisturbed. An abort decoded in the cycle in
+                                            which the start takes effect is too late, and the test runs.
 Window read while a start is pending        Answered with SLVERR (read data 0). It takes no readback slot.
 Window read in flight as a start takes      The start waits until regs has no window read in flight, so the
 effect                                      read returns its data. Should one still be in flight when the

@@ -1586,7 +1586,9 @@ pending falls one cycle later, aborted is set, the results read zero, and the
 detector reset never asserts, so sync_lock and the detector's outputs run on.
 An abort that reaches mbist_ctrl after it has taken the start acts as in
 release 1.4: it cancels the start while mbist_ctrl holds it pending, and a
-running test ignores it and ends with its clear pass and relock.
+running test ignores it and ends with its clear pass and relock. Because the
+abort reaches mbist_ctrl one cycle after its decode, an abort decoded in the
+cycle in which a held start takes effect arrives too late, and the test runs.
 
 axil_slave serves one transfer at a time, and two requests are decoded by regs
 at least eight cycles apart. A second write, a read or an abort sent over
