@@ -68,9 +68,12 @@ SYNTH_INPUTS        = $(DESIGN_JSON) $(RTL_FILES) $(SYNTHESIS_SCRIPT) $(FUNC_SDC
 FLOORPLAN_INPUTS    = $(STAMPS)/synth flow/setup.tcl flow/floorplan.tcl flow/pins.tcl doc/pin_order.csv \
                       flow/scan_insert.tcl flow/pdn.tcl $(FUNC_SDC)
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FUNC_SDC)
-PLACE_INPUTS        = $(STAMPS)/global_place flow/setup.tcl flow/place.tcl flow/reset_tree.tcl flow/report.tcl $(FUNC_SDC)
-CTS_INPUTS          = $(STAMPS)/place flow/setup.tcl flow/corners.tcl flow/clock.tcl flow/report.tcl $(FUNC_SDC) $(SDC_ARRIVAL)
-ROUTE_INPUTS        = $(STAMPS)/cts flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/route.tcl flow/open_rings.tcl flow/report.tcl $(FUNC_SDC)
+PLACE_INPUTS        = $(STAMPS)/global_place flow/setup.tcl flow/place.tcl flow/reset_tree.tcl flow/held_drivers.tcl \
+                      flow/report.tcl $(FUNC_SDC)
+CTS_INPUTS          = $(STAMPS)/place flow/setup.tcl flow/corners.tcl flow/clock.tcl flow/held_drivers.tcl flow/report.tcl \
+                      $(FUNC_SDC) $(SDC_ARRIVAL)
+ROUTE_INPUTS        = $(STAMPS)/cts flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/route.tcl flow/held_drivers.tcl \
+                      flow/open_rings.tcl flow/report.tcl $(FUNC_SDC)
 FINISH_INPUTS       = $(STAMPS)/route flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/finish.tcl flow/reset_tree.tcl flow/report.tcl flow/spares.tcl $(FUNC_SDC)
 GDS_INPUTS          = $(STAMPS)/finish flow/gds.py
 HANDOFF_INPUTS      = $(STAMPS)/gds flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/handoff.tcl flow/spares.tcl \
@@ -125,7 +128,7 @@ $(BUILD)/2_1_global_place.odb: $(STAMPS)/global_place | $(BUILD)/1_floorplan.odb
 
 $(BUILD)/2_place.odb: $(STAMPS)/place | $(BUILD)/2_1_global_place.odb
 	$(call run_logged,$(ROUTER_RUN) flow/place.tcl,2_place)
-	@grep -E '^Reset' $(LOGS)/2_place.log
+	@grep -E '^(Reset|Held)' $(LOGS)/2_place.log
 	@cat $(REPORTS)/place_summary.txt
 
 $(BUILD)/%.v $(BUILD)/%_func.v: $(BUILD)/%.odb

@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/held_drivers.tcl
 load_stage_corners $build/2_place.odb
 read_constraints
 
@@ -200,13 +201,17 @@ report_corners $reports/cts_corners_before_repair.txt
 set setup_margin     0.10
 set hold_margin      0.10
 set long_delay_cells {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# The long nets' registers are held from here on, never during the tree
+# builder, which cannot clock a register that is dont_touch
 set_dont_use $long_delay_cells
+hold_long_drivers 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $long_delay_cells
 if {[sta::worst_slack -min] < 0} {
     repair_timing -hold -hold_margin 0
 }
+hold_long_drivers 0
 
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl  Port buffers, design repair and detailed placement
+# place.tcl  Port buffers, repair, held drivers and detailed placement
 # ============================================================================
 
 source flow/setup.tcl
@@ -25,6 +25,13 @@ foreach stage $reset_tree_stages {
 detailed_placement
 check_placement -verbose
 report_reset_depth
+
+# Register outputs with far loads get their drive and spacing once the
+# cells have their places, and the resized registers are legalized
+source flow/held_drivers.tcl
+apply_held_drivers $build/reports/held_drivers.tsv
+detailed_placement
+check_placement -verbose
 
 estimate_parasitics -placement
 source flow/report.tcl

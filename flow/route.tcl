@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/held_drivers.tcl
 load_stage_corners $build/3_cts.odb
 set ::clock_tree_built 1
 read_constraints
@@ -69,7 +70,9 @@ set hold_margin      0.05
 set long_delay_cells {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin} {
     set_dont_use $long_delay_cells
+    hold_long_drivers 1
     repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+    hold_long_drivers 0
     unset_dont_use $long_delay_cells
     detailed_placement
     global_route -start_incremental
@@ -83,8 +86,9 @@ if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_m
 # repaired once more, since it speeds up the long register-file nets from
 # axi_aclk to clk by up to 0.3 ns at the fast corner, which the grounded
 # coupling of the repair above does not see. The port buffers are held, so
-# that every port keeps a plain buffer.
+# that every port keeps a plain buffer, and so are the long nets' registers.
 hold_port_buffers 1
+hold_long_drivers 1
 coupling_delays 1
 set cells_before_crosstalk [llength [$block getInsts]]
 repair_design
@@ -104,6 +108,7 @@ if {[sta::worst_slack -min] < $hold_margin} {
 }
 report_corners $reports/global_route_crosstalk_corners.txt
 coupling_delays 0
+hold_long_drivers 0
 hold_port_buffers 0
 
 repair_antennas sg13g2_antennanp -ratio_margin 10
