@@ -13,6 +13,15 @@ set corner   $::env(CROSSTALK_CORNER)
 set output   $::env(CROSSTALK_OUT)
 set listed   10
 
+# Nets whose change is wanted whatever their rank, one a line in the first
+# column, and the table they go to
+set net_list     [expr {[info exists ::env(CROSSTALK_NET_LIST)] ? $::env(CROSSTALK_NET_LIST) : ""}]
+set net_list_out [expr {[info exists ::env(CROSSTALK_NET_LIST_OUT)] ? $::env(CROSSTALK_NET_LIST_OUT) : ""}]
+if {($net_list eq "") != ($net_list_out eq "")} {
+    puts "CROSSTALK FAIL: CROSSTALK_NET_LIST and CROSSTALK_NET_LIST_OUT go together"
+    exit 1
+}
+
 source $::env(ROUTER_STEPS)
 
 set mode_label "$mode $corner"
@@ -120,6 +129,7 @@ proc stage_inputs {driver} {
 set off_pins [dict get $results off pins]
 set on_pins  [dict get $results on pins]
 set net_changes {late {} early {}}
+set by_net {}
 foreach net [get_nets -hierarchical *] {
     set driver ""
     set loads {}
@@ -141,6 +151,8 @@ foreach net [get_nets -hierarchical *] {
         set out_on  [tcl::mathfunc::$pick {*}[lmap name $loads { lindex [dict get $on_pins $name] $index }]]
         set change  [expr {($out_on - $in_on) - ($out_off - $in_off)}]
         dict lappend net_changes $side [list $side [get_full_name $net] $change [get_full_name $driver] [lindex $loads 0]]
+        dict set by_net [get_full_name $net] $side $change
+        dict set by_net [get_full_name $net] driver [get_full_name $driver]
     }
 }
 
@@ -177,6 +189,38 @@ foreach side {late early} sort {-decreasing -increasing} delay {max min} {
     }
 }
 close $out
+
+# Listed nets, each with its late and early change. A net that this layout
+# lacks or that carries no timed stage is written as absent, not as zero.
+if {$net_list ne ""} {
+    if {![file readable $net_list]} { fail "no net list $net_list" }
+    set in [open $net_list]
+    set names {}
+    while {[gets $in line] >= 0} {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        lappend names [lindex [split $line \t] 0]
+    }
+    close $in
+    if {![llength $names]} { fail "$net_list names no net" }
+    set out [open $net_list_out w]
+    puts $out [join {net late_ns early_ns driver} \t]
+    set absent 0
+    foreach name $names {
+        # the database escapes brackets in names that the timer gives plain
+        set key [string map {\\ {}} $name]
+        if {![dict exists $by_net $key]} {
+            puts $out [join [list $name absent absent -] \t]
+            incr absent
+            continue
+        }
+        set entry [dict get $by_net $key]
+        puts $out [join [list $name [format %.4f [dict get $entry late]] [format %.4f [dict get $entry early]] \
+                             [dict get $entry driver]] \t]
+    }
+    close $out
+    puts "CROSSTALK NET LIST: $mode_label: [llength $names] nets, $absent absent"
+}
+
 puts "CROSSTALK DONE: $mode_label: setup [format %.3f [lindex [dict get $results off worst] 0]] to\
       [format %.3f [lindex [dict get $results on worst] 0]], hold [format %.3f [lindex [dict get $results off worst] 1]] to\
       [format %.3f [lindex [dict get $results on worst] 1]] ns"
