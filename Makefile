@@ -49,6 +49,7 @@ include flow/meco.mk
 include tests/crosstalk.mk
 include tests/em.mk
 include tests/mbist_faults.mk
+include tests/held_drivers.mk
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -248,6 +249,7 @@ signoff:
 	$(MAKE) finish gds handoff power-sources pin-order
 	$(MAKE) eco eco-handoff pictures
 	$(MAKE) check-floorplan check-macro-clocks check-macro-clocks-eco check-macro-clocks-case xcheck kit-update-test eco-check
+	$(MAKE) check-held-drivers check-held-drivers-eco check-held-drivers-case
 	$(MAKE) xcheck-netlist scan-shift scan-description-case NETLIST=$(BUILD)/final.v
 	$(MAKE) xcheck-netlist scan-shift NETLIST=$(BUILD_ECO)/final.v
 	$(MAKE) mbist-faults mbist-faults-case mbist-faults-netlist
