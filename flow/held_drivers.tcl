@@ -15,10 +15,10 @@ set held_distance   250.0
 set held_min_drive  2
 set held_rule       LONG_NET_NDR
 
-# On the ten most slowed nets of release 1.4, 97% of the run beside a
-# neighbour at the least gap lies on the horizontal Metal3 and Metal5. The
-# rule spaces only those two, because double spacing on all five layers
-# left the global route 19 tracks over the capacity, most on Metal2.
+# On the ten most slowed nets of release 1.4, 96% of the parallel run beside
+# their largest aggressors lies on the horizontal Metal3 and Metal5. The rule
+# spaces only those two, because double spacing on all five layers left the
+# global route 19 tracks over the adjusted capacity, 14 of them on Metal2.
 set held_spaced_layers {Metal3 Metal5}
 
 # ----------------------------------------------------------------------------
