@@ -153,6 +153,7 @@ foreach net [get_nets -hierarchical *] {
         dict lappend net_changes $side [list $side [get_full_name $net] $change [get_full_name $driver] [lindex $loads 0]]
         dict set by_net [get_full_name $net] $side $change
         dict set by_net [get_full_name $net] driver [get_full_name $driver]
+        dict set by_net [get_full_name $net] ${side}_inputs [list $in_off $in_on]
     }
 }
 
@@ -190,8 +191,28 @@ foreach side {late early} sort {-decreasing -increasing} delay {max min} {
 }
 close $out
 
-# Listed nets, each with its late and early change. A net that this layout
-# lacks or that carries no timed stage is written as absent, not as zero.
+# Loads of a net, followed through buffers, so that a net that a repair has
+# split is measured to the loads of the whole tree
+proc reach_loads {net depth} {
+    set found {}
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} continue
+        set cell [get_cells -of_objects $pin]
+        if {$depth < 8 && [string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            set out [get_pins -of_objects $cell -filter "direction == output"]
+            if {[llength $out] == 1 && [set next [get_nets -quiet -of_objects $out]] ne ""} {
+                lappend found {*}[reach_loads $next [expr {$depth + 1}]]
+                continue
+            }
+        }
+        lappend found [get_full_name $pin]
+    }
+    return $found
+}
+
+# Listed nets, each with its late and early change, and the late change from
+# the register to the loads of its buffer tree. A net that this layout lacks
+# or that carries no timed stage is written as absent, not as zero.
 if {$net_list ne ""} {
     if {![file readable $net_list]} { fail "no net list $net_list" }
     set in [open $net_list]
@@ -203,19 +224,30 @@ if {$net_list ne ""} {
     close $in
     if {![llength $names]} { fail "$net_list names no net" }
     set out [open $net_list_out w]
-    puts $out [join {net late_ns early_ns driver} \t]
+    puts $out [join {net late_ns early_ns reach_late_ns driver} \t]
     set absent 0
     foreach name $names {
         # the database escapes brackets in names that the timer gives plain
         set key [string map {\\ {}} $name]
         if {![dict exists $by_net $key]} {
-            puts $out [join [list $name absent absent -] \t]
+            puts $out [join [list $name absent absent absent -] \t]
             incr absent
             continue
         }
         set entry [dict get $by_net $key]
+        lassign [dict get $entry late_inputs] in_off in_on
+        set loads [lmap pin [reach_loads [get_nets $key] 0] {
+            if {![dict exists $off_pins $pin] || ![dict exists $on_pins $pin]} continue
+            set pin
+        }]
+        set reach absent
+        if {[llength $loads]} {
+            set out_off [tcl::mathfunc::max {*}[lmap pin $loads { lindex [dict get $off_pins $pin] 0 }]]
+            set out_on  [tcl::mathfunc::max {*}[lmap pin $loads { lindex [dict get $on_pins $pin] 0 }]]
+            set reach [format %.4f [expr {($out_on - $in_on) - ($out_off - $in_off)}]]
+        }
         puts $out [join [list $name [format %.4f [dict get $entry late]] [format %.4f [dict get $entry early]] \
-                             [dict get $entry driver]] \t]
+                             $reach [dict get $entry driver]] \t]
     }
     close $out
     puts "CROSSTALK NET LIST: $mode_label: [llength $names] nets, $absent absent"

@@ -14,7 +14,7 @@ HELD_RUN          ?= build/signoff/$(DESIGN)
 HELD_ECO_RUN      ?= build/signoff/$(DESIGN)_eco
 HELD_CORNER        = slow_1p08V_125C
 
-.PHONY: check-held-drivers check-held-drivers-eco check-held-drivers-case held-drivers-report held-drivers-report-eco
+.PHONY: check-held-drivers check-held-drivers-handover check-held-drivers-eco check-held-drivers-case held-drivers-report held-drivers-report-eco
 
 held_check = HELD_LIST=$(HELD_LIST) $(1) $(ROUTER_RUN) $(HELD_CHECK)
 
@@ -24,10 +24,13 @@ check-held-drivers: $(BUILD)/final.odb
 
 # The frozen level's final.def as the ECO reads it, with the updated kit's
 # technology LEF, and then the ECO level's own database
-check-held-drivers-eco: eco
+check-held-drivers-handover: $(FROZEN_BUILD)/final.odb | kit-update
 	$(call run_logged,$(call held_check,CHECK_DEF=$(FROZEN_BUILD)/final.def CHECK_TECH_LEF=$(KIT_UPDATE_OUT)/lef/sg13g2_tech.lef),check_held_drivers_handover)
+	@grep -h '^Check:' $(LOGS)/check_held_drivers_handover.log
+
+check-held-drivers-eco: eco check-held-drivers-handover
 	$(call run_logged,$(call held_check,CHECK_DB=$(BUILD_ECO)/final.odb CHECK_OUT=$(BUILD_ECO)/reports/held_drivers_check.tsv),check_held_drivers_eco)
-	@grep -h '^Check:' $(LOGS)/check_held_drivers_handover.log $(LOGS)/check_held_drivers_eco.log
+	@grep -h '^Check:' $(LOGS)/check_held_drivers_eco.log
 
 # One driver back at drive 1 and one net without the rule
 check-held-drivers-case: $(BUILD)/final.odb
@@ -44,20 +47,21 @@ check-held-drivers-case: $(BUILD)/final.odb
 # 6: folder of the cell Liberty, 7: check table
 define held_report
 	@test -f $(2) || { echo "held drivers: no $(2) of the release before (HELD_BEFORE)"; exit 1; }
-	@test -f $(5)/parasitics/$(HELD_CORNER).spef || { echo "held drivers: no parasitics in $(5)"; exit 1; }
+	@test -f $(strip $(5))/parasitics/$(HELD_CORNER).spef || { echo "held drivers: no parasitics in $(5)"; exit 1; }
 	rm -rf $(HELD_DIR)/$(1)
 	mkdir -p $(HELD_DIR)/$(1)
+	tail -n +2 $(HELD_LIST) | cut -f 3 > $(HELD_DIR)/$(1)/nets.txt
 	$(foreach side,before after,\
-	    CROSSTALK_DB=$(if $(filter before,$(side)),$(2),$(4)) \
-	    CROSSTALK_SPEF=$(if $(filter before,$(side)),$(3),$(5))/parasitics/$(HELD_CORNER).spef \
+	    CROSSTALK_DB=$(strip $(if $(filter before,$(side)),$(2),$(4))) \
+	    CROSSTALK_SPEF=$(strip $(if $(filter before,$(side)),$(3),$(5)))/parasitics/$(HELD_CORNER).spef \
 	    CROSSTALK_SDC=$(FUNC_SDC) CROSSTALK_MODE=func CROSSTALK_CORNER=$(HELD_CORNER) \
-	    CROSSTALK_LIBS="$(call crosstalk_libs,$(6),$(HELD_CORNER))" \
+	    CROSSTALK_LIBS="$(call crosstalk_libs,$(strip $(6)),$(HELD_CORNER))" \
 	    CROSSTALK_OUT=$(HELD_DIR)/$(1)/$(side)_session.tsv \
-	    CROSSTALK_NET_LIST=$(HELD_LIST) CROSSTALK_NET_LIST_OUT=$(HELD_DIR)/$(1)/$(side).tsv \
+	    CROSSTALK_NET_LIST=$(HELD_DIR)/$(1)/nets.txt CROSSTALK_NET_LIST_OUT=$(HELD_DIR)/$(1)/$(side).tsv \
 	    $(ROUTER_RUN) scripts/crosstalk.tcl > $(HELD_DIR)/$(1)/$(side).log 2>&1 \
 	    || { tail -20 $(HELD_DIR)/$(1)/$(side).log; exit 1; };)
 	@grep -h '^CROSSTALK NET LIST' $(HELD_DIR)/$(1)/before.log $(HELD_DIR)/$(1)/after.log
-	python3 scripts/held_drivers_report.py --level $(1) --list $(HELD_LIST) --check $(7) \
+	python3 scripts/held_drivers_report.py --level $(1) --list $(HELD_LIST) --check $(strip $(7)) \
 	    --before $(HELD_DIR)/$(1)/before.tsv --after $(HELD_DIR)/$(1)/after.tsv --out $(HELD_DIR)/$(1)/report.txt
 endef
 
