@@ -3,13 +3,14 @@ vsb_sync design review
 ======================
 
 The plan was reviewed against the requirements before design work started, and
-again when later cases were raised against it. The clock gating of release
-1.1 (doc/spec.rst section 9.5) was reviewed before its RTL was written (rows
-C12 to C14), and so was the memory BIST of release 1.4 (section 16, rows M1
-to M5). Each finding below was shown on
-a concrete case. The fix is in the specification (doc/spec.rst and
-doc/interface.rst), and the last column names the bench run (``+test=NAME``),
-flow stage or check that covers it.
+again when later cases were raised against it. The clock gating of release 1.1
+(doc/spec.rst section 9.5) was reviewed before its RTL was written (rows C12
+to C14), as were the memory BIST of release 1.4 (section 16, rows M1 to M5)
+and the registered start and abort of release 1.5 (rows X1 and X2). Rows V16
+to V20 are the findings on release 1.4 that release 1.5 answers. Each finding
+below was shown on a concrete case. The fix is in the specification
+(doc/spec.rst and doc/interface.rst), and the last column names the bench run
+(``+test=NAME``), flow stage or check that covers it.
 
 1 Findings
 ==========
@@ -226,6 +227,42 @@ M5   low      Holding the detector in reset for the test    The detector's gates
               window takes about 55 mW instead of 33 mW.    with the detector reset (spec 9.5, 16.7). The   levels; make em on its
                                                             test window's power, IR drop and EM are         currents
                                                             measured at both levels.
+V16  medium   The ECO level met setup with crosstalk by     The start and abort pulses are registered in    make crosstalk-eco (func,
+              +0.023 ns at the slow corner, on the paths    regs and taken by mbist_ctrl one cycle later    slow); +test=mbist_meet,
+              from the AXI4-Lite request address through    (spec 16.5). Target: +0.20 ns of setup with     mbist_pending (mbist_tb);
+              the MBIST_CONTROL decode into mbist_ctrl's    crosstalk at the slow corner at both levels.    runs/r23
+              address counter, which lost 1.03 to 1.10 ns
+              to crosstalk; the fix was more sizing on
+              placement estimates.
+V17  medium   The ten nets most slowed by crosstalk are     Register outputs with a load beyond 250 um get  make check-held-drivers,
+              bus bits driven by drive-1 scan flops over    drive 2 and a rule of twice the spacing on      check-held-drivers-eco,
+              350 to 460 um beside a neighbour bit. Larger  Metal3 and Metal5 after placement, and are      check-held-drivers-case,
+              drivers helped in trials, but later repairs   held by dont_touch through every later repair   check-held-drivers-handover;
+              sized all 192 back to drive 1.                (spec 15.1). A check fails on a held driver     make held-drivers-report,
+                                                            below drive 2 or a net without the rule.        held-drivers-report-eco
+V18  low      The ECO's crosstalk-aware setup repair ran on The ECO's last setup and hold repair runs on    make eco (stage
+              placement estimates and found no miss on      the routed layout's extracted parasitics with   4_extracted), eco-extracted-
+              paths that missed by 0.013 ns on the          coupling counted, and its result is set against case; make crosstalk-eco
+              extracted layout.                             the crosstalk report (spec 13.5, 15.1).
+V19  low      axi_aclk was balanced against clk before      The finish stage and the ECO's extracted stage  finish stage and stage
+              routing and arrived 0.121 ns after it at the  trim the axi_aclk delay chain on the routed,    4_extracted (both fail over
+              slow corner on the routed layout.             extracted trees, within 0.05 ns at the slow     0.05 ns); make clock-latency
+                                                            corner (spec 9.1).
+V20  low      Only the separate memory-test bench reaches   None in release 1.5, which keeps the locked     open item in README.md
+              the memory BIST, so the design's own          testbench as it is.
+              testbench alone reaches 89.0% of lines and
+              84.4% of branches and kills 80% of mutants,
+              and its runs take over 40 s.
+X1   medium   A MBIST_STATUS read that meets the start on   While the start flop is set, MBIST_STATUS and   +test=mbist_meet (mbist_tb)
+              the same axi_aclk edge would return pending   MBIST_FAIL read as mbist_ctrl will hold them a
+              with the previous test's done, pass and       cycle later. axil_slave serves one transfer at
+              failures.                                     a time, write first, so no read is decoded in
+                                                            that cycle, and the rule is a guard (spec 16.5,
+                                                            interface 5.5).
+X2   low      A write with start and abort started the      The abort flop is set whatever the busy state,  +test=mbist_pending,
+              test, and an abort decoded while the start    and mbist_ctrl lets abort win over start in the mbist_meet (mbist_tb)
+              waits in its flop would reach mbist_ctrl      same cycle; an abort that meets a pending start
+              after the start.                              cancels it with no detector reset (spec 16.8).
 ==== ======== ============================================= =============================================== ============================
 
 The review of the clock gating also worked the following cases through the
