@@ -35,7 +35,9 @@ ECO_SWAP_INPUTS   = $(FROZEN_BUILD)/final.def $(FROZEN_BUILD)/5_final_slow.spef 
                     $(ECO_KIT_VIEWS) $(SLOW_LIBS) $(FUNC_SDC) $(SDC_ARRIVAL)
 ECO_REPAIR_INPUTS = $(ECO_STAMPS)/swap $(ECO_SETUP_FILES) flow/eco_repair.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_ARRIVAL)
 ECO_ROUTE_INPUTS  = $(ECO_STAMPS)/repair $(ECO_SETUP_FILES) flow/eco_route.tcl flow/open_rings.tcl
-ECO_FINISH_INPUTS = $(ECO_STAMPS)/route $(ECO_SETUP_FILES) flow/eco_finish.tcl flow/eco_timing.tcl flow/report.tcl \
+ECO_EXTRACTED_INPUTS = $(ECO_STAMPS)/route $(ECO_SETUP_FILES) flow/eco_extracted_repair.tcl flow/open_rings.tcl \
+                    $(wildcard flow/held_drivers.tcl flow/clock_balance.tcl) $(FUNC_SDC) $(SDC_ARRIVAL)
+ECO_FINISH_INPUTS = $(ECO_STAMPS)/extracted $(ECO_SETUP_FILES) flow/eco_finish.tcl flow/eco_timing.tcl flow/report.tcl \
                     $(FUNC_SDC) $(SHIFT_SDC) $(SDC_ARRIVAL)
 ECO_GDS_INPUTS    = $(ECO_STAMPS)/finish flow/gds.py
 ECO_HANDOFF_INPUTS = $(ECO_STAMPS)/gds $(ECO_SETUP_FILES) flow/handoff.tcl flow/scan_description.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -46,7 +48,9 @@ $(ECO_STAMPS)/repair: $(ECO_STAMPS)/swap FORCE
 	$(call eco_stamp,$(ECO_REPAIR_INPUTS),$(ROUTER_VERSION))
 $(ECO_STAMPS)/route: $(ECO_STAMPS)/repair FORCE
 	$(call eco_stamp,$(ECO_ROUTE_INPUTS),$(ROUTER_VERSION) $(ECO_ROUTE_THREADS))
-$(ECO_STAMPS)/finish: $(ECO_STAMPS)/route FORCE
+$(ECO_STAMPS)/extracted: $(ECO_STAMPS)/route FORCE
+	$(call eco_stamp,$(ECO_EXTRACTED_INPUTS),$(ROUTER_VERSION) $(ECO_THREADS))
+$(ECO_STAMPS)/finish: $(ECO_STAMPS)/extracted FORCE
 	$(call eco_stamp,$(ECO_FINISH_INPUTS),$(ROUTER_VERSION))
 $(ECO_STAMPS)/gds: $(ECO_STAMPS)/finish FORCE
 	$(call eco_stamp,$(ECO_GDS_INPUTS),$(LAYOUT_VERSION))
@@ -70,11 +74,19 @@ $(BUILD_ECO)/3_route.odb: $(ECO_STAMPS)/route | $(BUILD_ECO)/2_repair.odb
 	$(call eco_logged,$(ECO_ENV) $(ROUTER_RUN) flow/eco_route.tcl,3_route)
 	@grep -E '^Route:' $(ECO_LOGS)/3_route.log
 
+# Setup and hold repair on the routed layout's extracted parasitics with
+# crosstalk counted, each round routed again and extracted
+$(BUILD_ECO)/4_extracted.odb: THREADS = $(ECO_THREADS)
+$(BUILD_ECO)/4_extracted.odb: $(ECO_STAMPS)/extracted | $(BUILD_ECO)/3_route.odb
+	$(call eco_logged,$(ECO_ENV) $(ROUTER_RUN) flow/eco_extracted_repair.tcl,4_extracted)
+	@grep -E '^Round' $(ECO_LOGS)/4_extracted.log || true
+	@cat $(ECO_REPORTS)/eco_extracted.txt
+
 # Checks and extraction, then the extracted timing of each mode in a session
 # of its own
 ECO_MODES       = func shift
 
-$(BUILD_ECO)/5_final.odb: $(ECO_STAMPS)/finish | $(BUILD_ECO)/3_route.odb
+$(BUILD_ECO)/5_final.odb: $(ECO_STAMPS)/finish | $(BUILD_ECO)/4_extracted.odb
 	$(call eco_logged,$(ECO_ENV) $(ROUTER_RUN) flow/eco_finish.tcl,5_final)
 	$(foreach mode,$(ECO_MODES),$(call eco_logged,$(ECO_ENV) ECO_MODE=$(mode) $(ROUTER_RUN) flow/eco_timing.tcl,5_final_$(mode)) &&) true
 	@grep -E '^Final:' $(ECO_LOGS)/5_final.log
@@ -127,11 +139,12 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_STAMPS)/synth
 	$(call eco_logged,$(SYNTH_ENV) SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_STDCELL_LIB=$(ECO_SYNTH_LIB) $(SYNTHESIS_RUN),synth)
 	@$(SYNTHESIS_SUMMARY) $(ECO_LOGS)/synth.log
 
-.PHONY: eco eco-synth eco-swap eco-repair eco-route eco-finish eco-gds eco-handoff
+.PHONY: eco eco-synth eco-swap eco-repair eco-route eco-extracted eco-finish eco-gds eco-handoff
 eco-synth:   $(ECO_SYNTH_DIR)/synth.v
 eco-swap:    $(BUILD_ECO)/1_swap.odb
 eco-repair:  $(BUILD_ECO)/2_repair.odb
 eco-route:   $(BUILD_ECO)/3_route.odb
+eco-extracted: $(BUILD_ECO)/4_extracted.odb
 eco-finish:  $(BUILD_ECO)/final.odb $(BUILD_ECO)/final.v
 eco-gds:     $(BUILD_ECO)/final.gds
 eco:         eco-finish eco-gds eco-synth

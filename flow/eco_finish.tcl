@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/eco_setup.tcl
-load_eco_stage $build/3_route.odb
+load_eco_stage $build/4_extracted.odb
 read_eco_constraints $func_sdc
 
 set block [ord::get_db_block]

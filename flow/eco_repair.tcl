@@ -71,23 +71,8 @@ repair_hold
 # Placement
 # ----------------------------------------------------------------------------
 
-# The repair gives way to its new and larger cells by moving neighbours; the
-# cells whose size is kept go back to where they stood, and only the others
-# are legalized around them. The orientation goes first, since the location
-# is that of the turned cell.
-proc settle_cells {cells_before} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name]} continue
-        lassign [dict get $cells_before $name] master x y orient
-        if {[[$inst getMaster] getName] ne $master} continue
-        $inst setOrient $orient
-        $inst setLocation $x $y
-    }
-    legalize_changed $cells_before
-    estimate_parasitics -placement
-}
 settle_cells $cells_before
+estimate_parasitics -placement
 report_corners $reports/eco_repair_settled_corners.txt
 
 # Legalizing the larger cells away from their places costs up to 0.2 ns, so
@@ -96,6 +81,7 @@ report_corners $reports/eco_repair_settled_corners.txt
 repair_setup -skip_buffer_removal
 repair_hold
 settle_cells $cells_before
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Timing after repair

@@ -130,6 +130,22 @@ proc legalize_changed {before} {
     check_placement -verbose -report_file_name $::reports/eco_placement.txt
 }
 
+# A repair gives way to its new and larger cells by moving neighbours; the
+# cells whose size is kept go back to where they stood, and only the others
+# are legalized around them. The orientation goes first, since the location
+# is that of the turned cell.
+proc settle_cells {cells_before} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        lassign [dict get $cells_before $name] master x y orient
+        if {[[$inst getMaster] getName] ne $master} continue
+        $inst setOrient $orient
+        $inst setLocation $x $y
+    }
+    legalize_changed $cells_before
+}
+
 # ----------------------------------------------------------------------------
 # Touched nets
 # ----------------------------------------------------------------------------
