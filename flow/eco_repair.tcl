@@ -43,18 +43,10 @@ proc repair_setup {args} {
 }
 repair_setup
 
-# The updated kit's capacitance raises the crosstalk on the long
-# register-file nets as well. Setup is repaired once more with it counted, by
-# stronger cells alone, which keeps the change to those paths. The wires are
-# still placement estimates here, and with them the model found no miss on a
-# path from the request address into mbist_ctrl that missed setup by 0.013 ns
-# with crosstalk on the extracted layout, so the repair aims at a margin.
-set crosstalk_setup_margin 0.30
-hold_port_buffers 1
-coupling_delays 1
-repair_timing -setup -setup_margin $crosstalk_setup_margin -sequence size -skip_size_down
-coupling_delays 0
-hold_port_buffers 0
+# Setup with crosstalk is repaired after routing, on the extracted layout
+# (eco_extracted_repair.tcl). On these placement estimates a crosstalk repair
+# at margin 0 changed no cell, and at a margin of 0.30 ns it resized about
+# 600 cells for 32 ps on the extracted paths.
 
 # Hold is repaired with the switching of coupled neighbours counted, which
 # speeds up the long register-file nets from axi_aclk to clk
