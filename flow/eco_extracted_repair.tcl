@@ -11,14 +11,16 @@ set start [clock seconds]
 
 set_routing_layers -signal [join $signal_layers -]
 set_layer_adjustments
+source flow/open_rings.tcl
 
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
 
 # Slack kept in hand with crosstalk counted: setup at the slow corner, hold
-# at the fast one. Setup keeps 0.05 ns over the specification's 0.20 ns for
-# the difference between this extraction and sign-off's.
+# at the fast one. Setup aims 0.05 ns over the specification's 0.20 ns,
+# because the crosstalk figure comes from one model alone. This extraction
+# reads about 0.1 ns under sign-off's at the slow corner, which comes on top.
 set setup_target 0.25
 set hold_target  $hold_margin
 set rounds       3
@@ -28,23 +30,10 @@ set rounds       3
 # ----------------------------------------------------------------------------
 
 # Nominal extraction of the routed layout, each corner's copy read for its
-# own corner. Crosstalk is counted from the coupling capacitance, so a file
-# without it stops the stage.
+# own corner
 proc extract_routed {stem} {
     extract_corners $stem
-    set file [open $stem.spef]
-    set coupled 0
-    set section ""
-    while {[gets $file line] >= 0} {
-        if {[string index $line 0] eq "*"} {
-            set section [lindex $line 0]
-            continue
-        }
-        if {$section eq "*CAP" && [llength $line] == 4} { incr coupled }
-    }
-    close $file
-    if {$coupled == 0} { error "$stem.spef holds no coupling capacitance" }
-    return $coupled
+    return [spef_couplings $stem.spef]
 }
 
 # Worst setup slack at slow and hold slack at fast, without and with the
@@ -102,6 +91,9 @@ if {$balance} { source flow/clock_balance.tcl }
 
 set routed_rounds 0
 set touched_all {}
+set violations 0
+set loops      0
+set antennas   0
 for {set round 1} {$round <= $rounds} {incr round} {
     lassign $row label setup hold setup_coupled hold_coupled
     set balancing [expr {$balance && $round == 1}]
@@ -154,7 +146,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
         detailed_route -output_drc $reports/eco_extracted_drc.rpt -verbose 1
         set antennas [check_antennas -report_file $reports/eco_extracted_antennas.txt]
     }
-    source flow/open_rings.tcl
     open_pin_rings
     set violations [router_markers $reports/eco_extracted_drc.rpt]
     set loops      [count_wire_rings]
@@ -184,7 +175,13 @@ puts $summary [format "%-12s %9s %9s %9s %9s" "" setup hold "setup xt" "hold xt"
 foreach row $slack_rows {
     puts $summary [format "%-12s %9.3f %9.3f %9.3f %9.3f" {*}$row]
 }
+lassign $row label setup hold setup_coupled hold_coupled
+set met [expr {$setup_coupled >= $setup_target && $hold_coupled >= $hold_target ? "yes" : "no"}]
+puts $summary [format "%-28s %s" "targets met" $met]
 puts $summary [format "%-28s %d" "rounds routed" $routed_rounds]
+puts $summary [format "%-28s %d" "router violations" $violations]
+puts $summary [format "%-28s %d" "wire rings" $loops]
+puts $summary [format "%-28s %d" "antenna violations" $antennas]
 puts $summary [format "%-28s %d" "banned" [banned_count]]
 puts $summary [format "%-28s %d" "instances after" [dict size $cells_after]]
 dict for {kind count} $changes {

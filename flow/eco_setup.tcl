@@ -147,6 +147,28 @@ proc settle_cells {cells_before} {
 }
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Capacitors between two nets in a SPEF file. Crosstalk is counted from them,
+# so a file that has none stops the stage rather than timing no crosstalk.
+proc spef_couplings {spef} {
+    set file [open $spef]
+    set coupled 0
+    set section ""
+    while {[gets $file line] >= 0} {
+        if {[string index $line 0] eq "*"} {
+            set section [lindex $line 0]
+            continue
+        }
+        if {$section eq "*CAP" && [llength $line] == 4} { incr coupled }
+    }
+    close $file
+    if {$coupled == 0} { error "ECO: $spef holds no coupling capacitance" }
+    return $coupled
+}
+
+# ----------------------------------------------------------------------------
 # Touched nets
 # ----------------------------------------------------------------------------
 

@@ -11,7 +11,7 @@ CHECK_KIT_UPDATE   = scripts/check_kit_update.py
 CHECK_ECO          = scripts/check_eco.py
 UPDATED_LIBERTY    = $(KIT_UPDATE_OUT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: kit-update-test kit-update-test-case eco-check eco-check-standin eco-check-case
+.PHONY: kit-update-test kit-update-test-case eco-check eco-check-standin eco-check-case eco-extracted-case
 
 # A bad case must fail and name its fault
 expect_eco_fault = mkdir -p $(ECO_CHECKS_LOGS) && \
@@ -99,3 +99,20 @@ eco-check-case: kit-update $(if $(filter $(ECO_STANDIN),$(ECO_CASE_BUILD)),eco-c
 	@$(call eco_case,unknown_master,banned,FAULT: final.def: master sg13g2_inv_3 of 1 instance)
 	@$(call eco_case,macro_moved,macros,FAULT: macro u_hist0.u_macro is)
 	@$(call eco_case,spare_moved,spares,FAULT: spare spare_00_inv_1_0 is sg13g2_inv_1 FIXED)
+
+# ----------------------------------------------------------------------------
+# Extracted repair
+# ----------------------------------------------------------------------------
+
+# The stage's parasitics with every coupling grounded must stop it, and its
+# own file must pass
+ECO_EXTRACTED_SPEF = $(ECO_BUILD)/4_extracted_start.spef
+eco_couplings_run  = $(ECO_ENV) CASE_SPEF=$(1) $(ROUTER_RUN) tests/cases/eco_spef_couplings.tcl
+
+eco-extracted-case: $(ECO_BUILD)/4_extracted.odb
+	@mkdir -p $(ECO_CHECKS_LOGS)
+	python3 tests/cases/crosstalk_no_coupling.py $(ECO_EXTRACTED_SPEF) $(ECO_CHECKS_DIR)/no_coupling.spef
+	@$(call expect_eco_fault,$(call eco_couplings_run,$(ECO_CHECKS_DIR)/no_coupling.spef),eco_no_coupling,holds no coupling capacitance)
+	@$(call eco_couplings_run,$(ECO_EXTRACTED_SPEF)) > $(ECO_CHECKS_LOGS)/eco_couplings.log 2>&1 || \
+	    { tail -20 $(ECO_CHECKS_LOGS)/eco_couplings.log; exit 1; }
+	@grep -h '^ECO couplings:' $(ECO_CHECKS_LOGS)/eco_couplings.log
