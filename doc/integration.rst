@@ -360,6 +360,7 @@ flow/eco_setup.tcl               settings and procedures of the stages
 flow/eco_swap.tcl                replacement of the banned cells
 flow/eco_repair.tcl              repair at the updated kit
 flow/eco_route.tcl               incremental routing
+flow/eco_extracted_repair.tcl    repair on the extracted layout with crosstalk
 flow/eco_finish.tcl              fill, supplies, checks and extraction
 flow/eco_timing.tcl              extracted timing of each mode
 signoff/vsb_sync_eco.toml        sign-off configuration of the level

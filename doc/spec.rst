@@ -989,22 +989,25 @@ The update is met by an ECO on the frozen level's routed database (level
 vsb_sync_eco). The RTL, constraints and frozen flow are unchanged. The ECO
 runs as the stages of the following table.
 
-=========== ========================= ================================================
-Stage       Script                    Work
-=========== ========================= ================================================
-synthesis   tools/synth.tcl           the unchanged RTL with the updated Liberty, as
-                                      the level's reference netlist
-swap        flow/eco_swap.tcl         each banned cell replaced beside its place,
-                                      unchanged cells locked during legalization
-repair      flow/eco_repair.tcl       electrical, setup and hold repair at the updated
-                                      kit, both corners, by sizes, buffers and pin
-                                      order only
-route       flow/eco_route.tcl        incremental global and detailed routing of the
-                                      changed nets, Metal1 to Metal5
-finish      flow/eco_finish.tcl       fill, supplies, checks and extraction at the
-                                      updated rules
-timing      flow/eco_timing.tcl       extracted timing of each mode
-=========== ========================= ================================================
+=========== ============================= ================================================
+Stage       Script                        Work
+=========== ============================= ================================================
+synthesis   tools/synth.tcl               the unchanged RTL with the updated Liberty, as
+                                          the level's reference netlist
+swap        flow/eco_swap.tcl             each banned cell replaced beside its place,
+                                          unchanged cells locked during legalization
+repair      flow/eco_repair.tcl           electrical, setup and hold repair at the updated
+                                          kit, both corners, by sizes, buffers and pin
+                                          order only
+route       flow/eco_route.tcl            incremental global and detailed routing of the
+                                          changed nets, Metal1 to Metal5
+extracted   flow/eco_extracted_repair.tcl setup and hold repair on the extracted layout
+                                          with crosstalk counted, changed nets routed
+                                          again (section 13.5)
+finish      flow/eco_finish.tcl           fill, supplies, checks and extraction at the
+                                          updated rules
+timing      flow/eco_timing.tcl           extracted timing of each mode
+=========== ============================= ================================================
 
 13.1 Replacement cells
 ----------------------
@@ -1075,6 +1078,41 @@ reads them from the frozen DEF, marks them dont_touch again and leaves their
 master, place, orientation and ties as they are; none is a banned cell. The
 ECO check compares each spare with the frozen level (``make eco-check``,
 check ``spares``).
+
+13.5 Repair on extracted parasitics
+-----------------------------------
+
+The repair stage before routing times wires estimated from the placement,
+and on these the crosstalk model cannot see the misses that the routed
+layout has. The last repair of the ECO therefore works on the routed
+database. The layout is extracted with the updated kit's rules, coupling
+capacitance kept, and each corner's copy is read for its own corner. The
+stage stops if the file holds no coupling capacitance (``make
+eco-extracted-case`` shows it on a copy with every coupling grounded).
+
+Each round repairs setup with crosstalk counted, first by stronger cells and
+then by buffers, and then hold, only at the ends that miss. No gate is
+copied, no cell is made smaller, and the port buffers and the drivers of the
+long register-output nets (flow/held_drivers.tcl) keep their cells. Only the
+new and resized cells are legalized, the nets at their pins are routed again
+incrementally, and the layout is extracted again. A round follows while an
+aim of the following table is missed, up to three rounds. The stage's report
+(reports/eco_extracted.txt) gives the slack without and with crosstalk before
+the first round and after each one, and the instances added and resized.
+
+=============================== =========== ============================================
+Figure                          Aim (ns)    Reason
+=============================== =========== ============================================
+setup with crosstalk, slow      +0.25       the +0.20 ns target with 0.05 ns over it,
+                                            since the figure comes from one model alone
+hold with crosstalk, fast       +0.05       the ECO's hold margin, over the +0.040 ns
+                                            target
+=============================== =========== ============================================
+
+The router's extraction reads about 0.1 ns less setup slack at the slow
+corner than sign-off's parasitics, with and without crosstalk, and the same
+hold slack at the fast corner (runs/r23), so the aim is met at sign-off with
+room to spare.
 
 14 Metal-only ECO
 =================
@@ -1243,9 +1281,10 @@ fixes this in the stages that made it.
   crosstalk throws far are buffered (372 cells), and hold is repaired again
   with a margin of 0.05 ns.
 - In the ECO's repair (flow/eco_repair.tcl), hold is repaired with the model
-  on, and setup is repaired with it on by stronger cells alone, because the
-  updated kit's capacitance raises the crosstalk on the register-file paths
-  from the request address to as much as 1.3 ns at the slow corner.
+  on. Setup with the model on is repaired after routing, on the extracted
+  layout (section 13.5), because the updated kit's capacitance raises the
+  crosstalk on the paths from the request address to as much as 1.3 ns at
+  the slow corner, and on placement estimates the model finds none of it.
 - The port buffers are held through these repairs, so that every port keeps
   a plain buffer (a repair had turned 13 input buffers into delay cells).
 

@@ -134,12 +134,14 @@ allows, holds no row, since no check fails):
   runs take 46 s in the release run, over the 40 s that sign-off notes (43
   s in release 1.3).
 - At the ECO level, setup with crosstalk at the slow corner keeps only
-  +0.023 ns, on the paths from the AXI4-Lite request address through the
-  decode of MBIST_CONTROL to mbist_ctrl's address counter, which lose about
-  1.03 ns to crosstalk at the updated kit. The ECO's repair reaches them by
-  sizing alone with a margin of 0.30 ns (runs/r21 section 5). A register on
-  the start pulse, or mbist_ctrl placed next to regs, would fix them at the
-  cause but changes the frozen level, and was not tried.
+  +0.023 ns in the release run, on the paths from the AXI4-Lite request
+  address through the decode of MBIST_CONTROL to mbist_ctrl's address
+  counter, which lose about 1.03 ns to crosstalk at the updated kit. The
+  ECO now repairs them after routing, on the extracted layout with crosstalk
+  counted, in place of the sizing margin of 0.30 ns on placement estimates;
+  a development build gives +0.418 ns in the crosstalk report with an ECO
+  share of 1.90% (runs/r23). A register on the start pulse would fix them at
+  the cause but changes the frozen level.
 - The ten nets most slowed by crosstalk at each level (up to 0.79 ns) are
   bus bits driven by the smallest scan flop beside another bit of their bus.
   A spacing rule and larger drivers were tried and not kept, because the
