@@ -20,7 +20,8 @@ source flow/open_rings.tcl
 # Slack kept in hand with crosstalk counted: setup at the slow corner, hold
 # at the fast one. Setup aims 0.05 ns over the specification's 0.20 ns,
 # because the crosstalk figure comes from one model alone. This extraction
-# reads about 0.1 ns under sign-off's at the slow corner, which comes on top.
+# read 0.01 to 0.10 ns under sign-off's at the slow corner in the
+# development builds, which comes on top.
 set setup_target 0.25
 set hold_target  $hold_margin
 set rounds       3

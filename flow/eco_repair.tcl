@@ -43,18 +43,15 @@ proc repair_setup {args} {
 }
 repair_setup
 
-# Setup with crosstalk is repaired after routing, on the extracted layout
-# (eco_extracted_repair.tcl). On these placement estimates a crosstalk repair
-# at margin 0 changed no cell, and at a margin of 0.30 ns it resized about
-# 600 cells for 32 ps on the extracted paths.
-
-# Hold is repaired with the switching of coupled neighbours counted, which
-# speeds up the long register-file nets from axi_aclk to clk
+# Setup and hold with crosstalk are repaired after routing, on the extracted
+# layout (eco_extracted_repair.tcl). On these placement estimates a
+# crosstalk repair of setup at margin 0 changed no cell, and at a margin of
+# 0.30 ns it resized about 600 cells for 32 ps on the extracted paths. Hold
+# with crosstalk added about 360 buffers, and the routed layout then read
+# 0.52 ns less setup slack with crosstalk.
 proc repair_hold {} {
     hold_port_buffers 1
-    coupling_delays 1
     repair_timing -hold -hold_margin $::hold_margin
-    coupling_delays 0
     hold_port_buffers 0
 }
 repair_hold
