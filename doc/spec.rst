@@ -1109,10 +1109,9 @@ hold with crosstalk, fast       +0.05       the ECO's hold margin, over the +0.0
                                             target
 =============================== =========== ============================================
 
-The router's extraction reads about 0.1 ns less setup slack at the slow
-corner than sign-off's parasitics, with and without crosstalk, and the same
-hold slack at the fast corner (runs/r23), so the aim is met at sign-off with
-room to spare.
+The router's extraction read 0.01 to 0.10 ns less setup slack at the slow
+corner than sign-off's parasitics, and the same hold slack at the fast corner
+within 1 ps (runs/r23), so an aim met in the stage is met at sign-off.
 
 14 Metal-only ECO
 =================
@@ -1280,11 +1279,13 @@ fixes this in the stages that made it.
 - At global route (flow/route.tcl), with the model on, the nets that
   crosstalk throws far are buffered (372 cells), and hold is repaired again
   with a margin of 0.05 ns.
-- In the ECO's repair (flow/eco_repair.tcl), hold is repaired with the model
-  on. Setup with the model on is repaired after routing, on the extracted
-  layout (section 13.5), because the updated kit's capacitance raises the
-  crosstalk on the paths from the request address to as much as 1.3 ns at
-  the slow corner, and on placement estimates the model finds none of it.
+- In the ECO, setup and hold are repaired with the model on after routing,
+  on the extracted layout (section 13.5). The updated kit's capacitance
+  raises the crosstalk on the paths from the request address to as much as
+  1.3 ns at the slow corner, and on placement estimates the model finds none
+  of it. The repair before routing works without the model, because its
+  crosstalk hold repair on estimates added about 360 buffers and cost 0.52 ns
+  of setup with crosstalk once routed (runs/r23).
 - The port buffers are held through these repairs, so that every port keeps
   a plain buffer (a repair had turned 13 input buffers into delay cells).
 

@@ -67,6 +67,9 @@ r22   4f81f7b   ECO crosstalk (3)  +0.023   0.000    +0.049   n/a        n/a   7
 r23   f7c9de1   ECO routed         +1.060   0.000    +0.074   n/a        0     763,612   r23_eco_extracted_repair.rst
 r23   f7c9de1   ECO sign-off (1)   +1.164   0.000    +0.075   n/a        n/a   763,612   r23_eco_extracted_repair.rst
 r23   f7c9de1   ECO crosstalk (3)  +0.418   0.000    +0.051   n/a        n/a   763,612   r23_eco_extracted_repair.rst
+r23   ec532d7   ECO routed         +1.071   0.000    +0.074   n/a        0     760,520   r23_eco_extracted_repair.rst
+r23   ec532d7   ECO sign-off (1)   +1.174   0.000    +0.075   n/a        n/a   760,520   r23_eco_extracted_repair.rst
+r23   ec532d7   ECO crosstalk (3)  +0.436   0.000    +0.051   n/a        n/a   760,520   r23_eco_extracted_repair.rst
 ===== ========= ================== ======== ======== ======== ========== ===== ========= ===============================
 
 Hold is the worst of the slow and fast corners. The mutant runs of the
@@ -88,5 +91,5 @@ two macro halos; its commit is that of the RTL. The r21 rows marked (2) are
 whole sign-off runs in the checkout, which failed only the record of release
 1.3's figures, and, at the frozen level, the mutants, before the run
 mbist_test_mode was added (1caf0e3); the layouts of 50e4c10 and 1caf0e3 are
-the same. The r23 crosstalk row is the report on the parasitics of a sign-off
-run with ``--only slack``.
+the same. The r23 crosstalk rows are the report on the parasitics of a sign-off
+runs with ``--only slack``.

@@ -139,8 +139,8 @@ allows, holds no row, since no check fails):
   counter, which lose about 1.03 ns to crosstalk at the updated kit. The
   ECO now repairs them after routing, on the extracted layout with crosstalk
   counted, in place of the sizing margin of 0.30 ns on placement estimates;
-  a development build gives +0.418 ns in the crosstalk report with an ECO
-  share of 1.90% (runs/r23). A register on the start pulse would fix them at
+  a development build gives +0.436 ns in the crosstalk report with an ECO
+  share of 0.91% (runs/r23). A register on the start pulse would fix them at
   the cause but changes the frozen level.
 - The ten nets most slowed by crosstalk at each level (up to 0.79 ns) are
   bus bits driven by the smallest scan flop beside another bit of their bus.
