@@ -244,7 +244,8 @@ signoff_level = mkdir -p $(SIGNOFF_LOGS) && \
 signoff:
 	$(MAKE) finish gds handoff power-sources pin-order
 	$(MAKE) eco eco-handoff pictures
-	$(MAKE) check-floorplan check-macro-clocks check-macro-clocks-eco check-macro-clocks-case xcheck kit-update-test eco-check
+	$(MAKE) check-floorplan check-macro-clocks check-macro-clocks-eco check-macro-clocks-case xcheck kit-update-test eco-check \
+	    eco-extracted-case
 	$(MAKE) xcheck-netlist scan-shift scan-description-case NETLIST=$(BUILD)/final.v
 	$(MAKE) xcheck-netlist scan-shift NETLIST=$(BUILD_ECO)/final.v
 	$(MAKE) mbist-faults mbist-faults-case mbist-faults-netlist
