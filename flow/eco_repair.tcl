@@ -43,26 +43,15 @@ proc repair_setup {args} {
 }
 repair_setup
 
-# The updated kit's capacitance raises the crosstalk on the long
-# register-file nets as well. Setup is repaired once more with it counted, by
-# stronger cells alone, which keeps the change to those paths. The wires are
-# still placement estimates here, and with them the model found no miss on a
-# path from the request address into mbist_ctrl that missed setup by 0.013 ns
-# with crosstalk on the extracted layout, so the repair aims at a margin.
-set crosstalk_setup_margin 0.30
-hold_port_buffers 1
-coupling_delays 1
-repair_timing -setup -setup_margin $crosstalk_setup_margin -sequence size -skip_size_down
-coupling_delays 0
-hold_port_buffers 0
-
-# Hold is repaired with the switching of coupled neighbours counted, which
-# speeds up the long register-file nets from axi_aclk to clk
+# Setup and hold with crosstalk are repaired after routing, on the extracted
+# layout (eco_extracted_repair.tcl). On these placement estimates a
+# crosstalk repair of setup at margin 0 changed no cell, and at a margin of
+# 0.30 ns it resized about 600 cells for 32 ps on the extracted paths. Hold
+# with crosstalk added about 360 buffers, and the routed layout then read
+# 0.52 ns less setup slack with crosstalk.
 proc repair_hold {} {
     hold_port_buffers 1
-    coupling_delays 1
     repair_timing -hold -hold_margin $::hold_margin
-    coupling_delays 0
     hold_port_buffers 0
 }
 repair_hold
@@ -71,23 +60,8 @@ repair_hold
 # Placement
 # ----------------------------------------------------------------------------
 
-# The repair gives way to its new and larger cells by moving neighbours; the
-# cells whose size is kept go back to where they stood, and only the others
-# are legalized around them. The orientation goes first, since the location
-# is that of the turned cell.
-proc settle_cells {cells_before} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name]} continue
-        lassign [dict get $cells_before $name] master x y orient
-        if {[[$inst getMaster] getName] ne $master} continue
-        $inst setOrient $orient
-        $inst setLocation $x $y
-    }
-    legalize_changed $cells_before
-    estimate_parasitics -placement
-}
 settle_cells $cells_before
+estimate_parasitics -placement
 report_corners $reports/eco_repair_settled_corners.txt
 
 # Legalizing the larger cells away from their places costs up to 0.2 ns, so
@@ -96,6 +70,7 @@ report_corners $reports/eco_repair_settled_corners.txt
 repair_setup -skip_buffer_removal
 repair_hold
 settle_cells $cells_before
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Timing after repair

@@ -130,6 +130,44 @@ proc legalize_changed {before} {
     check_placement -verbose -report_file_name $::reports/eco_placement.txt
 }
 
+# A repair gives way to its new and larger cells by moving neighbours; the
+# cells whose size is kept go back to where they stood, and only the others
+# are legalized around them. The orientation goes first, since the location
+# is that of the turned cell.
+proc settle_cells {cells_before} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        lassign [dict get $cells_before $name] master x y orient
+        if {[[$inst getMaster] getName] ne $master} continue
+        $inst setOrient $orient
+        $inst setLocation $x $y
+    }
+    legalize_changed $cells_before
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Capacitors between two nets in a SPEF file. Crosstalk is counted from them,
+# so a file that has none stops the stage rather than timing no crosstalk.
+proc spef_couplings {spef} {
+    set file [open $spef]
+    set coupled 0
+    set section ""
+    while {[gets $file line] >= 0} {
+        if {[string index $line 0] eq "*"} {
+            set section [lindex $line 0]
+            continue
+        }
+        if {$section eq "*CAP" && [llength $line] == 4} { incr coupled }
+    }
+    close $file
+    if {$coupled == 0} { error "ECO: $spef holds no coupling capacitance" }
+    return $coupled
+}
+
 # ----------------------------------------------------------------------------
 # Touched nets
 # ----------------------------------------------------------------------------
