@@ -19,6 +19,12 @@ proc repair_design_all_ports {} {
     repair_design -case_ports
 }
 
+# Hold repair that pads only the ends that miss the margin, which leaves the
+# ends that meet it without buffers
+proc repair_hold_missed {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # Timing repair by sizes and buffers alone: no remapping of logic and no cell
 # moved, so that every unchanged cell keeps its place
 proc repair_timing_in_place {args} {
