@@ -30,13 +30,14 @@ endef
 
 eco_logged = mkdir -p $(ECO_LOGS) && { $(1) > $(ECO_LOGS)/$(2).log 2>&1 || { tail -40 $(ECO_LOGS)/$(2).log; exit 1; }; }
 
-ECO_SETUP_FILES  = flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/eco_setup.tcl flow/eco_views.tcl flow/spares.tcl
+ECO_SETUP_FILES  = flow/setup.tcl flow/corners.tcl flow/parasitics.tcl flow/eco_setup.tcl flow/eco_views.tcl flow/spares.tcl \
+                   flow/held_drivers.tcl
 ECO_SWAP_INPUTS   = $(FROZEN_BUILD)/final.def $(FROZEN_BUILD)/5_final_slow.spef $(ECO_SETUP_FILES) flow/eco_swap.tcl \
                     $(ECO_KIT_VIEWS) $(SLOW_LIBS) $(FUNC_SDC) $(SDC_ARRIVAL)
 ECO_REPAIR_INPUTS = $(ECO_STAMPS)/swap $(ECO_SETUP_FILES) flow/eco_repair.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_ARRIVAL)
 ECO_ROUTE_INPUTS  = $(ECO_STAMPS)/repair $(ECO_SETUP_FILES) flow/eco_route.tcl flow/open_rings.tcl
 ECO_EXTRACTED_INPUTS = $(ECO_STAMPS)/route $(ECO_SETUP_FILES) flow/eco_extracted_repair.tcl flow/open_rings.tcl \
-                    $(wildcard flow/held_drivers.tcl flow/clock_balance.tcl) $(FUNC_SDC) $(SDC_ARRIVAL)
+                    flow/clock_balance.tcl $(FUNC_SDC) $(SDC_ARRIVAL)
 ECO_FINISH_INPUTS = $(ECO_STAMPS)/extracted $(ECO_SETUP_FILES) flow/eco_finish.tcl flow/eco_timing.tcl flow/report.tcl \
                     $(FUNC_SDC) $(SHIFT_SDC) $(SDC_ARRIVAL)
 ECO_GDS_INPUTS    = $(ECO_STAMPS)/finish flow/gds.py

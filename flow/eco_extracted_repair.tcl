@@ -79,16 +79,12 @@ report_paths $reports/eco_extracted_before
 # ----------------------------------------------------------------------------
 
 # Long-net drivers and port buffers keep their cells through every repair
-set held_drivers [file exists flow/held_drivers.tcl]
-if {$held_drivers} { source flow/held_drivers.tcl }
-
+source flow/held_drivers.tcl
 proc hold_drivers {held} {
     hold_port_buffers $held
-    if {$::held_drivers} { hold_long_drivers $held }
+    hold_long_drivers $held
 }
-
-set balance [file exists flow/clock_balance.tcl]
-if {$balance} { source flow/clock_balance.tcl }
+source flow/clock_balance.tcl
 
 set routed_rounds 0
 set touched_all {}
@@ -97,7 +93,7 @@ set loops      0
 set antennas   0
 for {set round 1} {$round <= $rounds} {incr round} {
     lassign $row label setup hold setup_coupled hold_coupled
-    set balancing [expr {$balance && $round == 1}]
+    set balancing [expr {$round == 1}]
     if {$setup_coupled >= $setup_target && $hold_coupled >= $hold_target && !$balancing} break
 
     set cells_before [placed_cells]
@@ -108,7 +104,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # axi_aclk's insertion is set against clk's on the routed, extracted
     # trees before any data path is repaired on them
     set balanced {}
-    if {$balancing} { set balanced [balance_clock_insertion] }
+    if {$balancing} { set balanced [balance_axi_clock $reports/eco_clock_balance.txt] }
 
     # Stronger cells first, then buffers where sizing leaves a miss. No gate
     # is copied, and scan_en stays free so that the shift paths keep their
@@ -120,7 +116,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
                            -skip_buffer_removal
     # Ends that meet the hold target get no padding, which would add buffers
     # by the hundred for a handful of misses
-    repair_timing -hold -hold_margin $hold_target -hold_missed_only
+    repair_hold_missed $hold_target
     coupling_delays 0
     hold_drivers 0
 
@@ -162,6 +158,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
 report_paths $reports/eco_extracted_after
 check_placement
 
+# axi_aclk against clk on the last extraction
+set clock_gap [clock_gap]
+set file [open $reports/eco_clock_balance.txt a]
+puts $file [format "%-34s %7.3f ns" "axi_aclk after clk, extracted" $clock_gap]
+close $file
+if {abs($clock_gap) > $clock_balance_limit} {
+    error [format "ECO: axi_aclk arrives %.3f ns after clk at the slow corner, over %.2f ns" $clock_gap $clock_balance_limit]
+}
+
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
@@ -189,7 +194,8 @@ dict for {kind count} $changes {
     puts $summary [format "%-28s %d" "instances $kind" $count]
 }
 puts $summary [format "%-28s %d" "nets touched" [llength $touched_all]]
-puts $summary [format "%-28s %s" "long-net drivers held" [expr {$held_drivers ? "yes" : "no"}]]
+puts $summary [format "%-28s %.3f ns" "axi_aclk after clk" $clock_gap]
+puts $summary [format "%-28s %d" "long-net drivers held" [llength [held_driver_insts]]]
 puts $summary [format "%-28s %d s" "run time" [expr {[clock seconds] - $start}]]
 close $summary
 puts [read [set file [open $reports/eco_extracted.txt]]][close $file]

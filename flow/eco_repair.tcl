@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/eco_setup.tcl
+source flow/held_drivers.tcl
 load_eco_stage $build/1_swap.odb
 read_eco_constraints $func_sdc
 
@@ -33,6 +34,8 @@ set nets_before  [net_terms]
 # Repair
 # ----------------------------------------------------------------------------
 
+# The long nets' registers keep their drive through every repair of the ECO
+hold_long_drivers 1
 repair_design
 
 # Sizes, buffers and pin swaps only. The swap keeps every ripple chain at
@@ -69,6 +72,7 @@ report_corners $reports/eco_repair_settled_corners.txt
 # taking them out let it rebuild the scan_en tree into 1.7 ns slews.
 repair_setup -skip_buffer_removal
 repair_hold
+hold_long_drivers 0
 settle_cells $cells_before
 estimate_parasitics -placement
 
