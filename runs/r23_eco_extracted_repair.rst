@@ -157,8 +157,14 @@ equivalence with the patched RTL.
 5 Not run
 =========
 
-The whole sign-off of the ECO level, ``make signoff`` and the metal-only
-ECO's sign-off checks were not run on this layout. The long-net drivers
+On the final layout, a sign-off run with ``--only
+frozen,placement,antenna,routing,electrical,clocks,corners,parasitics``
+(build/so_eco_layout2) passed all eight groups, and ``make clock-latency-eco``
+on fresh hand-off views passed with axi_aclk's mean insertion 0.098 ns after
+clk's at slow, as in release 1.4, since the ECO changes no clock tree cell.
+The whole sign-off of the ECO level (DRC, LVS, equivalence, the bench and
+the rest), ``make signoff`` and the metal-only ECO's sign-off checks were not
+run on this layout. The long-net drivers
 (held_drivers.tcl) and the clock balance on the extracted trees
 (clock_balance.tcl) were not in the flow yet. The stage calls each when its
 file exists, and both calls were run once with stand-in procedures that do
