@@ -1301,10 +1301,56 @@ their layer, parallel run and gap. It gives the share of each non-default
 rule's wire that keeps the rule's spacing in the routed database, and the
 worst slack with and without crosstalk of the memory test's broadcast (to the
 macros' A_BIST pins) and compare paths (into mbist_ctrl's mismatch bits). A
-net table that is missing or cannot be read fails the report. On release
-1.4 the ten nets are bus bits driven by the smallest scan flop over 350 to
-460 um, beside another bit of the bus on the next track. A spacing rule and
-larger drivers were tried on them and not kept (runs/r21).
+net table that is missing or cannot be read fails the report.
+
+Release 1.4 met the target at the ECO level by only 0.023 ns. Release 1.5
+removes the three causes that its records name, each where it arises. They
+are listed in the following table.
+
+=============================== ========================================= ==========================================
+Cause in release 1.4            Seen                                      Fix
+=============================== ========================================= ==========================================
+Start and abort decoded from    1.03 to 1.10 ns of crosstalk on the paths start and abort registered in regs and
+the AXI4-Lite request and sent  into mbist_ctrl's address counter at the  taken by mbist_ctrl one cycle later
+unregistered across the die     ECO level, +0.023 ns left                 (section 16.5)
+into mbist_ctrl
+Bus bits driven by drive-1      up to 0.79 ns on one net at the slow      long register-output nets get drive 2 and
+scan flops over 350 to 460 um,  corner; drivers chosen against it were    a spacing rule, held through every later
+beside a neighbour bit at the   sized back to drive 1 by later repairs    repair (below)
+least spacing
+The ECO's crosstalk repair on   no miss found on paths that missed by     the ECO's last repair works on the routed
+placement estimates             0.013 ns once extracted                   layout's extraction (section 13.5)
+=============================== ========================================= ==========================================
+
+A register output whose net reaches a functional load more than 250 um from
+the output pin (Manhattan distance, placed pins) is a long register-output
+net. The set is found by query after detailed placement
+(flow/held_drivers.tcl). On release 1.4's routed frozen level the crosstalk
+change of such a net grew with its farthest load (a median of 0.24 ns from
+200 to 250 um and 0.26 to 0.38 ns beyond), and every one of the 30 most
+slowed nets (0.48 to 0.79 ns) had a load beyond 285 um, so 250 um takes them
+all with room for later moves. The scan data input is left out, because the
+shift path runs at 25 MHz. Each driver gets a cell of drive 2 or more of its
+own kind (sg13g2_sdfrbpq_2 for the scan flops), and each net the rule
+LONG_NET_NDR, twice the gap between neighbouring tracks on Metal3 and Metal5
+(0.44 um, as the clock nets' own rule). On release 1.4's ten most slowed
+nets, 96% of the run beside their largest aggressors lay on those two
+layers, and the rule on all five signal layers left the global route 19
+tracks over capacity. The drivers are dont_touch around every later repair
+of the clock, route and ECO stages, as the port buffers are, and never
+during clock tree synthesis, which cannot clock a register that is
+dont_touch. The rule travels with the nets in the DEF, so the ECO finds the
+drivers again from it. The list of the place stage goes to
+reports/held_drivers.tsv. ``make check-held-drivers`` and
+``check-held-drivers-eco`` fail when a listed driver is missing, is below
+drive 2 or drives a net without the rule, ``check-held-drivers-handover``
+reads the frozen level's final.def with the updated kit's LEF as the ECO
+does, and ``check-held-drivers-case`` (one driver at drive 1, one net without
+the rule) must fail. ``make held-drivers-report`` and
+``held-drivers-report-eco`` give, for each held net, its driver as placed and
+as routed and its crosstalk change at the slow corner on the release before
+and on this layout, each on its own sign-off parasitics. The figures are in
+section 12 and runs/r23.
 
 15.2 Electromigration
 ---------------------
