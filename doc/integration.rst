@@ -35,7 +35,8 @@ the chip level. In scan shift mode both clocks come from the tester at 25 MHz.
 
 The clk tree enters on the south edge, and the macros' clock pins are allowed
 to arrive early, which helps the SRAM read paths. The axi_aclk tree enters at
-the north edge and is balanced to the mean insertion delay of clk.
+the north edge and is balanced to the mean insertion delay of clk at the slow
+corner on the routed layout.
 
 2.1 Clock insertion delay
 -------------------------
@@ -43,10 +44,10 @@ the north edge and is balanced to the mean insertion delay of clk.
 The chip balances its clock tree against the block's insertion delay, the
 arrival of the rising edge from the clock port to the block's clock pins. The
 figures of the frozen level are given in the following table, in ns, from
-``make clock-latency`` in the release 1.4 run (runs/r22). They are taken in
+``make clock-latency`` in the release 1.5 run (runs/r24). They are taken in
 functional mode on the hand-off parasitics of each corner, midway between
 early and late arrival, one corner a session. Registers are the flops of
-each clock, 6,019 on clk and 90 on axi_aclk; the 48 spare registers, whose
+each clock, 6,021 on clk and 90 on axi_aclk; the 48 spare registers, whose
 clock pins are tied low, are not counted. Skew is the latest arrival less the
 earliest.
 
@@ -54,22 +55,27 @@ earliest.
 Corner Clock     Registers min / mean / max  Skew    SRAM clock pins             axi_aclk
                                                      min / mean / max            after clk
 ====== ========= =========================== ======= =========================== ============
-slow   clk       1.777 / 1.841 / 1.902       0.125   1.033 / 1.108 / 1.200
-slow   axi_aclk  1.954 / 1.962 / 1.966       0.012   none                        +0.121
-typ    clk       1.108 / 1.162 / 1.205       0.096   0.657 / 0.701 / 0.760
-typ    axi_aclk  1.212 / 1.222 / 1.227       0.015   none                        +0.061
-fast   clk       0.741 / 0.788 / 0.815       0.074   0.454 / 0.481 / 0.522
-fast   axi_aclk  0.814 / 0.823 / 0.827       0.013   none                        +0.035
+slow   clk       1.280 / 1.324 / 1.408       0.128   0.365 / 0.483 / 0.532
+slow   axi_aclk  1.318 / 1.324 / 1.330       0.012   none                        -0.000
+typ    clk       0.815 / 0.856 / 0.898       0.083   0.235 / 0.317 / 0.349
+typ    axi_aclk  0.815 / 0.826 / 0.829       0.014   none                        -0.030
+fast   clk       0.559 / 0.593 / 0.620       0.061   0.165 / 0.226 / 0.247
+fast   axi_aclk  0.542 / 0.554 / 0.558       0.016   none                        -0.040
 ====== ========= =========================== ======= =========================== ============
 
 axi_aclk after clk is the difference of the two means. The seven SRAM clock
 pins (A_CLK and A_BIST_CLK on one net at each macro) lead the registers by
-design, so clk's skew with the SRAMs included is about 0.87 ns at slow; the
-registers' own skew is that of the table. In release 1.4 axi_aclk arrives
-0.121 ns after clk at the slow corner (0.040 ns in release 1.3), because
-the clock stage balances its delay chain on clk's estimate before routing,
-and the routed clk tree came out faster (runs/r21). The 0.20 ns of
-uncertainty between the clocks in the constraints covers it. The ECO
+design, so clk's skew with the SRAMs included is about 1.04 ns at slow; the
+registers' own skew is that of the table. The clock stage delays the axi_aclk
+tree by a chain of buffers at its port, balanced on clk's estimate before
+routing, and the finish stage trims the chain on the routed and extracted
+trees (it removes whole buffers and then resizes one at a time, each change
+timed on the extraction) until the two means agree at the slow corner within
+0.015 ns. The stage fails above 0.05 ns. In release 1.4, balanced before
+routing alone, axi_aclk arrived 0.121 ns after clk at the slow corner. At the
+typical and fast corners axi_aclk now arrives 0.030 and 0.040 ns before clk,
+because its short tree scales less with the corner than clk's. The 0.20 ns
+of uncertainty between the clocks in the constraints covers either. The ECO
 level's figures, at the updated kit, are given in section 11. A chip tree
 that delivers axi_aclk within 0.15 ns of clk at the pins keeps the block
 within its constraints at every corner.
@@ -367,20 +373,21 @@ signoff/vsb_sync_eco.toml        sign-off configuration of the level
 ================================ ==============================================
 
 The ECO level's clock insertion delay, measured as in section 2.1 by ``make
-clock-latency-eco`` in the release 1.4 run, is given in the following table
-(ns). The ECO resized no clock tree cell, so the tree is the frozen one at
-the updated wire capacitance.
+clock-latency-eco`` in the release 1.5 run, is given in the following table
+(ns). The ECO's repair on the extracted layout trims the axi_aclk delay chain
+again, as the frozen level's finish stage does, and changes no other clock
+tree cell.
 
 ====== ========= =========================== ======= =========================== ============
 Corner Clock     Registers min / mean / max  Skew    SRAM clock pins             axi_aclk
                                                      min / mean / max            after clk
 ====== ========= =========================== ======= =========================== ============
-slow   clk       1.827 / 1.883 / 1.955       0.128   1.057 / 1.138 / 1.229
-slow   axi_aclk  1.978 / 1.981 / 1.986       0.008   none                        +0.098
-typ    clk       1.136 / 1.186 / 1.225       0.089   0.671 / 0.718 / 0.777
-typ    axi_aclk  1.226 / 1.233 / 1.237       0.010   none                        +0.047
-fast   clk       0.757 / 0.801 / 0.827       0.070   0.463 / 0.491 / 0.531
-fast   axi_aclk  0.821 / 0.829 / 0.833       0.011   none                        +0.027
+slow   clk       1.317 / 1.366 / 1.455       0.138   0.388 / 0.504 / 0.554
+slow   axi_aclk  1.359 / 1.366 / 1.373       0.014   none                        -0.001
+typ    clk       0.837 / 0.879 / 0.925       0.087   0.249 / 0.330 / 0.362
+typ    axi_aclk  0.841 / 0.850 / 0.854       0.013   none                        -0.030
+fast   clk       0.572 / 0.607 / 0.634       0.062   0.174 / 0.234 / 0.255
+fast   axi_aclk  0.555 / 0.566 / 0.570       0.015   none                        -0.041
 ====== ========= =========================== ======= =========================== ============
 
 12 Spare cells
