@@ -64,12 +64,21 @@ r22   4f81f7b   sign-off           +1.247   0.000    +0.067   0          0     7
 r22   4f81f7b   ECO sign-off       +1.059   0.000    +0.065   n/a        0     767,547   r22_release.rst
 r22   4f81f7b   crosstalk (3)      +0.979   0.000    +0.048   n/a        n/a   724,686   r22_release.rst
 r22   4f81f7b   ECO crosstalk (3)  +0.023   0.000    +0.049   n/a        n/a   767,547   r22_release.rst
-r23   f7c9de1   ECO routed         +1.060   0.000    +0.074   n/a        0     763,612   r23_eco_extracted_repair.rst
-r23   f7c9de1   ECO sign-off (1)   +1.164   0.000    +0.075   n/a        n/a   763,612   r23_eco_extracted_repair.rst
-r23   f7c9de1   ECO crosstalk (3)  +0.418   0.000    +0.051   n/a        n/a   763,612   r23_eco_extracted_repair.rst
-r23   ec532d7   ECO routed         +1.071   0.000    +0.074   n/a        0     760,520   r23_eco_extracted_repair.rst
-r23   ec532d7   ECO sign-off (1)   +1.174   0.000    +0.075   n/a        n/a   760,520   r23_eco_extracted_repair.rst
-r23   ec532d7   ECO crosstalk (3)  +0.436   0.000    +0.051   n/a        n/a   760,520   r23_eco_extracted_repair.rst
+r23   f7c9de1   ECO routed         +1.060   0.000    +0.074   n/a        0     763,612   r23_crosstalk_margin.rst
+r23   f7c9de1   ECO sign-off (1)   +1.164   0.000    +0.075   n/a        n/a   763,612   r23_crosstalk_margin.rst
+r23   f7c9de1   ECO crosstalk (3)  +0.418   0.000    +0.051   n/a        n/a   763,612   r23_crosstalk_margin.rst
+r23   ec532d7   ECO routed         +1.071   0.000    +0.074   n/a        0     760,520   r23_crosstalk_margin.rst
+r23   ec532d7   ECO sign-off (1)   +1.174   0.000    +0.075   n/a        n/a   760,520   r23_crosstalk_margin.rst
+r23   ec532d7   ECO crosstalk (3)  +0.436   0.000    +0.051   n/a        n/a   760,520   r23_crosstalk_margin.rst
+r23   2f098d0   placement          +0.771   0.000    -0.567   n/a        n/a   693,106   r23_crosstalk_margin.rst
+r23   2f098d0   clock tree         +1.398   0.000    +0.101   n/a        n/a   711,829   r23_crosstalk_margin.rst
+r23   2f098d0   global route       +0.897   0.000    +0.051   1          n/a   718,854   r23_crosstalk_margin.rst
+r23   2f098d0   routed             +1.381   0.000    +0.097   1          0     718,856   r23_crosstalk_margin.rst
+r23   2f098d0   sign-off (1)       +1.495   0.000    +0.095   n/a        n/a   718,856   r23_crosstalk_margin.rst
+r23   2f098d0   crosstalk (3)      +1.038   0.000    +0.050   n/a        n/a   718,856   r23_crosstalk_margin.rst
+r23   2f098d0   ECO routed         +1.080   0.000    +0.103   n/a        0     756,819   r23_crosstalk_margin.rst
+r23   2f098d0   ECO sign-off (1)   +1.205   0.000    +0.100   n/a        n/a   756,819   r23_crosstalk_margin.rst
+r23   2f098d0   ECO crosstalk (3)  +0.604   0.000    +0.050   n/a        n/a   756,819   r23_crosstalk_margin.rst
 ===== ========= ================== ======== ======== ======== ========== ===== ========= ===============================
 
 Hold is the worst of the slow and fast corners. The mutant runs of the
@@ -91,5 +100,6 @@ two macro halos; its commit is that of the RTL. The r21 rows marked (2) are
 whole sign-off runs in the checkout, which failed only the record of release
 1.3's figures, and, at the frozen level, the mutants, before the run
 mbist_test_mode was added (1caf0e3); the layouts of 50e4c10 and 1caf0e3 are
-the same. The r23 crosstalk rows are the report on the parasitics of a sign-off
-runs with ``--only slack``.
+the same. The r23 crosstalk rows are the report on the parasitics of sign-off runs
+with ``--only slack``. The overflow of the r23 rows of 2f098d0 is one track
+over the adjusted capacity of one Metal2 edge that still has free tracks.
