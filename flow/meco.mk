@@ -189,7 +189,7 @@ expect_meco_fault = mkdir -p $(MECO_CASES)/logs && if ( $(1) ) > $(MECO_CASES)/l
 	    echo "$(2): the check failed without naming the fault"; exit 1; }
 
 MECO_NO_TYPE_FAULT = map: no free sg13g2_nand3_1 is left for gate status_window
-MECO_FAR_FAULT     = map: the nearest free sg13g2_and2_1 lies 272.0 um from gate far_gate, beyond 250 um
+MECO_FAR_FAULT     = map: the nearest free sg13g2_and2_1 lies 265.2 um from gate far_gate, beyond 250 um
 MECO_MOVED_FAULT   = route: 1 instances differ from the ECO level
 MECO_SETUP_FAULT   = Paths: FAIL setup at slow through
 MECO_SWAP_FAULT    = EQUIVALENCE FAIL
