@@ -1222,7 +1222,7 @@ The flow is tested on one change of function kept in ``tests/cases/meco``
 and not released: STATUS bit 6 (``skipped``), a sticky flag that is set in
 the cycle after a field is skipped and cleared by a read of STATUS, which
 returns the value from before the clear. It needs one register
-(sg13g2_sdfrbpq_1) and four gates of four other types (AND2, NAND2, A21O and
+(sg13g2_sdfrbpq_1) and four gates of four other types (NAND2, OR2, A21O and
 MUX2). The RTL patch is applied to a copy of the RTL in the build folder; the
 committed RTL is unchanged. The results are in runs/r17.
 

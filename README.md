@@ -56,11 +56,12 @@ word of a 16-bit and a 32-bit macro) with its macro and address (runs/r21).
 Both levels still carry the 48 islands of 22 spare cells of release 1.2
 (1,056 cells, 13,151 um2). The metal-only ECO flow's test change, kept in
 `tests/cases/meco` and not released, was mapped again onto this release's
-ECO level (`make meco meco-check`): no cell changed, the 306 changed paths
-meet timing with at least +0.962 ns of setup and +0.085 ns of hold, the base
-layers compare equal, the changed netlist is proved equal to the changed RTL,
-and sign-off's frozen, slack, LVS, DRC and equiv checks passed on the changed
-database (runs/r21).
+ECO level (commit 3760299, `make meco meco-check`): no cell changed, the 320
+changed paths meet timing with at least +1.364 ns of setup at the slow corner
+and +0.265 ns of hold at the fast corner, the base layers compare equal, the
+changed netlist is proved equal to the changed RTL, and sign-off's frozen and
+slack checks passed on the changed database. Its LVS, DRC and equiv checks
+were still running when these figures were written.
 
 The targets against the measured figures of both levels are given in the
 following table, with release 1.3's in brackets. Slack is in ns, at the slow
