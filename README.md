@@ -60,8 +60,8 @@ ECO level (commit 3760299, `make meco meco-check`): no cell changed, the 320
 changed paths meet timing with at least +1.364 ns of setup at the slow corner
 and +0.265 ns of hold at the fast corner, the base layers compare equal, the
 changed netlist is proved equal to the changed RTL, and sign-off's frozen and
-slack checks passed on the changed database. Its LVS, DRC and equiv checks
-were still running when these figures were written.
+slack and LVS checks passed on the changed database. Its DRC and equiv
+checks were still running when these figures were written.
 
 The targets against the measured figures of both levels are given in the
 following table, with release 1.3's in brackets. Slack is in ns, at the slow
