@@ -1,6 +1,6 @@
-==============================================
+================================================
 r23 Crosstalk margin at its causes (release 1.5)
-==============================================
+================================================
 
 Release 1.4 met setup with crosstalk at the ECO level by only +0.023 ns at
 the slow corner (runs/r22). Release 1.5 removes the three causes that its
@@ -159,7 +159,7 @@ ec532d7), with sign-off figures from build/so_eco_slack and
 build/so_eco_slack2.
 
 4.1 Estimates against the routed layout
---------------------------------------
+---------------------------------------
 
 The extracted stage was first run on release 1.4's route. Before it, the
 paths from request_address[1] to mbist_ctrl's address_q missed setup with

@@ -79,6 +79,11 @@ r23   2f098d0   crosstalk (3)      +1.038   0.000    +0.050   n/a        n/a   7
 r23   2f098d0   ECO routed         +1.080   0.000    +0.103   n/a        0     756,819   r23_crosstalk_margin.rst
 r23   2f098d0   ECO sign-off (1)   +1.205   0.000    +0.100   n/a        n/a   756,819   r23_crosstalk_margin.rst
 r23   2f098d0   ECO crosstalk (3)  +0.604   0.000    +0.050   n/a        n/a   756,819   r23_crosstalk_margin.rst
+r24   6a6e7a9   sign-off           +1.495   0.000    +0.095   1          0     718,856   r24_release.rst
+r24   6a6e7a9   ECO sign-off       +1.205   0.000    +0.100   n/a        0     756,819   r24_release.rst
+r24   6a6e7a9   crosstalk (3)      +1.038   0.000    +0.050   n/a        n/a   718,856   r24_release.rst
+r24   6a6e7a9   ECO crosstalk (3)  +0.604   0.000    +0.050   n/a        n/a   756,819   r24_release.rst
+r24   6a6e7a9   metal-only         +1.080   0.000    +0.103   n/a        0     756,819   r24_release.rst
 ===== ========= ================== ======== ======== ======== ========== ===== ========= ===============================
 
 Hold is the worst of the slow and fast corners. The mutant runs of the
@@ -102,4 +107,8 @@ whole sign-off runs in the checkout, which failed only the record of release
 mbist_test_mode was added (1caf0e3); the layouts of 50e4c10 and 1caf0e3 are
 the same. The r23 crosstalk rows are the report on the parasitics of sign-off runs
 with ``--only slack``. The overflow of the r23 rows of 2f098d0 is one track
-over the adjusted capacity of one Metal2 edge that still has free tracks.
+over the adjusted capacity of one Metal2 edge that still has free tracks. The r24 rows are the release 1.5 run on a clean clone;
+its overflow is that of the same layout. The r24 metal-only row is the
+router's timing of the changed database in ``make meco`` (setup at slow,
+hold at fast), on a development build with the release run's DEFs, whose
+sign-off checks of ``make meco-check`` passed (r24 section 5).
