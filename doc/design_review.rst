@@ -231,7 +231,7 @@ V16  medium   The ECO level met setup with crosstalk by     The start and abort 
               +0.023 ns at the slow corner, on the paths    regs and taken by mbist_ctrl one cycle later    slow); +test=mbist_meet,
               from the AXI4-Lite request address through    (spec 16.5). Target: +0.20 ns of setup with     mbist_pending (mbist_tb);
               the MBIST_CONTROL decode into mbist_ctrl's    crosstalk at the slow corner at both levels.    runs/r23
-              address counter, which lost 1.03 to 1.10 ns
+              address counter, which lost 1.03 to 1.10 ns                                                   and r24
               to crosstalk; the fix was more sizing on
               placement estimates.
 V17  medium   The ten nets most slowed by crosstalk are     Register outputs with a load beyond 250 um get  make check-held-drivers,
@@ -247,7 +247,7 @@ V18  low      The ECO's crosstalk-aware setup repair ran on The ECO's last setup
 V19  low      axi_aclk was balanced against clk before      The finish stage and the ECO's extracted stage  finish stage and stage
               routing and arrived 0.121 ns after it at the  trim the axi_aclk delay chain on the routed,    4_extracted (both fail over
               slow corner on the routed layout.             extracted trees, within 0.05 ns at the slow     0.05 ns); make clock-latency
-                                                            corner (spec 9.1).
+                                                            corner (spec 9.1).                              (runs/r24)
 V20  low      Only the separate memory-test bench reaches   None in release 1.5, which keeps the locked     open item in README.md
               the memory BIST, so the design's own          testbench as it is.
               testbench alone reaches 89.0% of lines and

@@ -923,12 +923,14 @@ netlist with spares connected wrongly fails the proof with a counterexample
 12 Measured figures
 ===================
 
-The RTL was last changed for the memory BIST of release 1.4 (section 16,
-design review M1 to M5), and before that for the clock gating of release 1.1
-(section 9.5). A later change needs a reason from a report, a review finding
-or a failing test. The figures of both levels are given in the following
-table, from the whole sign-off of each level in one ``make signoff`` from a
-clean clone of release 1.4 (runs/r22) unless another source is named.
+The RTL was last changed for the memory test's start and abort registers
+of release 1.5 (section 16.5, design review X1 and X2), before that for the
+memory BIST of release 1.4 (section 16, design review M1 to M5) and for the
+clock gating of release 1.1 (section 9.5). A later change needs a reason
+from a report, a review finding or a failing test. The figures of both
+levels are given in the following table, from the whole sign-off of each
+level in one ``make signoff`` from a clean clone of release 1.5 (runs/r24)
+unless another source is named.
 
 =================================== ================= ================= ==========================
 Figure                              vsb_sync          vsb_sync_eco      Source
@@ -939,29 +941,39 @@ estimate latency, one round         29,576 cycles     same RTL          bench +t
 estimate latency at LANES 64, 96    39,575, 34,887    same RTL          make lanes-check
 timing error latency                6 cycles          same RTL          every bench run (limit 9)
 memory test                         13,836 cycles     same RTL          mbist_tb, section 16.5
-worst setup slack, slow corner      +1.247 ns         +1.059 ns         sign-off
-worst hold slack, fast corner       +0.067 ns         +0.065 ns         sign-off
-setup with crosstalk, slow corner   +0.979 ns         +0.023 ns         make crosstalk (section 15.1)
-hold with crosstalk, fast corner    +0.048 ns         +0.049 ns         make crosstalk (section 15.1)
-memory test paths with crosstalk,   broadcast +3.598, broadcast +3.254, make crosstalk
-setup at slow                       compare +2.379    compare +2.408
-synthesized cells                   32,321            31,131            sign-off (limit 46,500)
-placed cells without fill           39,463            44,882            sign-off
+worst setup slack, slow corner      +1.495 ns         +1.205 ns         sign-off
+worst hold slack, fast corner       +0.095 ns         +0.100 ns         sign-off
+setup with crosstalk, slow corner   +1.038 ns         +0.604 ns         make crosstalk (section 15.1,
+                                                                        target +0.20)
+hold with crosstalk, fast corner    +0.050 ns         +0.050 ns         make crosstalk (section 15.1,
+                                                                        target +0.040)
+memory test paths with crosstalk,   broadcast +3.595, broadcast +3.511, make crosstalk
+setup at slow                       compare +1.918    compare +1.622
+held long-net drivers               239, drive 2 or   239, the same     make check-held-drivers,
+                                    more, rule kept                     check-held-drivers-eco
+ECO share of placed instances       n/a               0.80% (198        make eco-check (limit 5%)
+                                                      added, 118
+                                                      resized)
+synthesized cells                   32,334            31,065            sign-off (limit 46,500)
+placed cells without fill           39,277            44,637            final DEF
 spare cells                         1,056 in 48       the same          reports/spares.csv
                                     islands, 13,151
                                     um2 (1.9%)
-standard-cell area                  724,686 um2       767,547 um2       sign-off
-power on the workload               11.8 mW           12.0 mW           sign-off (goals 15.5, 15.7)
-power in the memory test            24.5 mW (30.6 at  24.7 mW (30.8 at  make em-mbist, em-mbist-eco
+standard-cell area                  718,856 um2       756,819 um2       sign-off
+power on the workload               11.3 mW           11.5 mW           sign-off (goals 15.5, 15.7)
+power in the sweep window           32.0 mW           32.5 mW           make em, em-eco
+power in the memory test            24.2 mW (30.3 at  24.4 mW (30.5 at  make em-mbist, em-mbist-eco
                                     the fast corner)  the fast corner)
 power averaged over a field         5.33 mW           5.44 mW           runs/r13 (windows, release
                                                                         1.1, not run again)
-static IR drop                      0.027%            0.029%            sign-off
-supply current over DC limit        0.127 (0.142 at   0.116 (0.129 at   make em (section 15.2),
-                                    fast, 0.292       fast, 0.246       sweep window
+static IR drop                      0.034%            0.035%            sign-off
+supply current over DC limit        0.105 (0.117 at   0.107 (0.119 at   make em (section 15.2),
+                                    fast, 0.231       fast, 0.242       sweep window
                                     scaled)           scaled)
-clk insertion, mean at slow         1.841 ns          1.883 ns          make clock-latency
+clk insertion, mean at slow         1.324 ns          1.366 ns          make clock-latency
                                                                         (integration notes 2.1)
+axi_aclk mean less clk's, slow      0.000 ns          -0.001 ns         make clock-latency (limit
+                                                                        0.05 ns either way)
 wire rings                          0                 0                 make loops, loops-eco
 core                                1,664.64 x        the same          section 11.1
                                     1,190.70 um

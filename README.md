@@ -7,7 +7,7 @@ field strobes, field parity and lock to the equalizer, and once per field sends
 a channel estimate (main path and up to sixteen echoes) as a valid/ready
 stream. It is one flat block on IHP SG13G2 at 118.4 MHz with 48 correlator
 lanes, about 32,000 cells (31,000 planned) and seven SRAM macros, configured over AXI4-Lite,
-and takes 11.8 mW on its workload and 5.3 mW averaged over a field (release
+and takes 11.3 mW on its workload and 5.3 mW averaged over a field (release
 1.1). It carries a memory BIST of its SRAMs, run over AXI4-Lite.
 It exists at two levels: the frozen level (vsb_sync) on the kit as installed,
 and the kit-update ECO level (vsb_sync_eco), the same routed layout after the
@@ -24,34 +24,31 @@ islands alone with the macros.
 
 ## Status
 
-Release 1.4 (commit 4f81f7b) adds a memory BIST of the seven SRAMs, which
-tests all 81,920 bits at speed through the macros' BIST ports in 13,836
-cycles (116.9 us), started and read over AXI4-Lite (doc/spec.rst section 16,
-doc/interface.rst section 5.4, doc/integration.rst section 4.1). The
-detector's function is unchanged, and the locked testbench and model pass
+Release 1.5 (commit 6a6e7a9) recovers the crosstalk margin of release 1.4 at
+its causes. The memory test's start and abort are registered in regs and
+taken by mbist_ctrl one cycle later (doc/spec.rst section 16.5), the 239
+register outputs with a load beyond 250 um get drive 2 and a spacing rule
+that every later repair keeps (section 15.1), the ECO's last repair works on
+the routed layout's extraction with crosstalk counted (section 13.5), and
+axi_aclk is balanced against clk on the routed, extracted trees at both
+levels (doc/integration.rst section 2.1). The register map and the
+detector's function are unchanged, and the locked testbench and model pass
 as they are on the RTL and on both routed netlists. One `make signoff` on a
 clean clone of that commit, placed beside the locked files so that the lock
 check ran, rebuilt both levels from the RTL to GDS, took the kit update and
 the ECO, passed every own check, gave SIGNOFF PASS for vsb_sync (29
 checks passed) and for vsb_sync_eco (30 checks passed), and then passed
-the crosstalk and electromigration reports of both levels, in 151 minutes
-(runs/r22). Releases 1.3 (commit 83702b5), 1.2 (commit e40dbf9), 1.1
-(commit 672b978) and 1.0 (commit 129adab) still build from clean clones at
-their commits through both levels' GDS (runs/r22); their sign-off was not
-run again.
+the crosstalk and electromigration reports of both levels, in 70
+minutes (runs/r24). Releases 1.4 (commit 4f81f7b), 1.3 (commit 83702b5), 1.2
+(commit e40dbf9), 1.1 (commit 672b978) and 1.0 (commit 129adab) build from
+clean clones at their commits through both levels' GDS (runs/r22, runs/r24).
 
-The BIST is one sequencer, mbist_ctrl (141 flops, 787 cells, 13,173 um2),
-which runs March C- on a solid and on a checkerboard background and a
-bit-mask pass on all seven macros in parallel, with its record of the first
-failing read aligned with the compare, fail injection by macro, element and
-address, and a reset of its own for the detector during the test. It adds
-1,018 synthesized cells and about 20,060 um2 with its scan flops, and the
-starting utilization rises from 52.8% to 53.8%. An own fault-model test
-(`make mbist-faults`) replaces the macros' model with a faulty memory and
-finds each of 48 faults (stuck-at 0 and 1, transitions up and down, aliased
-addresses, an address that writes nowhere, coupling between neighbouring
-words and a masked bit written anyway, at the first, a middle and the last
-word of a 16-bit and a 32-bit macro) with its macro and address (runs/r21).
+Setup with crosstalk at the slow corner is now +1.038 ns at the frozen
+level and +0.604 ns at the ECO level (+0.979 and +0.023 ns in release
+1.4), and hold with crosstalk at the fast corner +0.050 and +0.050
+ns. The ten nets most slowed by crosstalk in release 1.4 (0.58 to 0.79 ns)
+are slowed by 0.15 to 0.27 ns at the frozen level, and the ECO changes 0.80%
+of the placed instances (3.22% before). The work is recorded in runs/r23.
 
 Both levels still carry the 48 islands of 22 spare cells of release 1.2
 (1,056 cells, 13,151 um2). The metal-only ECO flow's test change, kept in
@@ -59,12 +56,13 @@ Both levels still carry the 48 islands of 22 spare cells of release 1.2
 ECO level (commit 3760299, `make meco meco-check`): no cell changed, the 320
 changed paths meet timing with at least +1.364 ns of setup at the slow corner
 and +0.265 ns of hold at the fast corner, the base layers compare equal, the
-changed netlist is proved equal to the changed RTL, and sign-off's frozen and
-slack and LVS checks passed on the changed database. Its DRC and equiv
-checks were still running when these figures were written.
+changed netlist is proved equal to the changed RTL, and sign-off's frozen,
+slack, LVS, DRC and equiv checks passed on the changed database. These ran
+on a development build whose final DEFs equal the release run's byte for
+byte at both levels (runs/r24).
 
 The targets against the measured figures of both levels are given in the
-following table, with release 1.3's in brackets. Slack is in ns, at the slow
+following table, with release 1.4's in brackets. Slack is in ns, at the slow
 corner (1.08 V, 125 C) for setup and at the fast corner for hold, with 5% OCV
 and the specification's uncertainties. The ECO level is timed with the
 updated kit's Liberty and capacitance. Power is sign-off's, at the typical
@@ -72,103 +70,120 @@ corner on the testbench's workload run unless a corner is named.
 
 | Target | Limit | vsb_sync (frozen) | vsb_sync_eco (updated kit) |
 |---|---|---|---|
-| Power on the workload (release 1.0: 19.35 and 19.63 mW) | at most 15.5 and 15.7 mW | 11.80 mW (11.70) | 12.00 mW (11.91) |
-| Setup, clk 8.445 ns, slow corner | no negative slack | +1.247 (+1.280) | +1.059 (+1.156) |
-| Hold, fast corner | no negative slack | +0.067 (+0.089) | +0.065 (+0.092) |
-| Setup with crosstalk, slow and typical corners, both modes | no negative slack | +0.979 at slow, func (+0.821) | +0.023 at slow, func (+0.186) |
-| Hold with crosstalk, fast and typical corners, both modes | no negative slack | +0.048 at fast, func (+0.051) | +0.049 at fast, func (+0.046) |
-| Memory test broadcast and compare, setup with crosstalk at slow | no negative slack | +3.598 and +2.379 | +3.254 and +2.408 |
-| Scan shift at 25 MHz (setup, hold) | no negative slack | +11.626, +0.067 (+13.528, +0.089) | +9.841, +0.075 (+10.608, +0.092) |
+| Power on the workload (release 1.0: 19.35 and 19.63 mW) | at most 15.5 and 15.7 mW | 11.32 mW (11.80) | 11.52 mW (12.00) |
+| Setup, clk 8.445 ns, slow corner | no negative slack | +1.495 (+1.247) | +1.205 (+1.059) |
+| Hold, fast corner | no negative slack | +0.095 (+0.067) | +0.100 (+0.065) |
+| Setup with crosstalk, slow corner, functional mode | at least +0.20 | +1.038 (+0.979) | +0.604 (+0.023) |
+| Hold with crosstalk, fast corner, functional mode | at least +0.040 | +0.050 (+0.048) | +0.050 (+0.049) |
+| Setup and hold with crosstalk, every corner, both modes | no negative slack | met at 3 corners in both modes | met at 3 corners in both modes |
+| Memory test broadcast and compare, setup with crosstalk at slow | no negative slack | +3.595 and +1.918 (+3.598 and +2.379) | +3.511 and +1.622 (+3.254 and +2.408) |
+| Scan shift at 25 MHz (setup, hold) | no negative slack | +11.824, +0.095 (+11.626, +0.067) | +9.732, +0.100 (+9.841, +0.075) |
 | Port budgets (65%, 50%, 45%, 40%) and skew | the specification's | met (sdc, slack, clocks pass) | met (sdc, slack, clocks pass) |
+| axi_aclk against clk, mean insertion at slow | within 0.05 ns | 0.000 ns (+0.121) | -0.001 ns (+0.098) |
+| Held long-net drivers | drive 2 or more, rule kept | 239 of 239 (check-held-drivers) | 239 of 239 (check-held-drivers-eco) |
 | Estimate latency | 54,900 cycles | 47,196 cycles | 47,196 cycles (same RTL) |
 | Timing error latency | 9 cycles | 6 cycles | 6 cycles (same RTL) |
-| Memory test time | none set | 13,836 cycles, 116.9 us | the same RTL |
+| Memory test time | none set | 13,836 cycles from pending to done, done 13,839 cycles after the start write | the same RTL |
 | Memory faults found (fault-model test) | every fault with its macro and address | 48 of 48 on the RTL; the good model and one fault on the routed netlist | the good model and one fault on the routed netlist |
-| Cells | about 31,000 (synthesis at most 46,500) | 32,321 synthesized, 39,463 placed (31,303, 37,886) | 31,131 synthesized at the updated kit, 44,882 placed (29,953, 43,319) |
+| Cells | about 31,000 (synthesis at most 46,500) | 32,334 synthesized, 39,277 placed (32,321, 39,463) | 31,065 synthesized at the updated kit, 44,637 placed (31,131, 44,882) |
 | Spare cells | islands over the placed logic, kept by the ECO | 48 islands, 1,056 cells, 13,151 um2 | the same 1,056, unchanged (ECO check) |
-| Starting utilization | 53% | 53.8% at floorplan (52.8%) | the same floorplan |
+| Starting utilization | 53.8% (release 1.4) | 53.7% at floorplan | the same floorplan |
 | Outline | 1.4:1, die at most 2,026,000 um2 | core 1,664.64 x 1,190.70 um, die 2,025,778 um2 | the same (frozen check) |
 | Pins | as frozen in doc/pin_order.csv | placed from it, written again unchanged | as frozen (frozen check) |
-| Static IR drop | 3% per rail | 0.027% at 11.80 mW (0.031%) | 0.029% at 12.00 mW (0.035%) |
-| Power and IR drop in the memory test | none set (the chip's supply plan) | 24.50 mW, 0.029% (30.63 mW at the fast corner) | 24.68 mW, 0.030% (30.84 mW at the fast corner) |
-| Supply grid EM, DC current over the LEF's limit | at most 1 on every layer and via | worst 0.127 in the sweep window, 0.142 at the fast corner, 0.292 scaled (Metal1 cell pin) | worst 0.116 in the sweep window, 0.129 at the fast corner, 0.246 scaled (Metal1 cell pin) |
+| Static IR drop | 3% per rail | 0.034% at 11.32 mW (0.027%) | 0.035% at 11.52 mW (0.029%) |
+| Power and IR drop in the memory test | none set (the chip's supply plan) | 24.24 mW, 0.040% (30.31 mW at the fast corner) | 24.38 mW, 0.045% (30.46 mW at the fast corner) |
+| Supply grid EM, DC current over the LEF's limit | at most 1 on every layer and via | worst 0.105 in the sweep window, 0.117 at the fast corner, 0.231 scaled, 0.105 in the memory test at the fast corner (Metal1) | worst 0.107 in the sweep window, 0.119 at the fast corner, 0.242 scaled, 0.117 in the memory test at the fast corner (Metal1) |
 | DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Wire rings | none | 0 | 0 |
-| Scan | chains of at most 1,000 flops | 10 chains of at most 669 flops, the BIST's among them, every flop as its scan description predicts | the same chains, every flop as predicted |
+| Scan | chains of at most 1,000 flops | 10 chains of at most 669 flops, every flop as its scan description predicts | the same chains, every flop as predicted |
 | No control output unknown after reset | four-state run | none unknown (RTL, routed netlist) | none unknown (routed netlist) |
-| Banned cells | none in the ECO, clock and hold buffers included | 4,568 before the ECO | 0 (4,568 replaced) |
-| ECO changes beyond banned cells | at most 5% of placed instances | | 3.22% (1,270 of 39,470: 550 added, 720 resized) (2.66%) |
+| Banned cells | none in the ECO, clock and hold buffers included | 4,867 before the ECO | 0 (4,867 replaced) |
+| ECO changes beyond banned cells | at most 5% of placed instances | | 0.80% (316 of 39,284: 198 added, 118 resized) (3.22%) |
 | Macros | kept by the ECO | | 7 macros as frozen |
 
-Coverage is 97.3% of lines and 95.5% of branches, with the locked
-testbench and the memory test bench (`tests/mbist_tb.sv`) together, and the
-mutants caught are 26 of 30 (bar 26) and 20 of 20 in control logic. The
-clock insertion delay of each clock at the slow, typical and fast corners, at the registers and at the SRAM clock pins, is in
-doc/integration.rst (sections 2.1 and 11): clk's mean is 1.841 ns at slow on
-the frozen level, and axi_aclk's lies 0.121 ns after it at slow (0.040 ns in
-release 1.3). The sweep window, the workload's highest power, takes 33.49 mW
-(frozen) and 34.05 mW (ECO) at the typical corner; the tracking window and the
-field average were not run again. Every other figure comes from the release
-run (runs/r22): the sign-off command's whole run of each level (with
-`--record`, runs/signoff.csv) and the own checks, crosstalk and EM reports
-that it runs.
+Coverage is 97.35% of lines and 95.69% of branches, with the locked
+testbench and the memory test bench (`tests/mbist_tb.sv`, twelve runs)
+together, and the mutants caught are 26 of 30 (bar 26) and 20 of 20 in
+control logic. The clock insertion delay of each clock at the slow, typical
+and fast corners, at the registers and at the SRAM clock pins, is in
+doc/integration.rst (sections 2.1 and 11): clk's mean is 1.324 ns at slow on
+the frozen level (1.841 ns in release 1.4). The sweep window, the
+workload's highest power, takes 31.96 mW (frozen) and 32.54 mW (ECO) at the
+typical corner in `make em` (33.49 and 34.05 mW in release 1.4); the
+tracking window and the field average were not run again. Every other
+figure comes from the release run (runs/r24): the sign-off command's whole
+run of each level (with `--record`, runs/signoff.csv) and the own checks,
+crosstalk and EM reports that it runs.
 
-Closed in release 1.4: the memory BIST of the seven SRAMs (design review
-C33, reviewed as M1 to M5), the cause of the largest crosstalk changes as
-far as a table of the routed nets and two trials establish it (C34), and
-grid EM at the fast corner and in the memory test, with the temperature of
-the kit's DC limits (C35).
+Closed in release 1.5: the thin crosstalk margin of the ECO level (design
+review V16), drivers chosen against crosstalk and sized back by later
+repairs (V17), the ECO's crosstalk repair on placement estimates (V18),
+axi_aclk balanced on the estimate (V19), and the start and abort cases
+found in the plan's review (X1, X2).
 
 Open and listed (`tb/pending`, the one list of open items that sign-off
 allows, holds no row, since no check fails):
 
+- The design's own testbench does not reach the memory BIST (design review
+  V20, no fix in this release, which keeps the testbench locked). At a
+  release bar (`signoff run --release`, which this project does not use)
+  only that testbench counts for coverage and mutants: alone it reaches
+  88.9% of lines and 84.2% of branches and catches 80% of
+  mutants, below the bars. Its eleven runs took 23.0 s of simulation in the
+  release run, under the 40 s over which sign-off notes a slow bench (46 s
+  in release 1.4's run).
 - The memory test runs only in the functional mode at 118.4 MHz. It gives the
   first failing read and a fail flag per macro, not a bitmap or a repair
-  (the macros have no redundancy). The new bench reaches the BIST on the RTL
-  alone, since sign-off runs an extra bench on neither netlist; the
+  (the macros have no redundancy). The memory test bench reaches the BIST on
+  the RTL alone, since sign-off runs an extra bench on neither netlist; the
   fault-model test runs the good model and one fault on both routed
   netlists.
-- At a release bar (`signoff run --release`, which this project does not
-  use) only the design's own testbench counts for coverage and mutants. The
-  locked testbench alone reaches 89.0% of lines and 84.4% of branches,
-  below the bar, because it cannot reach the BIST's registers. Its eleven
-  runs take 46 s in the release run, over the 40 s that sign-off notes (43
-  s in release 1.3).
-- At the ECO level, setup with crosstalk at the slow corner keeps only
-  +0.023 ns in the release run, on the paths from the AXI4-Lite request
-  address through the decode of MBIST_CONTROL to mbist_ctrl's address
-  counter, which lose about 1.03 ns to crosstalk at the updated kit. The
-  ECO now repairs them after routing, on the extracted layout with crosstalk
-  counted, in place of the sizing margin of 0.30 ns on placement estimates;
-  a development build gives +0.436 ns in the crosstalk report with an ECO
-  share of 0.91% (runs/r23). A register on the start pulse would fix them at
-  the cause but changes the frozen level.
-- The ten nets most slowed by crosstalk at each level (up to 0.79 ns) are
-  bus bits driven by the smallest scan flop beside another bit of their bus.
-  A spacing rule and larger drivers were tried and not kept, because the
-  later repairs sized the drivers back and worst slack with crosstalk fell;
-  every net meets timing with crosstalk (design review C34, runs/r21).
-- axi_aclk's mean insertion lies 0.121 ns after clk's at the slow corner of
-  the frozen level (0.098 ns at the ECO level), since the clock stage
-  balances them before routing; the constraints' 0.20 ns between the clocks
-  cover it (doc/integration.rst section 2.1).
+- regs' read-out of MBIST_STATUS and MBIST_FAIL while the start flop is set,
+  and the flop's part in the busy term, are guards: axil_slave serves one
+  transfer at a time, so no request is decoded in that cycle and no port
+  sequence reaches them. A mutant there would survive. An abort decoded in
+  the cycle in which a held start takes effect arrives after it and the test
+  runs (doc/spec.rst section 16.8); no run covers that case.
+- The frozen level's last hold repair with crosstalk is the route stage's,
+  on global-route estimates and before axi_aclk is balanced, which costs the
+  paths from axi_aclk to clk about 0.12 ns of hold. The level reads +0.050
+  ns of hold with crosstalk; a development build of the same RTL without the
+  held drivers read +0.024 ns (runs/r23 section 3). A repair on the
+  extracted layout, as the ECO's, was not added to the frozen flow.
+- The router's setup repair leaves out its buffer rework while any instance
+  is dont_touch, so holding the long nets' drivers costs setup without
+  crosstalk (0.08 to 0.12 ns at the clock stage on release 1.4's RTL). 93 of
+  the 211 held nets that exist in both releases are slowed more by crosstalk
+  than before, mostly nets that release 1.4 had buffered near the driver, and
+  a few nets of many loads lose up to 0.75 ns through their buffers at the
+  ECO level (runs/r23 section 2).
+- The frozen level's global route ends with one track over the adjusted
+  capacity of one Metal2 edge, which still has free tracks; detailed routing
+  ends with no violation.
+- The register-file paths from the request address into regs still lose up
+  to about 1.3 ns to crosstalk at the slow corner, and meet with it.
 - The crosstalk model is the router's, and no second model was run against
   it. It leaves clock arrivals unchanged, so `make crosstalk` does not count
   crosstalk on the clock trees; a one-off probe with the clock nets' coupling
   doubled for late and dropped for early edges moved slack by at most 9 ps
   (runs/r19). The model takes most of its neighbours from the routed
   database, so parasitics without coupling would still show a change; the
-  report refuses them.
+  report refuses them. The typical corner and the shift mode are timed with
+  crosstalk by the report alone, not by the ECO's extracted repair.
 - Port paths whose budget counts from a reference register differ from
-  sign-off by up to 15 ps in the crosstalk report's timing without
+  sign-off by up to 50 ps in the crosstalk report's timing without
   crosstalk, because the router's timer takes the register's early clock
   arrival and sign-off's its late one; every other path agrees within 10 ps.
-- Electromigration is checked on the supply grid only: the kit gives no AC
-  current limits for signal and clock nets. The DC limits are the LEF's, which
-  the kit's process specification gives at 105 C without a derating, and a
-  via array's current is taken as shared evenly by its cuts.
+- Electromigration is checked on the supply grid only, at the typical
+  corner's currents and the fast corner's for the windows that name it: the
+  kit gives no AC current limits for signal and clock nets. The DC limits
+  are the LEF's, which the kit's process specification gives at 105 C without
+  a derating for 125 C, and a via array's current is taken as shared evenly
+  by its cuts.
 - The crosstalk report was not run on the metal-only test change's
   database.
+- The tracking window and the field average of the workload's power were not
+  run again since release 1.1, and the sweep window since release 1.4.
 - A fix that uses a spare register gets a register outside the scan chains,
   which scan test does not reach, unless the same metal fix threads it into a
   chain and the patterns are made again (doc/spec.rst section 11.2).
@@ -279,22 +294,25 @@ ECO test (`make meco-base-layers`, which builds its layout).
 views, the kit update and the ECO included, runs the own checks (floorplan
 and spares, four-state reset and scan shift on both routed netlists, kit
 update, banned cells, ECO share, macros and spares, both SRAM clock pins on
-one net, the fault-model test on the RTL and both routed netlists, wire
-rings, clock insertion by corner, and the bad cases of the ring step, base-layer and
+one net, the held long-net drivers of both levels, the fault-model test on
+the RTL and both routed netlists, wire rings, clock insertion by corner, and
+the bad cases of the held-driver check, the ECO's extracted repair, of the ring step, base-layer and
 clock insertion checks, and the scan description's) and then the whole
 sign-off of each level in turn, and fails unless each gives SIGNOFF PASS.
 Last it runs the crosstalk and electromigration reports of both levels on
 those sign-off runs, with their bad cases, and the EM of the memory test
 window (`make crosstalk crosstalk-eco em em-eco em-mbist em-mbist-eco`, each
 level's report in `build/crosstalk/` and `build/em/`), and fails unless each
-passes (about 151 minutes in all). Other targets:
+passes (about 70 minutes in all). Other targets:
 `make synth floorplan place cts route finish gds` (frozen layout stages, each
 redone only when the content of its inputs changes), `make handoff` (GDS,
 LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the scan
 description of both levels, in `build/vsb_sync/handoff/` and `build/vsb_sync_eco/handoff/`; `make
 eco-handoff` alone for the ECO level), `make kit-update` (the updated kit views, in
 `build/kit_update/`), `make eco` (the ECO stages `eco-synth eco-swap
-eco-repair eco-route eco-finish eco-gds`), `make eco-check`, `make
+eco-repair eco-route eco-extracted eco-finish eco-gds`), `make
+held-drivers-report` and `held-drivers-report-eco` (each held net's driver
+and crosstalk change against the release before, `HELD_BEFORE=DIR`), `make eco-check`, `make
 pin-order`, `make pictures`, `make xcheck`, `make scan-shift`, `make
 lanes-check`, `make loops`, `make clock-latency` and `clock-latency-eco`
 (clock insertion delay by corner, in each level's `reports/`), `make meco`
