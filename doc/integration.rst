@@ -146,20 +146,22 @@ pattern 0, element 3, address 1, valid).
 All seven macros are accessed in every cycle of the March, and the
 detector's clock gates stay closed. The test window (from the start write to
 the end of the clear pass) takes the power and static IR drop given in the
-following table, from sign-off's power and IR runs on the memory test
-bench's good-die run (``make em-mbist``, ``em-mbist-eco``, runs/r22). The
-chip's supply plan must allow for it during the test.
+following table, from sign-off's power and IR runs on the good-die case
+(``make em-mbist``, ``em-mbist-eco``) in the release 1.5 run (runs/r24). That
+run took the case from the separate memory-test bench of release 1.5. From
+release 1.6 the window is taken from the case mbist_pass of the testbench's
+run ``+test=mbist``. The chip's supply plan must allow for the test's power.
 
 ================ ================== ================== ================
 Level            Typical corner     Fast corner        IR drop (typ)
 ================ ================== ================== ================
-vsb_sync         24.50 mW           30.63 mW           0.029%
-vsb_sync_eco     24.68 mW           30.84 mW           0.030%
+vsb_sync         24.24 mW           30.31 mW           0.040%
+vsb_sync_eco     24.38 mW           30.46 mW           0.045%
 ================ ================== ================== ================
 
-The macros take 19.0 mW of the 24.5 mW at the typical corner. The worst
-supply current against the kit's DC limit in the window is 0.110 (frozen)
-and 0.123 (ECO) of the limit, at the fast corner on Metal1.
+The macros take about 19 mW of it at the typical corner (runs/r21). The worst
+supply current against the kit's DC limit in the window is 0.105 (frozen)
+and 0.117 (ECO) of the limit, at the fast corner on Metal1 (runs/r24).
 
 The test destroys the contents of every macro and holds the detector in
 reset, so the detector drops lock and every field in progress, and acquires
@@ -461,16 +463,230 @@ tools/meco.mk                    the equivalence jobs
 signoff/vsb_sync_eco_meco.toml   sign-off configuration of the changed level
 ================================ ==============================================
 
+The test change was mapped again onto release 1.5's ECO level (commit
+3760299, ``make meco meco-check``) on a development build whose final DEFs
+equal the release run's byte for byte at both levels (runs/r24 section 5).
+No cell changed, and the 320 changed paths meet timing with at least
++1.364 ns of setup at the slow corner and +0.265 ns of hold at the fast
+corner. The base layers compare equal, the changed netlist is proved equal to
+the changed RTL, and the sign-off command's frozen, slack, LVS, DRC and equiv
+checks passed on the changed database. Its limitations are given in
+section 15.9.
+
 14 Crosstalk and electromigration
 =================================
 
 Both levels meet setup and hold with crosstalk counted, in both modes at the
-slow, typical and fast corners (specification, section 15.1, runs/r20). The
-block's supply grid carries at most 0.14 of the kit's DC current density on
-any layer or via in its sweep window of about 33 mW, the workload's highest
-power, and at most 0.32 with the workload's currents scaled to that power
-(specification, section 15.2). The macros' supply pins draw at most 0.45 mA on
-VDD! and VDDARRAY! and 0.90 mA on VSS! (u_hist1, sweep window). The kit has
-no AC current limits, so the block's signal and clock nets are not checked
-for electromigration, and the chip's TopMetal2 feeds are the chip's to
-check.
+slow, typical and fast corners (specification, section 15.1), in release 1.3's
+run (runs/r20) and again in release 1.5's (runs/r24). The ten nets most slowed
+by crosstalk in release 1.4 (0.58 to 0.79 ns) are slowed by 0.15 to 0.27 ns
+at the frozen level of release 1.5 (runs/r23). The block's supply grid
+carries at most 0.14 of the kit's DC current density on any layer or via in
+its sweep window of about 33 mW, the workload's highest power, and at most
+0.32 with the workload's currents scaled to that power (specification,
+section 15.2). The macros' supply pins draw at most 0.45 mA on VDD! and
+VDDARRAY! and 0.90 mA on VSS! (u_hist1, sweep window). The kit has no AC
+current limits, so the block's signal and clock nets are not checked for
+electromigration, and the chip's TopMetal2 feeds are the chip's to check.
+
+15 Known limitations
+====================
+
+The limitations of the block as released are given below, each with its
+figure, the run that gave it and its cause. None of them fails a check of the
+release run (runs/r24), so ``tb/pending``, the list of open items that the
+sign-off command reads, holds no row.
+
+15.1 Testbench at the release bars
+----------------------------------
+
+At a release (``signoff run --release``) the sign-off command counts only the
+design's own testbench for coverage and mutants, and no extra bench. In
+release 1.5 the memory BIST was reached only by a separate memory-test bench
+of twelve runs, configured as an extra bench, and the release run was made
+without ``--release``. The figures of that run are given in the following
+table (runs/r24).
+
+================================ ================ ====================== ===========
+Figure                           Testbench alone  With the memory-test   Release bar
+                                                  bench of release 1.5
+================================ ================ ====================== ===========
+Lines                            88.9%            97.35%                 90%
+Branches                         84.2%            95.69%                 90%
+Mutants, 30 over all modules     80%              26 of 30               85%
+Mutants, 20 in control logic     80%              20 of 20               70%
+================================ ================ ====================== ===========
+
+The testbench alone is therefore below the bars on lines, branches and the
+mutants over all modules. Its eleven runs took 23.0 s of simulation in the
+release run, under the 40 s over which sign-off notes a slow bench (46 s in
+release 1.4's run).
+
+From release 1.6 the twelve memory-test cases are one run of the design's
+testbench, ``+test=mbist``, the separate bench is removed, and ``make
+signoff`` runs the sign-off of both levels at the release bars. The figures
+above are those of release 1.5, before that change.
+
+15.2 Memory test
+----------------
+
+The memory test runs only in the functional mode at 118.4 MHz (section 4.1).
+It gives the first failing read and a fail flag per macro, not a bitmap or a
+repair, because the macros have no redundancy.
+
+In release 1.5 the memory-test cases were a separate bench, which the sign-off
+command runs on the RTL alone, since it runs an extra bench on neither
+netlist. The fault-model test (``make mbist-faults-netlist``) runs the good
+model and one fault on both routed netlists. From release 1.6 the cases are
+the testbench's run ``+test=mbist``, which the sign-off command's gate
+simulation runs on the synthesized and final netlists as it runs every run of
+the testbench.
+
+While the start flop in regs is set, regs reads MBIST_STATUS and MBIST_FAIL
+out as mbist_ctrl will hold them a cycle later, and the flop takes part in the
+busy term. Both are guards. axil_slave serves one transfer at a time, so no
+request is decoded in that cycle and no port sequence reaches them, and a
+mutant there would survive. An abort decoded in the cycle in which a held
+start takes effect arrives after it, and the test runs (specification,
+section 16.8). No run covers that case.
+
+15.3 Surviving mutants
+----------------------
+
+Four mutants survive in the release run, and the score is above its bar (26
+of 30 with both benches, bar 26). They are listed in the following table.
+Three are in counters' arithmetic, as in earlier releases, and one is a
+wrapper's read enable. Read from the RTL, none of them changes an output, but
+the sign-off command's proof did not finish (runs/r21).
+
+=================== ============================== ==============================================
+Line                Mutant                         Why no output changes
+=================== ============================== ==============================================
+sweep_seq.sv:306    counter arithmetic             a rotated order of the echo updates
+axil_slave.sv:167   counter arithmetic             a tag that the link handshake already makes
+                                                   redundant
+field_sync.sv:249   counter arithmetic             a segment count that reaches 0 and 312 at the
+                                                   same steps
+sram_512x16.sv:79   read enable stuck at 1         read_data_q is only clocked in more cycles
+=================== ============================== ==============================================
+
+15.4 Reference model and test sequences
+---------------------------------------
+
+The PN sequences and the 8-VSB mode bits were typed from published tables of
+the standard's sequences, not from the standard's own listing, which was not
+at hand (specification, sections 2.2 and 12).
+
+The reference model keeps writing its history ring while the design's capture
+is stopped. A field detected within about 600 symbols after the engine
+releases the history would therefore be judged against other old symbols
+than the design holds. No run makes such a field.
+
+``+test=standard_sync`` finds each typed field sync from an unlocked state.
+Finding it again one field later while locked is run only with the model's
+sequence (``+test=flywheel``).
+
+15.5 Timing repair and routing
+------------------------------
+
+The frozen level's last hold repair with crosstalk is the route stage's. It
+works on global-route estimates and before axi_aclk is balanced, which costs
+the paths from axi_aclk to clk about 0.12 ns of hold. The level reads +0.050 ns
+of hold with crosstalk, and a development build of the same RTL without the
+held drivers read +0.024 ns (runs/r23 section 3), so the margin depends on the
+build. A repair on the extracted layout, as the ECO has, was not added to the
+frozen flow (design review V22).
+
+The router's setup repair leaves out its buffer rework while any instance is
+dont_touch, so holding the long nets' drivers costs setup without crosstalk
+(0.08 to 0.12 ns at the clock stage on release 1.4's RTL). 93 of the 211 held
+nets that exist in both releases are slowed more by crosstalk than before,
+mostly nets that release 1.4 had buffered near the driver, and a few nets of
+many loads lose up to 0.75 ns through their buffers at the ECO level (runs/r23
+section 2).
+
+The frozen level's global route ends with one track over the adjusted capacity
+of one Metal2 edge, which still has free tracks. Detailed routing ends with no
+violation.
+
+15.6 Crosstalk
+--------------
+
+The register-file paths from the request address into regs lose up to
+1.23 ns (frozen level) and 1.42 ns (ECO level) to crosstalk at the slow corner,
+and meet timing with it (runs/r24 section 2).
+
+The crosstalk model is the router's, and no second model was run against it.
+It leaves clock arrivals unchanged, so ``make crosstalk`` does not count
+crosstalk on the clock trees. A probe with the clock nets' coupling doubled for
+late edges and dropped for early ones moved slack by at most 9 ps (runs/r19).
+The model takes most of its neighbours from the routed database, so
+parasitics without coupling would still show a change, and the report refuses
+them. The typical corner and the shift mode are timed with crosstalk by the
+report alone, not by the ECO's repair on the extracted layout.
+
+Port paths whose budget counts from a reference register differ from sign-off
+by up to 50 ps in the crosstalk report's timing without crosstalk, because the
+router's timer takes the register's early clock arrival and sign-off its late
+one. Every other path agrees within 10 ps.
+
+15.7 Power and electromigration
+-------------------------------
+
+Electromigration is checked on the supply grid only, at the typical corner's
+currents and, for the windows that name it, the fast corner's. The kit gives
+no AC current limits for signal and clock nets. The DC limits are the LEF's,
+which the kit's process specification gives at 105 C without a derating for
+125 C, and a via array's current is taken as shared evenly by its cuts.
+
+The tracking window and the field average of the workload's power (section 7)
+have not been run again since release 1.1 (runs/r13). Of the power windows,
+the release run measured only the sweep window and the memory test.
+
+Holding est_ready low during the estimate output keeps the clock gates of
+est_out, lane_feed and the prof data group open, for up to 1.2 mW more
+(design review C14). The testbench has no such run, so the figure is an
+estimate.
+
+The enable shares of the specification (section 9.5) are estimates from
+release 1.0's activity. The power windows come from a Verilator build of the
+testbench (``make power-windows``), because the project's simulator draws
+another random sequence. That target runs in neither CI nor ``make signoff``.
+
+The configuration registers share one clock gate, opened by any write
+request, and not one gate per word. A further gate would be clocked in every
+cycle and save nothing measurable (specification, section 9.5).
+
+15.8 Kit update and metal fill
+------------------------------
+
+The kit update writes only the views that the flow and sign-off read: the
+three corners' Liberty, the technology LEF, the layer RC and the extraction
+rules. The banned cells are still in the kit's cell LEF, GDS, Verilog models
+and the other voltages' Liberty. The ECO's own banned-cell check covers the
+design instead.
+
+Metal density is met only once the chip fills the block within 1.0 um of its
+metal (section 10). The block carries no fill. The kit's density rules ran on
+both levels' GDS without fill in release 1.1, and the density after fill is an
+estimate (runs/r08, runs/r13).
+
+15.9 Metal-only ECO
+-------------------
+
+A fix that uses a spare register gets a register outside the scan chains,
+which scan test does not reach, unless the same metal fix threads it into a
+chain and the patterns are made again (section 13, specification section
+11.2).
+
+The ECO list of a metal-only fix is written by hand from the RTL change and
+the ECO level's netlist, and no script derives it. The equivalence check holds
+it to the changed RTL, and its net names hold only for the ECO level as built
+(design review C27, C28). The test change was not simulated at gate level.
+
+Against the unchanged RTL, the test change's netlist ends as not proved
+(exit 2) rather than with a counterexample, since the difference needs a
+skipped field. The check passes only when the open points rest on the new
+register alone (runs/r17).
+
+The crosstalk report was not run on the test change's database.
