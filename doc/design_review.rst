@@ -7,10 +7,12 @@ again when later cases were raised against it. The clock gating of release 1.1
 (doc/spec.rst section 9.5) was reviewed before its RTL was written (rows C12
 to C14), as were the memory BIST of release 1.4 (section 16, rows M1 to M5)
 and the registered start and abort of release 1.5 (rows X1 and X2). Rows V16
-to V20 are the findings on release 1.4 that release 1.5 answers. Each finding
-below was shown on a concrete case. The fix is in the specification
-(doc/spec.rst and doc/interface.rst), and the last column names the bench run
-(``+test=NAME``), flow stage or check that covers it.
+to V20 are the findings on release 1.4, of which release 1.5 answers V16 to
+V19 and release 1.6 answers V20. Rows V21 and V22 are the findings on release
+1.5. Release 1.6 answers V21 and keeps V22 open. Each finding below was shown
+on a concrete case. Most fixes are in the specification (doc/spec.rst and
+doc/interface.rst), and the last column names the bench run (``+test=NAME``),
+flow stage or check that covers it.
 
 1 Findings
 ==========
@@ -183,8 +185,8 @@ C32  low      The hand-off views named no chain's flops in  A scan description o
               shift order, clock or edge, so patterns could query from the routed database into its         routed netlists,
               not be made without tracing the netlist.      hand-off views. The scan shift test predicts    scan-description-case
                                                             each flop's value from it (spec 9.4).
-C33  medium   The wrappers tie each macro's BIST port off   Release 1.4 adds the memory BIST of spec        mbist_tb; make mbist-faults
-              and test mode holds A_MEN low, so the seven   section 16 through the macros' BIST ports,
+C33  medium   The wrappers tie each macro's BIST port off   Release 1.4 adds the memory BIST of spec        +test=mbist; make
+              and test mode holds A_MEN low, so the seven   section 16 through the macros' BIST ports,      mbist-faults
               macros (81,920 bits) are reached by no        started and read over AXI4-Lite (rows M1 to
               production test.                              M5).
 C34  low      The cause of the largest crosstalk changes    The crosstalk report lists the ten nets most    make crosstalk, crosstalk-
@@ -202,9 +204,9 @@ C35  low      Grid EM was judged at the typical corner's    The sweep and memory
               limits was not stated.                        11% more current. The limits hold at 105 C by
                                                             the kit's process specification, which gives no
                                                             derating (spec 15.2).
-M1   high     A window read in flight when a pending start  From a pending start, window accesses are       +test=mbist_window,
-              takes effect loses its reply to the detector  answered with SLVERR, and a start takes effect  mbist_pending, mbist_access
-              reset, and regs and axil_slave then wait for  only while regs has no window read in flight. A (mbist_tb)
+M1   high     A window read in flight when a pending start  From a pending start, window accesses are       +test=mbist (cases
+              takes effect loses its reply to the detector  answered with SLVERR, and a start takes effect  mbist_window, mbist_pending,
+              reset, and regs and axil_slave then wait for  only while regs has no window read in flight. A mbist_access)
               ever. Only rst_n, which ends the test, frees  read still in flight when the detector reset
               them.                                         asserts is answered with SLVERR (interface
                                                             5.5).
@@ -213,25 +215,26 @@ M2   medium   The clock stage moved A_CLK alone onto the    The clock stage move
               timed from an edge 0.55 to 0.83 ns earlier    finds both on one net (spec 16.7).              check-macro-clocks-case;
               than the macro sees, and the BIST inputs'                                                     BIST path slack in the
               hold would need about 1 ns of delay cells.                                                    release run
-M3   medium   Fail injection at one place cannot test the   Injection chooses a macro mask, any element     +test=inject_up,
-              fail record, and a record taken from the      code and one or every address. The record's     inject_down, inject_pattern,
-              sequencer's current state names an operation  address, element and operation are delayed with inject_every (mbist_tb);
-              three edges later than the failing read.      the compare (spec 16.3, 16.4).                  make mbist-faults
-M4   low      The A_BIST_EN rule has no Liberty check, and  The assertion sits in each wrapper's RTL and is every run of both benches,
+M3   medium   Fail injection at one place cannot test the   Injection chooses a macro mask, any element     +test=mbist (cases
+              fail record, and a record taken from the      code and one or every address. The record's     inject_up, inject_down,
+              sequencer's current state names an operation  address, element and operation are delayed with inject_pattern,
+              three edges later than the failing read.      the compare (spec 16.3, 16.4).                  inject_every); make
+                                                                                                            mbist-faults
+M4   low      The A_BIST_EN rule has no Liberty check, and  The assertion sits in each wrapper's RTL and is every run of the testbench,
               a testbench cannot reach the wrappers to      off only while rst_n's reset is asserted or     on RTL and netlists;
-              assert it. rst_n in mid-test clears A_BIST_EN unknown. The specification states that rst_n    +test=mbist_clk_reset
-              in the cycle after an access.                 may corrupt one word, which the clear pass and
+              assert it. rst_n in mid-test clears A_BIST_EN unknown. The specification states that rst_n    +test=mbist (case
+              in the cycle after an access.                 may corrupt one word, which the clear pass and  mbist_clk_reset)
                                                             capture overwrite (spec 16.6, 16.7).
-M5   low      Holding the detector in reset for the test    The detector's gates open only in rst_n's       sign-off power and IR on
-              opens every detector clock gate, so the test  reset, and five sweep_seq enables are masked    +test=mbist_pass at both
-              window takes about 55 mW instead of 33 mW.    with the detector reset (spec 9.5, 16.7). The   levels; make em on its
-                                                            test window's power, IR drop and EM are         currents
+M5   low      Holding the detector in reset for the test    The detector's gates open only in rst_n's       sign-off power and IR on the
+              opens every detector clock gate, so the test  reset, and five sweep_seq enables are masked    case mbist_pass of
+              window takes about 55 mW instead of 33 mW.    with the detector reset (spec 9.5, 16.7). The   +test=mbist at both levels;
+                                                            test window's power, IR drop and EM are         make em on its currents
                                                             measured at both levels.
 V16  medium   The ECO level met setup with crosstalk by     The start and abort pulses are registered in    make crosstalk-eco (func,
-              +0.023 ns at the slow corner, on the paths    regs and taken by mbist_ctrl one cycle later    slow); +test=mbist_meet,
-              from the AXI4-Lite request address through    (spec 16.5). Target: +0.20 ns of setup with     mbist_pending (mbist_tb);
-              the MBIST_CONTROL decode into mbist_ctrl's    crosstalk at the slow corner at both levels.    runs/r23
-              address counter, which lost 1.03 to 1.10 ns                                                   and r24
+              +0.023 ns at the slow corner, on the paths    regs and taken by mbist_ctrl one cycle later    slow); +test=mbist (cases
+              from the AXI4-Lite request address through    (spec 16.5). Target: +0.20 ns of setup with     mbist_meet, mbist_pending);
+              the MBIST_CONTROL decode into mbist_ctrl's    crosstalk at the slow corner at both levels.    runs/r23 and r24
+              address counter, which lost 1.03 to 1.10 ns
               to crosstalk; the fix was more sizing on
               placement estimates.
 V17  medium   The ten nets most slowed by crosstalk are     Register outputs with a load beyond 250 um get  make check-held-drivers,
@@ -248,21 +251,35 @@ V19  low      axi_aclk was balanced against clk before      The finish stage and
               routing and arrived 0.121 ns after it at the  trim the axi_aclk delay chain on the routed,    4_extracted (both fail over
               slow corner on the routed layout.             extracted trees, within 0.05 ns at the slow     0.05 ns); make clock-latency
                                                             corner (spec 9.1).                              (runs/r24)
-V20  low      Only the separate memory-test bench reaches   None in release 1.5, which keeps the locked     open item in README.md
-              the memory BIST, so the design's own          testbench as it is.
-              testbench alone reaches 89.0% of lines and
-              84.4% of branches and kills 80% of mutants,
+V20  low      Only the separate memory-test bench reaches   The twelve memory-test cases join the design's  +test=mbist (vsb_sync_tb);
+              the memory BIST, so the design's own          own testbench as run +test=mbist, and the       the release bars of runs r25
+              testbench alone reaches 89.0% of lines and    separate bench goes. make signoff runs sign-off and r26
+              84.4% of branches and kills 80% of mutants,   with --release at both levels.
               and its runs take over 40 s.
-X1   medium   A MBIST_STATUS read that meets the start on   While the start flop is set, MBIST_STATUS and   +test=mbist_meet (mbist_tb)
-              the same axi_aclk edge would return pending   MBIST_FAIL read as mbist_ctrl will hold them a
+X1   medium   A MBIST_STATUS read that meets the start on   While the start flop is set, MBIST_STATUS and   +test=mbist (case
+              the same axi_aclk edge would return pending   MBIST_FAIL read as mbist_ctrl will hold them a  mbist_meet)
               with the previous test's done, pass and       cycle later. axil_slave serves one transfer at
               failures.                                     a time, write first, so no read is decoded in
                                                             that cycle, and the rule is a guard (spec 16.5,
                                                             interface 5.5).
-X2   low      A write with start and abort started the      The abort flop is set whatever the busy state,  +test=mbist_pending,
-              test, and an abort decoded while the start    and mbist_ctrl lets abort win over start in the mbist_meet (mbist_tb)
+X2   low      A write with start and abort started the      The abort flop is set whatever the busy state,  +test=mbist (cases
+              test, and an abort decoded while the start    and mbist_ctrl lets abort win over start in the mbist_pending, mbist_meet)
               waits in its flop would reach mbist_ctrl      same cycle; an abort that meets a pending start
               after the start.                              cancels it with no detector reset (spec 16.8).
+V21  low      The README had 325 lines and about 3,900      The README is short: what the design is, the    README.md and
+              words. Its status narrative and its open      picture, the targets table, one status          doc/integration.rst section
+              items, each a paragraph, came before the      paragraph, the open items one line each and the 15
+              commands, so an integrator read most of it to commands. The detail of the open items moves,
+              learn what the block is, whether it is signed unchanged in substance, to the known
+              off and how to build it.                      limitations of the integration notes.
+V22  low      The frozen level's last hold repair with      None in release 1.6, which is test work. Listed open item
+              crosstalk is the route stage's, on            in the README and the known limitations of the
+              global-route parasitics and before axi_aclk   integration notes (section 15.5).
+              is balanced. A build without the held drivers
+              read +0.024 ns of hold with crosstalk at the
+              fast corner, under the 0.040 ns target. The
+              level as built reads +0.050 ns, so the margin
+              depends on the build.
 ==== ======== ============================================= =============================================== ============================
 
 The review of the clock gating also worked the following cases through the
