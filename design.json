@@ -56,7 +56,9 @@
       "tb/vsb_est_sink.sv",
       "tb/vsb_sync_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -70,7 +72,8 @@
       "+test=axi_reset",
       "+test=axi_windows",
       "+test=config",
-      "+test=standard_sync"
+      "+test=standard_sync",
+      "+test=mbist"
     ]
   },
   "spec": "doc/spec.rst",
