@@ -186,6 +186,51 @@ standard-sync-case:
 	@$(call expect_check_fault,$(STANDARD_SYNC_CASE),standard_sync_case,$(STANDARD_SYNC_FAULT))
 
 # ----------------------------------------------------------------------------
+# Memory test run on bad copies
+# ----------------------------------------------------------------------------
+
+# The testbench's run +test=mbist on copies of two RTL files or of the memory
+# test cases, each in a folder of its own under $(MBIST_CASE_DIR). Release
+# 1.4's unregistered start and abort let done rise one edge early, which the
+# read placed 13,838 cycles after the start write sees. A test started
+# despite abort and an abort flop set only while pending both start the test
+# of a write with start and abort. The wrong record is one injection case's.
+MBIST_CASE_DIR       = $(CHECKS_DIR)/mbist_bench
+MBIST_RELEASE_PATCH  = tests/cases/mbist_release_1_4.patch
+MBIST_ABORT_IGNORED  = tests/cases/mbist_abort_ignored.sed
+MBIST_ABORT_PENDING  = tests/cases/mbist_abort_pending.sed
+MBIST_WRONG_RECORD   = tests/cases/mbist_wrong_record.sed
+MBIST_RELEASE_FAULT  = status read 13838 cycles after the start write: pending 0 running 0 done 1
+MBIST_ABORT_FAULT    = status read valid with a start and abort: 0044 reads 00000002
+MBIST_RECORD_FAULT   = read of 0048 gave 81005155 response 0, expected 81005156 response 0
+MBIST_BENCH_CASES    = tb/vsb_sync_mbist.svh
+
+# Copies of the files $(2) in the case folder $(1), each changed by the sed
+# script $(3) and checked to differ from its source
+mbist_sed_copy       = mkdir -p $(MBIST_CASE_DIR)/$(1) && for file in $(2); do \
+	    sed -f $(3) $$file > $(MBIST_CASE_DIR)/$(1)/$$(basename $$file); \
+	    ! cmp -s $$file $(MBIST_CASE_DIR)/$(1)/$$(basename $$file) || { echo "$$file: $(3) changed nothing"; exit 1; }; \
+	done
+
+# The RTL with the files $(2) taken from the case folder $(1)
+mbist_case_rtl       = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(2)),$(MBIST_CASE_DIR)/$(1)/$(notdir $(file)),$(file)))
+mbist_case_run       = $(CHECK_SIMULATE) $(CHECK_KIT_MODELS) $(1) $(2) $(CHECK_TOP) vsb_sync_tb +test=mbist
+
+.PHONY: mbist-bench-case
+mbist-bench-case:
+	@rm -rf $(MBIST_CASE_DIR) && mkdir -p $(MBIST_CASE_DIR)/release_1_4
+	@cp rtl/regs.sv rtl/mbist_ctrl.sv $(MBIST_CASE_DIR)/release_1_4/
+	@patch -d $(MBIST_CASE_DIR)/release_1_4 -p2 --batch --forward --no-backup-if-mismatch --quiet < $(MBIST_RELEASE_PATCH)
+	@$(call expect_check_fault,$(call mbist_case_run,$(call mbist_case_rtl,release_1_4,rtl/regs.sv rtl/mbist_ctrl.sv),$(LANES_BENCH_FILES)),mbist_release_1_4,$(MBIST_RELEASE_FAULT))
+	@$(call mbist_sed_copy,abort_ignored,rtl/mbist_ctrl.sv,$(MBIST_ABORT_IGNORED))
+	@$(call expect_check_fault,$(call mbist_case_run,$(call mbist_case_rtl,abort_ignored,rtl/mbist_ctrl.sv),$(LANES_BENCH_FILES)),mbist_abort_ignored,$(MBIST_ABORT_FAULT))
+	@$(call mbist_sed_copy,abort_pending,rtl/regs.sv,$(MBIST_ABORT_PENDING))
+	@$(call expect_check_fault,$(call mbist_case_run,$(call mbist_case_rtl,abort_pending,rtl/regs.sv),$(LANES_BENCH_FILES)),mbist_abort_pending,$(MBIST_ABORT_FAULT))
+	@$(call mbist_sed_copy,wrong_record,$(MBIST_BENCH_CASES),$(MBIST_WRONG_RECORD))
+	@cp tb/vsb_sync_tb.sv $(MBIST_CASE_DIR)/wrong_record/
+	@$(call expect_check_fault,$(call mbist_case_run,$(RTL_FILES),$(filter-out tb/vsb_sync_tb.sv,$(LANES_BENCH_FILES)) $(MBIST_CASE_DIR)/wrong_record/vsb_sync_tb.sv),mbist_wrong_record,$(MBIST_RECORD_FAULT))
+
+# ----------------------------------------------------------------------------
 # The README's test command
 # ----------------------------------------------------------------------------
 
