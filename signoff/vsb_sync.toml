@@ -83,18 +83,6 @@ names  = ["axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"
 reason = "no writable register has a field above bit 27"
 
 # ------------------------------------------------------------------------------
-# Memory test bench
-# ------------------------------------------------------------------------------
-[[extra_bench]]
-top      = "mbist_tb"
-files    = ["model/vsb_model_pkg.sv", "tb/vsb_stream_pkg.sv", "tb/vsb_channel_pkg.sv", "tb/axil_master.sv",
-            "tb/vsb_est_sink.sv", "tests/mbist_tb.sv"]
-plusargs = ["+test=mbist_pass", "+test=mbist_access", "+test=mbist_pending", "+test=mbist_window",
-            "+test=mbist_clk_reset", "+test=mbist_axi_reset", "+test=inject_up", "+test=inject_down",
-            "+test=inject_pattern", "+test=inject_every",
-            "+test=mbist_test_mode", "+test=mbist_meet"]
-
-# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 [power]

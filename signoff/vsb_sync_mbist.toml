@@ -1,11 +1,12 @@
 # ==============================================================================
 # vsb_sync_mbist.toml  Power of the memory test window
 # ==============================================================================
-# Sign-off's power check runs only a run of the bench that its design
-# description names, and an [[extra_bench]] run cannot be its workload. This
-# configuration therefore names a description whose bench is the memory test
-# testbench, written from design.json by make (tests/em.mk). The rest is what
-# the power and IR checks read of signoff/vsb_sync.toml, which it follows.
+# Sign-off's power check runs its workload with the plusargs of a run of its
+# design description. This configuration therefore names a copy of
+# design.json, written by make (tests/em.mk), whose one run is the
+# testbench's memory test run restricted to its case mbist_pass (+test=mbist
+# +case=mbist_pass). The rest is what the power and IR checks read of
+# signoff/vsb_sync.toml, which it follows.
 include = ["signoff/vsb_sync.limits.toml", "signoff/vsb_sync_power.toml"]
 design  = "build/em/vsb_sync_mbist.json"
 
@@ -54,6 +55,6 @@ reason = "scan chains are stitched by location after the first global placement"
 # From the write that starts the test to the end of the clear pass after it,
 # as the run prints them
 [power]
-workload = "test=mbist_pass"
+workload = "test=mbist,case=mbist_pass"
 from_ns  = "mbist_start_ns"
 to_ns    = "mbist_end_ns"

@@ -92,16 +92,16 @@ em-eco:
 # Memory test window
 # ----------------------------------------------------------------------------
 
-# Sign-off's power check takes its workload from the bench of its design
-# description alone, so the memory test's configurations name a copy of
-# design.json whose bench is the memory test testbench, at the path below.
-# The window runs at the typical corner and at the fast one, whose currents
-# are the highest.
+# Sign-off's power check runs the workload with the plusargs of one of the
+# runs of its design description, so the memory test's configurations name a
+# copy of design.json whose one run is the testbench's memory test run,
+# restricted to its case mbist_pass. The bench and its files stay those of
+# design.json. The window runs at the typical corner and at the fast one,
+# whose currents are the highest.
 EM_MBIST_JSON        = build/em/vsb_sync_mbist.json
-EM_MBIST_BENCH       = tests/mbist_tb.sv
-EM_MBIST_MAIN_BENCH  = tb/vsb_sync_tb.sv
-EM_MBIST_TOP         = mbist_tb
-EM_MBIST_PLUSARGS    = +test=mbist_pass
+EM_MBIST_BENCH       = tb/vsb_sync_tb.sv tb/vsb_sync_mbist.svh
+EM_MBIST_RUN_ARGS    = +test=mbist
+EM_MBIST_PLUSARGS    = +test=mbist +case=mbist_pass
 EM_MBIST_CONFIG      = signoff/vsb_sync_mbist.toml
 EM_MBIST_FAST_CONFIG = signoff/vsb_sync_mbist_fast.toml
 EM_ECO_MBIST_CONFIG      = signoff/vsb_sync_eco_mbist.toml
@@ -111,13 +111,12 @@ EM_MBIST_FAST_RUN    ?= $(EM_DIR)/mbist_fast_frozen
 EM_ECO_MBIST_RUN     ?= $(EM_DIR)/mbist_eco
 EM_ECO_MBIST_FAST_RUN ?= $(EM_DIR)/mbist_fast_eco
 
-$(EM_MBIST_JSON): $(DESIGN_JSON) $(EM_MBIST_BENCH) tests/em.mk
+$(EM_MBIST_JSON): $(DESIGN_JSON) tests/em.mk
 	@mkdir -p $(dir $@)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
-	    assert sys.argv[3] in bench["files"], sys.argv[3] + " is not the bench of " + sys.argv[1]; \
-	    bench["files"] = [name for name in bench["files"] if name != sys.argv[3]] + [sys.argv[2]]; \
-	    bench.update(top=sys.argv[4], plusargs=[sys.argv[5]]); json.dump(design, open(sys.argv[6], "w"), indent=2)' \
-	    $(DESIGN_JSON) $(EM_MBIST_BENCH) $(EM_MBIST_MAIN_BENCH) $(EM_MBIST_TOP) "$(EM_MBIST_PLUSARGS)" $@
+	    assert sys.argv[2] in bench["plusargs"], sys.argv[2] + " is not a run of " + sys.argv[1]; \
+	    bench["plusargs"] = [sys.argv[3]]; json.dump(design, open(sys.argv[4], "w"), indent=2)' \
+	    $(DESIGN_JSON) "$(EM_MBIST_RUN_ARGS)" "$(EM_MBIST_PLUSARGS)" $@
 
 # Arguments: level, build folder, technology LEF, window configuration,
 # window run, fast configuration, fast run, views
