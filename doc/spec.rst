@@ -940,7 +940,8 @@ estimate latency, four rounds       47,196 cycles     same RTL          bench +t
 estimate latency, one round         29,576 cycles     same RTL          bench +test=main_path
 estimate latency at LANES 64, 96    39,575, 34,887    same RTL          make lanes-check
 timing error latency                6 cycles          same RTL          every bench run (limit 9)
-memory test                         13,836 cycles     same RTL          mbist_tb, section 16.5
+memory test                         13,836 cycles     same RTL          bench +test=mbist
+                                                                        (section 16.5)
 worst setup slack, slow corner      +1.495 ns         +1.205 ns         sign-off
 worst hold slack, fast corner       +0.095 ns         +0.100 ns         sign-off
 setup with crosstalk, slow corner   +1.038 ns         +0.604 ns         make crosstalk (section 15.1,
@@ -1604,11 +1605,13 @@ pending falls to the edge at which done rises. When nothing holds the start
 back, done rises 13,839 edges after the start write is taken, one edge later
 than in release 1.4 because of the start flop. An MBIST_STATUS read taken on
 an axi_aclk edge up to 13,838 cycles after the start write shows running, and
-one taken 13,840 cycles or more after it shows done (run mbist_meet). The
-testbench prints ``FIGURE mbist_cycles`` from the acceptance of the start
-write to that of the first MBIST_STATUS read that shows done, with a read
-every 10 cycles. Run mbist_pass gives 13,844 cycles, as in release 1.4,
-because that read is taken 5 cycles after done rises (6 in release 1.4).
+one taken 13,840 cycles or more after it shows done (case mbist_meet of the
+testbench's run +test=mbist). That run holds every case of the memory test,
+each from a reset of both domains, and ``+case=NAME`` runs one case alone. It
+prints ``FIGURE mbist_cycles`` from the acceptance of the start write to that
+of the first MBIST_STATUS read that shows done, with a read every 10 cycles.
+Its case mbist_pass gives 13,844 cycles, as in release 1.4, because that read
+is taken 5 cycles after done rises (6 in release 1.4).
 
 While the detector reset is asserted, the detector's outputs are as in a
 reset of rst_n (ted_valid, sync_seg, sync_field, sync_parity, sync_lock and
