@@ -11,10 +11,10 @@ release bars. Release 1.6 moves the twelve memory-test cases into the
 design's testbench as one run, ``+test=mbist``, and removes the separate
 bench. The RTL, constraints, flow and layout are those of release 1.5.
 
-The figures come from the checkout of the branch at commit 7ec2b0b (bench,
-bad cases and configurations) with sign-off 1.6d: ``signoff run
-signoff/vsb_sync.toml --only lock,design,bench`` (build/so_bench) and ``make
-test`` (build/signoff_test).
+The figures come from the checkout of the branch from commit 7ec2b0b on
+(bench, bad cases and configurations; later commits change documents only)
+with sign-off 1.6d: ``signoff run signoff/vsb_sync.toml --only
+lock,design,bench`` (build/so_bench) and ``make test`` (build/signoff_test).
 
 1 One run for the memory test
 =============================
@@ -169,17 +169,19 @@ once. The target takes about 70 s.
 ======
 
 The times of the runs in sign-off's bench check are given in the following
-table (s, the simulator's wall time). The machine's load changed between the
-runs.
+table (s, the simulator's wall time), for release 1.5's run, two runs of
+``--only lock,design,bench`` (the first at commit aa6c45f, the second at the
+last commit, build/so_bench) and ``make test``. The machine's load changed
+between the runs.
 
-=============================== ============ ============ ============
-Run                             release 1.5  so_bench     signoff_test
-=============================== ============ ============ ============
-eleven runs                     23.0         22.9         29.0
-flywheel, of these              n/a          16.1         18.9
-mbist                           n/a          4.1          4.8
-rtl_simulation_s                23.0         26.9         33.8
-=============================== ============ ============ ============
+=============================== ========= ========= ========= ============
+Run                             1.5       first     second    signoff_test
+=============================== ========= ========= ========= ============
+eleven runs                     23.0      22.9      25.3      29.0
+flywheel, of these              n/a       16.1      16.7      18.9
+mbist                           n/a       4.1       4.6       4.8
+rtl_simulation_s                23.0      26.9      29.9      33.8
+=============================== ========= ========= ========= ============
 
 The former twelve runs of mbist_tb took 13.1 s in release 1.5's run and 4.0
 s here (release 1.5's tests/mbist_tb.sv built with sign-off's Verilator
