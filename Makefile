@@ -237,15 +237,18 @@ power-sources: $(BUILD)/final.odb
 # Every level is rebuilt to GDS, the kit update and the ECO included, the own
 # checks run on the routed netlists, and then the sign-off command runs on
 # each level in turn at the release bars, so that coverage and mutants count
-# the design's own testbench alone and nothing may stay open. SIGNOFF OPEN also
-# exits 0, so the verdict line is read.
+# the design's own testbench alone, nothing may stay open and the main figures
+# are compared with runs/signoff.csv. A release run cannot also write that
+# record, so a change that moves the figures is recorded by a run of its own
+# (signoff run CONFIG --record). SIGNOFF OPEN also exits 0, so the verdict
+# line is read.
 # The crosstalk and electromigration analyses read the parasitics and the
 # supply currents of these sign-off runs, so they come last.
 SIGNOFF_THREADS    = 12
 SIGNOFF_LOGS       = build/signoff_logs
 
 signoff_level = mkdir -p $(SIGNOFF_LOGS) && \
-	signoff run -j $(SIGNOFF_THREADS) $(1) --release --record 2>&1 | tee $(SIGNOFF_LOGS)/$(2).log && \
+	signoff run -j $(SIGNOFF_THREADS) $(1) --release 2>&1 | tee $(SIGNOFF_LOGS)/$(2).log && \
 	tail -1 $(SIGNOFF_LOGS)/$(2).log | grep -q '^SIGNOFF PASS' || { echo "signoff: level $(2) is not signed off"; exit 1; }
 
 signoff:

@@ -142,7 +142,7 @@ and early checks, the routed frozen level, the kit update and the ECO.
 `make signoff` rebuilds both levels from the RTL to GDS with their hand-off
 views, the kit update and the ECO, and runs the own checks on the RTL and both
 routed netlists. It then runs each level's whole sign-off at the release bars
-(`--release --record`) and the crosstalk and EM reports, and fails unless each
+(`--release`, which also holds the main figures to `runs/signoff.csv`) and the crosstalk and EM reports, and fails unless each
 level gives SIGNOFF PASS and each report passes (about 70 minutes). Other
 targets are listed in the following table.
 
