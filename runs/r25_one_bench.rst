@@ -256,21 +256,52 @@ under that name with the same FIGURE values. ``signoff validate`` passes on
 the four configurations and on vsb_sync.toml and vsb_sync_eco.toml without
 their [[extra_bench]].
 
+``make em-mbist em-mbist-eco`` then ran on a development build of both
+levels whose final DEFs are byte for byte those of a clean clone of release
+1.5 built with ``make finish gds eco`` (frozen 10f634ad..., ECO
+abc8b610... by md5). The window's power and EM are those of release 1.5 to
+the last digit printed, as given in the following table.
+
+=============================== ================ ================
+Figure                          vsb_sync         vsb_sync_eco
+=============================== ================ ================
+power in the window, typical    24.244 mW        24.379 mW
+power in the window, fast       30.314 mW        30.463 mW
+worst EM ratio, fast            0.1045 (Metal1)  0.1170 (Metal1)
+=============================== ================ ================
+
+.. code-block:: text
+
+    EM PASS: 940346 rows of 2 cases within their limits, worst ratio 0.1045 on Metal1 VSS at (1501.56, 990.51) (memory test fast)
+    EM PASS: 982506 rows of 2 cases within their limits, worst ratio 0.1170 on Metal1 VDD at (715.11, 1031.77) (memory test fast)
+
 6 Gate-level memory runs
 ========================
 
-This section is filled from the release build.
+Sign-off's gate simulation (``signoff run CONFIG --only gatesim``) ran the
+twelve runs on the synthesized and final netlists of both levels of that
+development build, each from three random starts and from all ones, with the
+kit's SRAM models. Both levels passed 24 of 24 items (323 s and 339 s on four
+jobs). Every ``+test=mbist`` log, eight at each level, ends with BENCH PASS
+and no BENCH FAIL, and prints the same summary and figure as the RTL:
+
+.. code-block:: text
+
+    run mbist: 46 memory tests, longest 13860 cycles, outputs quiet for 586032 cycles
+    FIGURE mbist_cycles 13844
+
+The run took 16 to 19 s of simulator time on the frozen netlists and 17 to
+30 s on the ECO level's. No finding came from the netlists. Release 1.5's
+tests/mbist_tb.sv, run through the same check before it was removed (a copy
+of design.json naming it as the bench), had also passed 24 of 24 items at
+both levels. The release run repeats the gate simulation (runs/r26).
 
 7 Not run
 =========
 
-- The power, IR and EM checks of the memory test window (``make em-mbist``,
-  ``em-mbist-eco``), which need a layout.
-- Sign-off's gate simulation, which now runs ``+test=mbist`` on the
-  synthesized and final netlists of both levels (section 6), and ``make
-  signoff``.
 - ``+test=mbist`` at 64 and 96 lanes: ``make lanes-check`` ran its three runs
   as before and passed.
+- The whole sign-off of both levels, which the release run made (runs/r26).
 
 ``make standard-sync-case lanes-check xcheck mbist-faults mbist-faults-case``
 passed (49 fault runs and both wrong records).
