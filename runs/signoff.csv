@@ -1,5 +1,8 @@
 name,figure,value
 vsb_sync,bench_estimate_cycles,47196
+vsb_sync,bench_mbist_cycles,13844
+vsb_sync,bench_mbist_end_ns,1.09777e+06
+vsb_sync,bench_mbist_start_ns,980857
 vsb_sync,bench_ted_latency_cycles,6
 vsb_sync,cell_area_um2,718856
 vsb_sync,core_area_um2,1.98209e+06
@@ -15,6 +18,9 @@ vsb_sync,synth_cells,32334
 vsb_sync,timed_endpoints,30700
 vsb_sync,wire_length_um,1.7936e+06
 vsb_sync_eco,bench_estimate_cycles,47196
+vsb_sync_eco,bench_mbist_cycles,13844
+vsb_sync_eco,bench_mbist_end_ns,1.09777e+06
+vsb_sync_eco,bench_mbist_start_ns,980857
 vsb_sync_eco,bench_ted_latency_cycles,6
 vsb_sync_eco,cell_area_um2,756819
 vsb_sync_eco,core_area_um2,1.98209e+06
