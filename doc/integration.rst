@@ -494,38 +494,37 @@ electromigration, and the chip's TopMetal2 feeds are the chip's to check.
 
 The limitations of the block as released are given below, each with its
 figure, the run that gave it and its cause. None of them fails a check of the
-release run (runs/r24), so ``tb/pending``, the list of open items that the
+release run (runs/r26), so ``tb/pending``, the list of open items that the
 sign-off command reads, holds no row.
 
 15.1 Testbench at the release bars
 ----------------------------------
 
 At a release (``signoff run --release``) the sign-off command counts only the
-design's own testbench for coverage and mutants, and no extra bench. In
-release 1.5 the memory BIST was reached only by a separate memory-test bench
-of twelve runs, configured as an extra bench, and the release run was made
-without ``--release``. The figures of that run are given in the following
-table (runs/r24).
+design's own testbench for coverage and mutants. Up to release 1.5 the memory
+BIST was reached only by a separate memory-test bench, configured as an extra
+bench, and the release runs were made without ``--release``. From release 1.6
+the twelve memory-test cases are one run of the testbench, ``+test=mbist``
+(runs/r25), and ``make signoff`` runs both levels at the release bars. The
+figures of release 1.5 and of the release 1.6 run are given in the following
+table (runs/r24, runs/r26).
 
-================================ ================ ====================== ===========
-Figure                           Testbench alone  With the memory-test   Release bar
-                                                  bench of release 1.5
-================================ ================ ====================== ===========
-Lines                            88.9%            97.35%                 90%
-Branches                         84.2%            95.69%                 90%
-Mutants, 30 over all modules     80%              26 of 30               85%
-Mutants, 20 in control logic     80%              20 of 20               70%
-================================ ================ ====================== ===========
+================================ =============== =============== =========== ===========
+Figure                           1.5, testbench  1.5, with the   1.6,        Release bar
+                                 alone           extra bench     testbench
+================================ =============== =============== =========== ===========
+Lines                            88.9%           97.35%          97.35%      90%
+Branches                         84.2%           95.69%          95.69%      90%
+Mutants, 30 over all modules     80%             26 of 30        26 of 30    85% (26)
+Mutants, 20 in control logic     80%             20 of 20        20 of 20    70% (14)
+Simulation time of all runs      23.0 s          36.1 s          30.2 s      40 s
+================================ =============== =============== =========== ===========
 
-The testbench alone is therefore below the bars on lines, branches and the
-mutants over all modules. Its eleven runs took 23.0 s of simulation in the
-release run, under the 40 s over which sign-off notes a slow bench (46 s in
-release 1.4's run).
-
-From release 1.6 the twelve memory-test cases are one run of the design's
-testbench, ``+test=mbist``, the separate bench is removed, and ``make
-signoff`` runs the sign-off of both levels at the release bars. The figures
-above are those of release 1.5, before that change.
+Two margins are small. The mutants over all modules are caught exactly at
+the bar, so a new draw or one lost catch fails the check (section 15.3). The
+twelve runs took 30.2 s (frozen level) and 33.4 s (ECO level) of simulation
+in the release run, and the run flywheel alone takes over half of it, so a
+heavily loaded machine can bring the bench near the 40 s limit.
 
 15.2 Memory test
 ----------------
@@ -534,13 +533,12 @@ The memory test runs only in the functional mode at 118.4 MHz (section 4.1).
 It gives the first failing read and a fail flag per macro, not a bitmap or a
 repair, because the macros have no redundancy.
 
-In release 1.5 the memory-test cases were a separate bench, which the sign-off
-command runs on the RTL alone, since it runs an extra bench on neither
-netlist. The fault-model test (``make mbist-faults-netlist``) runs the good
-model and one fault on both routed netlists. From release 1.6 the cases are
-the testbench's run ``+test=mbist``, which the sign-off command's gate
-simulation runs on the synthesized and final netlists as it runs every run of
-the testbench.
+The memory-test cases are the testbench's run ``+test=mbist``, which the
+sign-off command's gate simulation runs on the synthesized and final
+netlists of both levels, from three random starts and from all ones, with
+the kit's SRAM models (runs/r25 section 6, runs/r26). The fault-model test
+(``make mbist-faults-netlist``) runs the good model and one fault on both
+routed netlists, and all 48 faults on the RTL.
 
 While the start flop in regs is set, regs reads MBIST_STATUS and MBIST_FAIL
 out as mbist_ctrl will hold them a cycle later, and the flop takes part in the
@@ -548,16 +546,21 @@ busy term. Both are guards. axil_slave serves one transfer at a time, so no
 request is decoded in that cycle and no port sequence reaches them, and a
 mutant there would survive. An abort decoded in the cycle in which a held
 start takes effect arrives after it, and the test runs (specification,
-section 16.8). No run covers that case.
+section 16.8). No run covers that case. For the same reason the two
+hand-made faults of release 1.5 in that logic (a test started despite abort,
+the abort flop set only while pending) fail the run at the same read, and no
+case tells them apart (runs/r25 section 2).
 
 15.3 Surviving mutants
 ----------------------
 
-Four mutants survive in the release run, and the score is above its bar (26
-of 30 with both benches, bar 26). They are listed in the following table.
-Three are in counters' arithmetic, as in earlier releases, and one is a
-wrapper's read enable. Read from the RTL, none of them changes an output, but
-the sign-off command's proof did not finish (runs/r21).
+Four mutants survive in the release run of release 1.6, and the score of the
+testbench alone is exactly at its bar (26 of 30, bar 26). They are listed in
+the following table. Three are in counters' arithmetic, as in earlier
+releases, and one is a wrapper's read enable. Read from the RTL, none of them
+changes an output that the specification defines, so no test can reach
+them, but the sign-off command's proof did not finish (runs/r21, runs/r25
+section 4).
 
 =================== ============================== ==============================================
 Line                Mutant                         Why no output changes

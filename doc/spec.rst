@@ -929,8 +929,10 @@ memory BIST of release 1.4 (section 16, design review M1 to M5) and for the
 clock gating of release 1.1 (section 9.5). A later change needs a reason
 from a report, a review finding or a failing test. The figures of both
 levels are given in the following table, from the whole sign-off of each
-level in one ``make signoff`` from a clean clone of release 1.5 (runs/r24)
-unless another source is named.
+level at the release bars in one ``make signoff`` from a clean clone of
+release 1.6 (runs/r26) unless another source is named. Release 1.6 changed
+the testbench alone, and its layouts and figures are those of release 1.5
+(runs/r24).
 
 =================================== ================= ================= ==========================
 Figure                              vsb_sync          vsb_sync_eco      Source
@@ -942,6 +944,10 @@ estimate latency at LANES 64, 96    39,575, 34,887    same RTL          make lan
 timing error latency                6 cycles          same RTL          every bench run (limit 9)
 memory test                         13,836 cycles     same RTL          bench +test=mbist
                                                                         (section 16.5)
+coverage, lines and branches        97.35%, 95.69%    same RTL          sign-off, testbench alone
+                                                                        (bars 90%)
+mutants caught, all and control     26 of 30, 20 of   same RTL          sign-off, testbench alone
+                                    20                                  (bars 26 and 14)
 worst setup slack, slow corner      +1.495 ns         +1.205 ns         sign-off
 worst hold slack, fast corner       +0.095 ns         +0.100 ns         sign-off
 setup with crosstalk, slow corner   +1.038 ns         +0.604 ns         make crosstalk (section 15.1,

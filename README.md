@@ -22,25 +22,26 @@ north-east. The frozen level looks the same (`doc/layout.png`), and
 
 ## Status
 
-Release 1.5 (commit 6a6e7a9) is signed off by its release run (runs/r24), one
-`make signoff` on a clean clone beside the locked files. It rebuilt both levels
-from the RTL to GDS with the kit update and the ECO, passed every own check,
-gave SIGNOFF PASS for vsb_sync (29 checks) and vsb_sync_eco (30 checks), and
-passed the crosstalk and electromigration reports of both levels, in 70
-minutes. It ran without the release bars (`--release`), which the design's own
-testbench alone does not reach (first open item). The release recovers release
-1.4's crosstalk margin at its causes (runs/r23) with a registered memory-test
-start and abort, long-net drivers held at drive 2, the ECO's last repair on the
-extracted layout and axi_aclk balanced on the routed trees. It closes design
-review rows V16 to V19, X1 and X2, and leaves the register map, the detector's
-function, the testbench and the model unchanged. The metal-only ECO test passes
-on its ECO level (doc/integration.rst section 13), and releases 1.0 to 1.4
-still build from clean clones through GDS (runs/r24 section 4).
+Release 1.6 (commit 6bcf673) is signed off at the release bars by its release
+run (runs/r26), one `make signoff` on a clean clone beside the locked files
+with an empty home and build folder. Both levels gave SIGNOFF PASS with
+`--release` (vsb_sync 30 checks, vsb_sync_eco 31), the own checks and the
+crosstalk and electromigration reports of both levels passed, in 57
+minutes. Release 1.6 is test work (runs/r25): the twelve memory-test cases
+are the testbench's run `+test=mbist`, so the design's own testbench alone
+meets the coverage and mutant bars, and gate simulation runs the memory test
+on the synthesized and final netlists of both levels. The RTL, constraints,
+flow and layout are those of release 1.5. Both final DEFs are byte for byte
+those of a clean build of release 1.5 (6a6e7a9), and every figure below was
+measured again and equals release 1.5's (runs/r24). The release closes design
+review rows V20 and V21, V22 stays open, and releases 1.0 to 1.5 still build
+from clean clones through both levels' GDS (runs/r26 section 4).
 
 ## Targets and results
 
 The targets against the measured figures of both levels are given in the
-following table, with release 1.4's in brackets. Slack is in ns, setup at the
+following table, with release 1.4's in brackets (release 1.5's equal
+release 1.6's, whose layout is the same). Slack is in ns, setup at the
 slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV and the
 specification's uncertainties, and the ECO level at the updated kit. Power is
 sign-off's, at the typical corner on the workload run unless a corner is named.
@@ -64,8 +65,8 @@ sign-off's, at the typical corner on the workload run unless a corner is named.
 | Timing error latency | 9 cycles | 6 cycles | 6 cycles (same RTL) |
 | Memory test time | none set | 13,836 cycles from pending to done, done 13,839 cycles after the start write | the same RTL |
 | Memory faults found (fault-model test) | every fault with its macro and address | 48 of 48 on the RTL; the good model and one fault on the routed netlist | the good model and one fault on the routed netlist |
-| Coverage, lines and branches | 90% each | 97.35%, 95.69% with release 1.5's separate memory-test bench (88.9%, 84.2% without) | the same RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 with release 1.5's separate memory-test bench | the same RTL |
+| Coverage, lines and branches | 90% each | 97.35%, 95.69% by the testbench alone (sign-off at the release bars) | the same RTL |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 by the testbench alone | the same RTL |
 | Cells | about 31,000 (synthesis at most 46,500) | 32,334 synthesized, 39,277 placed (32,321, 39,463) | 31,065 synthesized at the updated kit, 44,637 placed (31,131, 44,882) |
 | Spare cells | islands over the placed logic, kept by the ECO | 48 islands, 1,056 cells, 13,151 um2 | the same 1,056, unchanged (ECO check) |
 | Starting utilization | 53.8% (release 1.4) | 53.7% at floorplan | the same floorplan |
@@ -82,7 +83,7 @@ sign-off's, at the typical corner on the workload run unless a corner is named.
 | ECO changes beyond banned cells | at most 5% of placed instances | | 0.80% (316 of 39,284: 198 added, 118 resized) (3.22%) |
 | Macros | kept by the ECO | | 7 macros as frozen |
 
-Every figure comes from the release run (runs/r24): sign-off's whole run of
+Every figure comes from the release run (runs/r26): sign-off's whole run of
 each level (`runs/signoff.csv`) and the own checks, crosstalk and EM reports
 that `make signoff` runs, the sweep window from `make em`. The clock insertion
 delay of each clock at three corners is in doc/integration.rst (2.1, 11).
@@ -93,11 +94,11 @@ Each item is detailed in the named subsection of the known limitations,
 doc/integration.rst section 15. `tb/pending`, the one list of open items that
 sign-off allows, holds no row, since no check fails.
 
-- The design's own testbench alone reaches 88.9% of lines, 84.2% of branches and 80% of mutants, below the release bars (design review V20, 15.1).
+- The mutants over all modules are caught exactly at the bar (26 of 30), and the twelve runs take 30 to 33 s of the bench's 40 s (15.1).
 - The memory test runs in the functional mode only, and gives the first failing read and a flag per macro, not a bitmap or a repair (15.2).
-- Release 1.5 ran its memory-test cases on the RTL alone, and the fault-model test on both routed netlists (15.2).
+- The two hand-made faults of the start and abort flops fail the memory test run at the same read, and no case tells them apart (15.2).
 - The start flop's guards in regs are reached by no port sequence, and an abort in the cycle in which a held start takes effect is not run (15.2).
-- Four mutants survive, above the bar. Read from the RTL, none changes an output, but the proof did not finish (15.3, runs/r21).
+- Four mutants survive, at the bar. Read from the RTL, none changes an output, but the proof did not finish (15.3, runs/r21).
 - The PN sequences and the 8-VSB mode bits were typed from published tables, not from the standard's own listing (15.4).
 - The reference model's history can differ from the design's for a field found within about 600 symbols of a release, which no run makes (15.4).
 - `+test=standard_sync` finds each typed field sync from the unlocked state only, and the locked case runs with the model's sequence (15.4).
@@ -142,8 +143,8 @@ and early checks, the routed frozen level, the kit update and the ECO.
 `make signoff` rebuilds both levels from the RTL to GDS with their hand-off
 views, the kit update and the ECO, and runs the own checks on the RTL and both
 routed netlists. It then runs each level's whole sign-off at the release bars
-(`--release`, which also holds the main figures to `runs/signoff.csv`) and the crosstalk and EM reports, and fails unless each
-level gives SIGNOFF PASS and each report passes (about 70 minutes). Other
+(`--release`, which also holds the main figures to `runs/signoff.csv`) and
+the crosstalk and EM reports, and fails unless each level gives SIGNOFF PASS and each report passes (about 70 minutes). Other
 targets are listed in the following table.
 
 | Target | Result |
