@@ -146,11 +146,12 @@ pattern 0, element 3, address 1, valid).
 All seven macros are accessed in every cycle of the March, and the
 detector's clock gates stay closed. The test window (from the start write to
 the end of the clear pass) takes the power and static IR drop given in the
-following table, from sign-off's power and IR runs on the good-die case
-(``make em-mbist``, ``em-mbist-eco``) in the release 1.5 run (runs/r24). That
-run took the case from the separate memory-test bench of release 1.5. From
-release 1.6 the window is taken from the case mbist_pass of the testbench's
-run ``+test=mbist``. The chip's supply plan must allow for the test's power.
+following table, from sign-off's power and IR runs on the good-die case,
+the case mbist_pass of the testbench's run ``+test=mbist`` (``make
+em-mbist``, ``em-mbist-eco``), in the release 1.6 run (runs/r26). The
+figures equal those of release 1.5 (runs/r24), whose separate memory-test
+bench gave the same case. The chip's supply plan must allow for the test's
+power.
 
 ================ ================== ================== ================
 Level            Typical corner     Fast corner        IR drop (typ)
@@ -161,7 +162,7 @@ vsb_sync_eco     24.38 mW           30.46 mW           0.045%
 
 The macros take about 19 mW of it at the typical corner (runs/r21). The worst
 supply current against the kit's DC limit in the window is 0.105 (frozen)
-and 0.117 (ECO) of the limit, at the fast corner on Metal1 (runs/r24).
+and 0.117 (ECO) of the limit, at the fast corner on Metal1 (runs/r26).
 
 The test destroys the contents of every macro and holds the detector in
 reset, so the detector drops lock and every field in progress, and acquires
@@ -673,6 +674,13 @@ Metal density is met only once the chip fills the block within 1.0 um of its
 metal (section 10). The block carries no fill. The kit's density rules ran on
 both levels' GDS without fill in release 1.1, and the density after fill is an
 estimate (runs/r08, runs/r13).
+
+At a release the sign-off command's DRC check leaves out the kit's extra
+rules, since the block has over 10,000 cells, and it checks no density, so
+the release run's clean DRC covers the kit's main rules alone (runs/r26).
+The run of release 1.5 (runs/r24), without ``--release``, passed DRC with no
+such note, and a clean build of release 1.5 gives final DEFs byte for byte
+those of release 1.6 (runs/r26 section 4).
 
 15.9 Metal-only ECO
 -------------------

@@ -84,6 +84,13 @@ r24   6a6e7a9   ECO sign-off       +1.205   0.000    +0.100   n/a        0     7
 r24   6a6e7a9   crosstalk (3)      +1.038   0.000    +0.050   n/a        n/a   718,856   r24_release.rst
 r24   6a6e7a9   ECO crosstalk (3)  +0.604   0.000    +0.050   n/a        n/a   756,819   r24_release.rst
 r24   6a6e7a9   metal-only         +1.080   0.000    +0.103   n/a        0     756,819   r24_release.rst
+r25   7ec2b0b   gate simulation    +1.495   0.000    +0.095   1          0     718,856   r25_one_bench.rst
+r25   7ec2b0b   ECO gate sim.      +1.205   0.000    +0.100   n/a        0     756,819   r25_one_bench.rst
+r26   8c197e7   sign-off (stopped) +1.495   0.000    +0.095   1          0     718,856   r26_release.rst
+r26   6bcf673   sign-off           +1.495   0.000    +0.095   1          0     718,856   r26_release.rst
+r26   6bcf673   ECO sign-off       +1.205   0.000    +0.100   n/a        0     756,819   r26_release.rst
+r26   6bcf673   crosstalk (3)      +1.038   0.000    +0.050   n/a        n/a   718,856   r26_release.rst
+r26   6bcf673   ECO crosstalk (3)  +0.604   0.000    +0.050   n/a        n/a   756,819   r26_release.rst
 ===== ========= ================== ======== ======== ======== ========== ===== ========= ===============================
 
 Hold is the worst of the slow and fast corners. The mutant runs of the
@@ -111,4 +118,9 @@ over the adjusted capacity of one Metal2 edge that still has free tracks. The r2
 its overflow is that of the same layout. The r24 metal-only row is the
 router's timing of the changed database in ``make meco`` (setup at slow,
 hold at fast), on a development build with the release run's DEFs, whose
-sign-off checks of ``make meco-check`` passed (r24 section 5).
+sign-off checks of ``make meco-check`` passed (r24 section 5). The r25 rows are sign-off's gate simulation with
+the memory test run, on a development build whose final DEFs equal release
+1.5's; their slack and area are that layout's. The r26 rows are the release
+1.6 run at the release bars on a clean clone, after a start stopped by the
+record check (r26 section 1.1); its layout is release 1.5's, byte for byte
+in the final DEFs.

@@ -115,6 +115,7 @@ sign-off allows, holds no row, since no check fails.
 - The configuration registers share one clock gate, opened by any write request (15.7).
 - The kit update writes only the views that the flow and sign-off read, and the banned cells remain in the kit's other views (15.8).
 - Metal density is met only once the chip fills the block within 1.0 um of its metal, and the block carries no fill (15.8).
+- Sign-off's DRC at the release bars leaves out the kit's extra rules for a block of over 10,000 cells (15.8).
 - A fix on a spare register leaves it outside the scan chains unless the same fix threads it into a chain (15.9).
 - The metal-only ECO list is written by hand for the ECO level as built, and the test change was not simulated at gate level (15.9).
 - Against the unchanged RTL, the test change's netlist ends as not proved (exit 2), not with a counterexample (15.9, runs/r17).
