@@ -45,7 +45,6 @@ include flow/eco.mk
 include tests/power.mk
 include tests/clock_latency.mk
 include tests/base_layers.mk
-include flow/meco.mk
 include tests/crosstalk.mk
 include tests/em.mk
 include tests/mbist_faults.mk

@@ -3,7 +3,9 @@
 # ============================================================================
 
 # The change is a case in tests/cases: an RTL patch and the ECO list that
-# maps it onto spare cells. It edits the ECO level's routed layout, read from
+# maps it onto spare cells. The list names cells of the ECO level of commit
+# ca975eb, so the Makefile of that commit includes this file and this one
+# does not. It edits the ECO level's routed layout, read from
 # BUILD_ECO, and writes its own level into BUILD_MECO.
 BUILD_MECO     ?= build/vsb_sync_meco
 MECO_CASE      ?= tests/cases/meco
