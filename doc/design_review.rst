@@ -9,7 +9,9 @@ to C14), as were the memory BIST of release 1.4 (section 16, rows M1 to M5)
 and the registered start and abort of release 1.5 (rows X1 and X2). Rows V16
 to V20 are the findings on release 1.4, of which release 1.5 answers V16 to
 V19 and release 1.6 answers V20. Rows V21 and V22 are the findings on release
-1.5. Release 1.6 answers V21 and keeps V22 open. Each finding below was shown
+1.5. Release 1.6 answers V21 and keeps V22 open. The metal-only ECO rows
+(C22, C23, C27 and C28) are covered by checks that run at commit ca975eb, on
+the layout that the test change was written for. Each finding below was shown
 on a concrete case. Most fixes are in the specification (doc/spec.rst and
 doc/interface.rst), and the last column names the bench run (``+test=NAME``),
 flow stage or check that covers it.
@@ -157,7 +159,7 @@ C25  medium   The spares serve no function of the RTL.      They serve a metal-o
                                                             which the requirements of that release ask
                                                             for, and draw leakage only.
 C26  low      The island's input count was 37 (the clock    Corrected to 39 (five ties of eight), and the   spec 11.2
-              pins left out), the utilization with spares   utilization to 53.4%.
+              pins left out), the utilization with spares   spares' share of the utilization stated.
               53.5%, and section 14 was missing.
 C27  medium   The ECO list of the metal-only test is        The equivalence check against the patched RTL   make meco-check, make
               written by hand, so a wrong list that routes  is part of the flow's checks, and a list with   meco-case (swapped case)

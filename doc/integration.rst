@@ -413,7 +413,10 @@ They draw leakage only.
 A functional fix found after the chip's base layers are committed is made on
 the ECO level in metal only, with the spares. The chip's team must not add,
 remove, move or resize any cell of the block, or touch its fill, so the base
-layers stay as taped out. The steps are these:
+layers stay as taped out. The flow of this section (``make meco``,
+``meco-check``) was written for the layout of releases 1.5 and 1.6 and runs at
+commit ca975eb, and the Makefile and CI of the current layout do not include
+it. The steps are these:
 
 1. The change is made in a copy of the RTL, and its gate-level form is written
    as an ECO list: each new gate as a spare type with the nets it connects,
@@ -581,11 +584,6 @@ The PN sequences and the 8-VSB mode bits were typed from published tables of
 the standard's sequences, not from the standard's own listing, which was not
 at hand (specification, sections 2.2 and 12).
 
-The reference model keeps writing its history ring while the design's capture
-is stopped. A field detected within about 600 symbols after the engine
-releases the history would therefore be judged against other old symbols
-than the design holds. No run makes such a field.
-
 ``+test=standard_sync`` finds each typed field sync from an unlocked state.
 Finding it again one field later while locked is run only with the model's
 sequence (``+test=flywheel``).
@@ -690,14 +688,5 @@ which scan test does not reach, unless the same metal fix threads it into a
 chain and the patterns are made again (section 13, specification section
 11.2).
 
-The ECO list of a metal-only fix is written by hand from the RTL change and
-the ECO level's netlist, and no script derives it. The equivalence check holds
-it to the changed RTL, and its net names hold only for the ECO level as built
-(design review C27, C28). The test change was not simulated at gate level.
-
-Against the unchanged RTL, the test change's netlist ends as not proved
-(exit 2) rather than with a counterexample, since the difference needs a
-skipped field. The check passes only when the open points rest on the new
-register alone (runs/r17).
-
-The crosstalk report was not run on the test change's database.
+The metal-only ECO test (section 13) is kept for the layout of commit ca975eb
+and does not run on the current layout.

@@ -88,7 +88,12 @@ high. The beat format is given in the specification (section 7.6). A field
 sends 1 to 17 beats, main path first, then the other paths in rising lag, with
 bit 31 set on the last beat. est_ready may be held low for any time. A field
 whose field sync arrives while the previous estimate is still being sent is
-skipped and counted in FIELD_COUNT.skipped.
+skipped and counted in FIELD_COUNT.skipped. A field starts only when the
+engine has been idle (the previous field's last beat accepted) during the 575
+on-time samples that end with its k = 514, that is since before its k = -60,
+a repeated k included, and is otherwise skipped and counted in the same way.
+After a reset the engine counts as idle during all 575 samples
+(specification section 5).
 
 5 AXI4-Lite
 ===========
@@ -98,13 +103,15 @@ skipped and counted in FIELD_COUNT.skipped.
 
 axil_slave serves one transfer at a time. It raises axil_awready and
 axil_wready together, for one cycle, only when axil_awvalid and axil_wvalid are
-both high, so a write address is never accepted without its data. A read is
-accepted with axil_arready when no write is in progress. When a write (address
-and data) and a read are both valid while the slave is idle, the write is
-accepted first. The response (axil_bvalid or axil_rvalid) holds until
-axil_bready or axil_rready is high. axil_awaddr and axil_araddr are byte
-addresses, and bits 1:0 are ignored. axil_wstrb selects the bytes written to a
-register.
+both high, so a write address is never accepted without its data. A request
+is taken only at a rising axi_aclk edge at which its valid and ready are both
+high, so one whose valids are withdrawn before that edge (as the master does
+at axi_aresetn) is dropped. A read is accepted with axil_arready when no write
+is in progress. When a write (address and data) and a read are both valid
+while the slave is idle, the write is accepted first. The response
+(axil_bvalid or axil_rvalid) holds until axil_bready or axil_rready is high.
+axil_awaddr and axil_araddr are byte addresses, and bits 1:0 are ignored.
+axil_wstrb selects the bytes written to a register.
 
 Each request to regs carries a tag, and axil_slave takes only the reply with the
 tag of its current request.
@@ -183,11 +190,14 @@ pending) and MBIST_FAIL, and sets pending. A write without start while no test
 is busy stores the injection fields only. While a test is busy, a write
 changes nothing, except that abort cancels a pending start. Start and abort
 set in one write start nothing, keep the previous results and store the
-injection fields, as a write without start does. An abort while no start is
-pending changes nothing. The strobes select the bytes written, as for any
-register. done, aborted, pass, the flags, the count and MBIST_FAIL hold until
-the next start or rst_n. A read of MBIST_STATUS or MBIST_FAIL returns the
-whole word of one test, never fields of two.
+injection fields, as a write without start does. An abort while no test is
+busy cancels nothing and likewise stores the injection fields. The strobes
+select the bytes written, as for any register. done, aborted, pass, the flags,
+the count and MBIST_FAIL hold until the next start or rst_n. A read of
+MBIST_STATUS or MBIST_FAIL returns the whole word of one test, never fields of
+two. A test returns PEAK, MAIN, ACC_DEBUG, STATUS.rounds and
+STATUS.parity_mismatch to 0 with the detector, and FIELD_COUNT keeps its
+count.
 
 5.5 Requests that meet
 ----------------------

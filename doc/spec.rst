@@ -202,23 +202,23 @@ segment is tested. A detection moves it to LOCKED, with the current segment as
 segment 0 and the miss counter at 0. In LOCKED only segment 0 is tested. A
 detection there clears the miss counter. A miss increments it, and when it then
 exceeds FIELD_CONFIG.max_misses the state returns to SEARCH. The segment count
-advances at each k = 0 sample in both states, and a detection in SEARCH sets it
-to 0 at k = 514. A loss of seg_lock returns the state to SEARCH at the first
+advances at the first on-time sample of each segment in both states, and a
+detection in SEARCH sets it to 0 at k = 514. A loss of seg_lock returns the state to SEARCH at the first
 sample that sees seg_lock low (the sample after the window end). sync_lock is asserted in LOCKED and changes exactly 4 cycles after the
 sample that changes the state is registered.
 
 4.3 Field strobe and parity
 ---------------------------
 
-A field strobe is armed at the k = 514 test when the segment is detected, or
-when segment 0 is missed in LOCKED and the miss counter does not then exceed
-max_misses. A miss that returns the flywheel to SEARCH arms nothing. An armed
-strobe fires at the next on-time sample of k = 640 and is disarmed at k = 0 or
-by a loss of seg_lock. sync_field is asserted for one
+A field strobe is armed when the segment is detected, and in LOCKED for
+segment 0 unless its test returns the flywheel to SEARCH, so an untested
+segment 0 (k = 514 skipped) arms it too. An armed strobe fires at the next
+on-time sample of k = 640 and is disarmed at the first on-time sample of each
+segment or by a loss of seg_lock. sync_field is asserted for one
 cycle exactly 4 cycles after that sample is registered. sync_parity changes in
 the same cycle and holds until the next sync_field. It takes the measured parity
 (C63 negative) when the segment was detected, and the inverse of its previous
-value when segment 0 was missed. sync_parity starts at 0 after reset, and
+value when segment 0 was not detected. sync_parity starts at 0 after reset, and
 STATUS.parity reads its level.
 
 5 Capture (capture)
@@ -230,15 +230,26 @@ hist1 above, two symbols to a word with the even index in the low half. The
 ring index advances by one for each symbol.
 
 A detected field-sync segment starts the processing of its field when the
-engine is idle (section 7.6). capture then takes as the base the ring index at
-which the on-time symbol of k = 0 of that segment was written, writes on until
-the symbol at base + 1,150 has been written, and stops. While stopped, capture
-neither writes nor advances the ring index. The ring then holds the history
-``h(i)`` for i = -60 to +1,150 relative to symbol 0. capture resumes writing when the last subtraction pass or sweep of the
-field has ended. The engine is busy from the detection that starts a field
-until the last beat of its estimate is accepted. A detection while the engine is
-busy skips its field, which is counted in FIELD_COUNT.skipped. The parity used
-by the engine is the one measured at k = 640 of the detected segment.
+engine is idle, as given below. capture then takes as the base the ring index
+514 below the one at which the on-time symbol of k = 514 was written, writes
+on until the symbol at base + 1,150 has been written, and stops. Because every
+on-time sample is written, a repeated k included, the base is the index of
+k = 0 only when P did not move between k = 0 and k = 514. While stopped,
+capture neither writes nor advances the ring index. The ring then holds the
+history ``h(i)`` for i = -60 to +1,150 relative to the base. capture resumes
+writing when the last subtraction pass or sweep of the field has ended.
+
+The engine is busy from the detection that starts a field until the last beat
+of its estimate is accepted. A detection while the engine is busy skips its
+field, which is counted in FIELD_COUNT.skipped. A detection starts its field
+only when the engine has been idle (the previous field's last beat accepted)
+during the 575 on-time samples that end with its k = 514, that is since before
+its k = -60, and otherwise its field is skipped and counted in the same way. A
+repeated k counts, since each on-time sample is written to the ring, and after
+a detector reset the engine counts as idle during all 575. capture resumes
+before the last beat, so the ring then holds the field's own symbols. The
+parity used by the engine is the one measured at k = 640 of the detected
+segment.
 
 6 Reference symbols (ref_gen)
 =============================
@@ -344,9 +355,7 @@ Bits   Content
 ====== ====================================================
 
 A field therefore sends 1 to 17 beats. FIELD_COUNT.sent increments when the
-last beat is accepted. When a detection falls within 8 cycles of the acceptance
-of the previous field's last beat, whether the new field is skipped is not
-fixed (order free).
+last beat is accepted.
 
 7.7 Budget
 ----------
@@ -373,9 +382,10 @@ preload, and the pipeline). The measured figure is given in section 12.
 ==========
 
 The seven SRAMs are listed in the following table. Every one sits behind a
-wrapper (sram_512x16, sram_512x32) that ties A_DLY high and the BIST inputs low,
-and holds A_MEN low when test_mode is high. The read data of every macro is
-registered at the macro's pins with no logic in between.
+wrapper (sram_512x16, sram_512x32) that ties A_DLY high, drives A_BIST_EN from
+mbist_ctrl and the other A_BIST pins from its broadcast (section 16), and holds
+A_MEN low when test_mode is high. The read data of every macro is registered
+at the macro's pins with no logic in between.
 
 ============= ================================ ==================================
 Instance      Macro                            Contents
@@ -422,7 +432,8 @@ rst_n alone     The detector, its configuration and its outputs return to their 
 axi_aresetn     axil_slave returns to idle with every output low. The detector runs on
 alone           with its configuration. regs drops any request or reply that is still
                 outstanding, and axil_slave raises its ready outputs again only after
-                regs has confirmed this.
+                regs has confirmed this. A request is taken only at its handshake, so
+                one whose valids are withdrawn with the reset is dropped.
 rst_n during a  The test ends, its results and injection fields return to 0, and the
 memory test     block is reset as by rst_n alone (section 16.6).
 axi_aresetn     The memory test runs on, and its results are read once axil_slave is
@@ -659,14 +670,16 @@ the macro loads only at a rising A_CLK with A_MEN and A_REN high (a read, or a
 write-through with A_WEN also high). A write with A_REN low, a cycle with A_MEN
 low and test mode, in which the wrapper holds A_MEN low, leave it unchanged, as
 does a write in the timing diagrams of the kit's SRAM datasheet. The BIST port is
-tied off. The wrappers drive A_REN with enable & ~write, so a write-through
-never occurs. A_DOUT therefore changes only at the edge that ends a read cycle,
-and read_data_q only at the edge after it. Each wrapper gets a new register
-read_issued_q, loaded in every cycle with enable & ~write & ~test_mode (A_MEN &
-A_REN), and its gate's enable is read_issued_q, high in exactly the cycle after
-each read. read_issued_q is set by the clk domain's reset, so the gate is open
-during a reset, in which read_data_q loaded A_DOUT in every cycle in release
-1.0. The wrappers get the clk domain's reset and scan_en as new ports.
+driven by mbist_ctrl (section 16), and a BIST read clocks read_data_q as a
+functional read does. The wrappers drive A_REN with enable & ~write, so a
+write-through never occurs. A_DOUT therefore changes only at the edge that ends
+a read cycle, and read_data_q only at the edge after it. Each wrapper gets a
+new register read_issued_q, loaded in every cycle with A_MEN & A_REN (A_BIST_MEN
+& A_BIST_REN while A_BIST_EN is high), and its gate's enable is read_issued_q,
+high in exactly the cycle after each read. read_issued_q is set by the clk
+domain's reset, so the gate is open during a reset, in which read_data_q loaded
+A_DOUT in every cycle in release 1.0. The wrappers get the clk domain's reset
+and scan_en as new ports.
 
 Every new gate is also open while its own domain's synchronized reset is
 asserted, since its test_enable (SCE) pin is driven by scan_en | ~rst_n (the
@@ -799,8 +812,7 @@ die                                 1,680.00 x 1,205.82 um = 2,025,778 um2
 =================================== ==================================================
 
 The die adds a margin of 7.68 um (16 sites) on the west and east and 7.56 um
-(two rows) on the south and north. The netlist of the fixed RTL fills the
-same core to 52.9% at the floorplan.
+(two rows) on the south and north.
 
 11.2 Spare cells
 ----------------
@@ -899,11 +911,10 @@ placement stage to these rules (fixed, tied, open outputs, out of the chains,
 spare of the ECO level to the frozen level's master, place and orientation,
 and fails on a spare moved by one site (``make eco-check-case``).
 
-The starting utilization at the floorplan is 52.8% without the spares
-(1,045,639 um2 of cells with their scan area and macros in a core of
-1,982,088 um2) and 53.4% with them (13,151 um2 more). The floorplan check
-holds the first figure to 53%, since the spares come later. The spares are inserted after the floorplan, so the outline
-does not move (section 11.1).
+The spares are inserted after the floorplan, so the outline does not move
+(section 11.1). The floorplan check holds the starting utilization at the
+floorplan, without the spares, to 53% within 2 points. The spares' 13,151 um2
+add 0.66 points of utilization in the core of 1,982,088 um2.
 
 The flow writes a table of every spare (name, cell, place, island and
 placement status) into each level's hand-off views
@@ -939,7 +950,8 @@ Figure                              vsb_sync          vsb_sync_eco      Source
 =================================== ================= ================= ==========================
 estimate latency, four rounds       47,196 cycles     same RTL          bench +test=workload
                                                                         (limit 54,900)
-estimate latency, one round         29,576 cycles     same RTL          bench +test=main_path
+estimate latency, main path alone,  29,576 cycles     same RTL          bench +test=main_path
+ROUNDS 4 (rounds 1 and 2 run)
 estimate latency at LANES 64, 96    39,575, 34,887    same RTL          make lanes-check
 timing error latency                6 cycles          same RTL          every bench run (limit 9)
 memory test                         13,836 cycles     same RTL          bench +test=mbist
@@ -1137,9 +1149,13 @@ within 1 ps (runs/r23), so an aim met in the stage is met at sign-off.
 
 A change of function found after the chip's base layers are committed is made
 on the ECO level's routed database in metal only, with the spare cells of
-section 11.2. Nothing below Metal1 may change: no cell is added, removed,
-moved, resized or turned, no filler is touched and no buffer or diode is
-inserted. The flow runs the stages of the following table (``make meco``).
+section 11.2. The flow and test change of this section were written for the
+layout of releases 1.5 and 1.6. They run at commit ca975eb (``make meco``,
+``meco-check``, ``meco-case``), where CI last ran their map, routing and
+base-layer check, and stay in the tree outside the Makefile and CI, since they
+do not apply to the current layout. Nothing below Metal1 may change: no cell
+is added, removed, moved, resized or turned, no filler is touched and no
+buffer or diode is inserted. The flow runs the stages of the following table.
 
 =========== ========================= ================================================
 Stage       Script                    Work
@@ -1675,7 +1691,8 @@ shifting writes no memory. mbist_ctrl's flops are on the scan chains, and the
 detector reset is bypassed to rst_n, as each reset_sync is. The test runs
 only in the functional mode. A test started with test_mode high reaches no
 macro, so every read compares the read data from before the test, and every
-macro fails with the failure count saturated.
+macro fails with the failure count saturated. done then rises without the
+clear pass, at a cycle that is not specified.
 
 16.8 Requests that meet the start
 ---------------------------------

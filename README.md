@@ -69,7 +69,7 @@ sign-off's, at the typical corner on the workload run unless a corner is named.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 by the testbench alone | the same RTL |
 | Cells | about 31,000 (synthesis at most 46,500) | 32,334 synthesized, 39,277 placed (32,321, 39,463) | 31,065 synthesized at the updated kit, 44,637 placed (31,131, 44,882) |
 | Spare cells | islands over the placed logic, kept by the ECO | 48 islands, 1,056 cells, 13,151 um2 | the same 1,056, unchanged (ECO check) |
-| Starting utilization | 53.8% (release 1.4) | 53.7% at floorplan | the same floorplan |
+| Starting utilization | 53% | 53.7% at floorplan | the same floorplan |
 | Outline | 1.4:1, die at most 2,026,000 um2 | core 1,664.64 x 1,190.70 um, die 2,025,778 um2 | the same (frozen check) |
 | Pins | as frozen in doc/pin_order.csv | placed from it, written again unchanged | as frozen (frozen check) |
 | Static IR drop | 3% per rail | 0.034% at 11.32 mW (0.027%) | 0.035% at 11.52 mW (0.029%) |
@@ -100,7 +100,6 @@ sign-off allows, holds no row, since no check fails.
 - The start flop's guards in regs are reached by no port sequence, and an abort in the cycle in which a held start takes effect is not run (15.2).
 - Four mutants survive, at the bar. Read from the RTL, none changes an output, but the proof did not finish (15.3, runs/r21).
 - The PN sequences and the 8-VSB mode bits were typed from published tables, not from the standard's own listing (15.4).
-- The reference model's history can differ from the design's for a field found within about 600 symbols of a release, which no run makes (15.4).
 - `+test=standard_sync` finds each typed field sync from the unlocked state only, and the locked case runs with the model's sequence (15.4).
 - The frozen level's last hold repair with crosstalk works on global-route estimates, and its +0.050 ns depends on the build (design review V22, 15.5).
 - Holding the long nets' drivers costs setup without crosstalk, since the router's setup repair then leaves out its buffer rework (15.5, runs/r23).
@@ -117,9 +116,7 @@ sign-off allows, holds no row, since no check fails.
 - Metal density is met only once the chip fills the block within 1.0 um of its metal, and the block carries no fill (15.8).
 - Sign-off's DRC at the release bars leaves out the kit's extra rules for a block of over 10,000 cells (15.8).
 - A fix on a spare register leaves it outside the scan chains unless the same fix threads it into a chain (15.9).
-- The metal-only ECO list is written by hand for the ECO level as built, and the test change was not simulated at gate level (15.9).
-- Against the unchanged RTL, the test change's netlist ends as not proved (exit 2), not with a counterexample (15.9, runs/r17).
-- The crosstalk report was not run on the metal-only test change's database (15.9).
+- The metal-only ECO test is kept for the layout of commit ca975eb and does not run on the current layout (15.9).
 
 ## Tools
 
@@ -161,7 +158,6 @@ targets are listed in the following table.
 | `make crosstalk crosstalk-eco em em-eco em-mbist em-mbist-eco` | crosstalk and electromigration reports on the sign-off runs, in `build/crosstalk/` and `build/em/` |
 | `make clock-latency clock-latency-eco clock-levels` | clock insertion delay by corner in each level's `reports/`, and the gates, buffers and levels of both clock trees |
 | `make power-units power-windows` | power by group and unit of a sign-off run (`POWER_RUN=build/signoff/NAME`), and the times of the workload's sweep and tracking windows |
-| `make meco meco-check meco-case` | the metal-only ECO test on the ECO level as built (`meco-map meco-route meco-finish meco-gds meco-synth`), its base-layer, equivalence and sign-off checks (about an hour) and its bad inputs |
 | `make base-layers BASE_BEFORE=A.gds BASE_AFTER=B.gds` | the layers below Metal1 of two GDS, compared |
 | `make pin-order pictures` | `doc/pin_order.csv` and the layout pictures in `doc/` |
 | `make NAME-case` | the bad cases of a check, which must fail and name their fault |
