@@ -524,9 +524,10 @@ field_sync   last_index_q, sum511_q,        45    symbol      new_symbol        
 field_sync   locked_q, segment_q,           18    segment     lost3 | start3 | end511_3 |     cycle 3      10.3%  0.08
              misses_q, detected_q,                            end63_3
              measured_parity, sync_parity
-capture      index_q, capture_address_q,    31    symbol      symbol_on_time                  cycle 2      9.1%   0.13
+capture      index_q, capture_address_q,    41    symbol      symbol_on_time                  cycle 2      9.1%   0.13
              capture_high_q,
-             capture_symbol_q
+             capture_symbol_q,
+             idle_symbols_q
 capture      stop_index_q, field_rounds,    63    field       field_detect                    cycle 4      < 0.1% 0.29
              field_echo_threshold,
              field_mode_symbols
@@ -555,8 +556,8 @@ regs         sent_count_q, skipped_count_q  32    field       estimate_sent | fi
 regs         reply_data, reply_tag,         55    AXI         (request_tag != served_tag_q) | request      1.0%   0.25
              reply_error, acc_read_phase,         transfer    prof_read_valid |               arrival
              prof_read_address                                acc_read_valid
-axil_slave   request_tag, request_write,    47    AXI         state_q is ACCEPT_WRITE or      handshake    0.6%   0.11
-             request_address,                     transfer    ACCEPT_READ
+axil_slave   request_tag, request_write,    47    AXI         write_handshake |               handshake    0.6%   0.11
+             request_address,                     transfer    read_handshake
              request_data, request_strobe
 axil_slave   axil_rdata                     32    AXI         state_q == WAIT_REPLY           handshake    3%     0.07
                                                   transfer                                    + 1
@@ -617,8 +618,9 @@ conditions, as follows.
   end511_3 or end63_3.
 - capture: the ring registers load under write_symbol, which is symbol_on_time
   in the WRITING and FILLING states, so the enable adds only the symbols that
-  arrive while the ring is stopped. The hand-over registers load only under
-  detect_free, which contains field_detect.
+  arrive while the ring is stopped. idle_symbols_q takes every on-time
+  symbol, those of a stopped ring included. The hand-over registers load only
+  under detect_free, which contains field_detect.
 - sweep_seq: the clear registers are assigned only in the CLEAR phase,
   clear_done at the edge that leaves it. In the round group, base, parity and
   round_limit load under field_start in IDLE, main_address, main_value and
@@ -718,7 +720,8 @@ The following registers stay on the free-running clock, 201 flops or about
 - field_sync: lost3, start3, end511_3, end63_3, field_detect and sync_field,
   which load in every cycle.
 - capture: capture_enable0_q, capture_enable1_q, state_q, field_start,
-  field_skipped, field_parity, read_high_q and read_high_d2_q (9 flops).
+  field_skipped, field_parity, read_high_q, read_high_d2_q and busy_delay_q
+  (12 flops).
 - sweep_seq: phase, update_step, update_wait, update_waiting, engine_busy, the
   start, release and sent strobes, and the gate enables pick_clock_on,
   subtract_clock_on and subtract_clock_on_q. The strobes of the prof port

@@ -51,6 +51,8 @@ module axil_slave (
   logic         write_ready_q;
   logic         error_q;
   logic         can_accept;
+  logic         write_handshake;
+  logic         read_handshake;
   logic         reply_match;
   logic         gate_open;
   logic         request_clock_on;
@@ -66,6 +68,11 @@ module axil_slave (
 
   assign can_accept  = link_ready & ~link_request & ~link_ack;
   assign reply_match = reply_valid & (reply_tag == request_tag);
+
+  // A master drops its valids when the bus reset asserts, two edges before
+  // the internal reset, and the slave then returns to idle with no request.
+  assign write_handshake = (state_q == ACCEPT_WRITE) & axil_awvalid & axil_wvalid;
+  assign read_handshake  = (state_q == ACCEPT_READ) & axil_arvalid;
 
   // open in shift and during reset
   assign gate_open = scan_en | ~rst_n;
@@ -112,12 +119,20 @@ module axil_slave (
           end
         end
         ACCEPT_WRITE: begin
-          state_q       <= WAIT_REPLY;
           write_ready_q <= 1'b0;
+          if (write_handshake) begin
+            state_q <= WAIT_REPLY;
+          end else begin
+            state_q <= IDLE;
+          end
         end
         ACCEPT_READ: begin
-          state_q      <= WAIT_REPLY;
           axil_arready <= 1'b0;
+          if (read_handshake) begin
+            state_q <= WAIT_REPLY;
+          end else begin
+            state_q <= IDLE;
+          end
         end
         WAIT_REPLY: begin
           if (!link_ready) begin
@@ -147,7 +162,7 @@ module axil_slave (
   end
 
   // request to the clk domain
-  assign request_clock_on = (state_q == ACCEPT_WRITE) | (state_q == ACCEPT_READ);
+  assign request_clock_on = write_handshake | read_handshake;
 
   clock_gate u_gate_request (
     .clk         (axi_aclk),

@@ -117,16 +117,60 @@ module capture (
   assign ring_symbol = {{2{capture_symbol_q[9]}}, capture_symbol_q, 4'b0000};
 
   // ==========================================================================
+  // Idle history count
+  // ==========================================================================
+
+  // A field is started only from 575 symbols (k = -60 to 514) written since
+  // the engine last went idle, so its history holds no symbol from before a
+  // capture stop.
+  localparam logic [9:0] IDLE_SYMBOLS = 10'd575;
+
+  logic [2:0] busy_delay_q;
+  logic       count_hold;
+  logic [9:0] idle_symbols_q;
+  logic       history_full;
+
+  // The count takes a symbol on the third edge after its sample is
+  // registered, so the busy flag is stretched by three cycles. A sample
+  // registered on or before the edge that takes the last beat is then not
+  // counted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_delay_q <= '0;
+    end else begin
+      busy_delay_q <= {busy_delay_q[1:0], field_busy};
+    end
+  end
+
+  assign count_hold = field_busy | busy_delay_q[2];
+
+  // Capture writes at least 636 symbols while a field is busy, so the count
+  // is cleared on a symbol edge before the engine goes idle.
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_symbols_q <= IDLE_SYMBOLS;
+    end else if (count_hold) begin
+      idle_symbols_q <= '0;
+    end else if (!history_full) begin
+      idle_symbols_q <= idle_symbols_q + 10'd1;
+    end
+  end
+
+  assign history_full = idle_symbols_q == IDLE_SYMBOLS;
+
+  // ==========================================================================
   // Field hand-over
   // ==========================================================================
 
   logic detect_free;
   logic handover_clk;
 
-  // When the detection arrives, index_q has already passed the k = 514 symbol
-  // and the next on-time symbol is at least 10 cycles away. index_q is then
-  // the index of symbol 515, so symbol 1,150 is at index_q + 635.
-  assign detect_free = field_detect & (state_q == WRITING) & ~engine_busy;
+  // When the detection arrives, index_q and the idle count have already
+  // taken the k = 514 symbol and the next on-time symbol is at least 10 cycles
+  // away. index_q is then the index of symbol 515, so symbol 1,150 is at
+  // index_q + 635. A detection while a field is busy finds the count cleared
+  // by its own k = 514 symbol or an earlier one.
+  assign detect_free = field_detect & history_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
