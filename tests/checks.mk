@@ -231,6 +231,36 @@ mbist-bench-case:
 	@$(call expect_check_fault,$(call mbist_case_run,$(RTL_FILES),$(filter-out tb/vsb_sync_tb.sv,$(LANES_BENCH_FILES)) $(MBIST_CASE_DIR)/wrong_record/vsb_sync_tb.sv),mbist_wrong_record,$(MBIST_RECORD_FAULT))
 
 # ----------------------------------------------------------------------------
+# Withdrawn write and early field on bad copies
+# ----------------------------------------------------------------------------
+
+# The runs +test=axi_reset and +test=standard_sync on copies of axil_slave and
+# capture that take a request without its handshake and start a field without
+# the idle symbol count. The first applies a write whose valids fall with
+# axi_aresetn, the second processes a field from symbols written before the
+# capture stop.
+REQUEST_CASE_DIR     = $(CHECKS_DIR)/request_bench
+WITHDRAWN_PATCH      = tests/cases/axil_no_handshake.patch
+EARLY_FIELD_PATCH    = tests/cases/capture_no_idle_count.patch
+WITHDRAWN_FAULT      = a write withdrawn as axi_aresetn fell was applied: ECHO_THRESHOLD 00123456, expected 00080000
+EARLY_FIELD_FAULT    = on-time symbols after the last beat of X, was processed
+
+# The RTL with the file $(2) patched by $(3) in the case folder $(1)
+request_case_rtl     = mkdir -p $(REQUEST_CASE_DIR)/$(1) && cp $(2) $(REQUEST_CASE_DIR)/$(1)/ && \
+	patch -d $(REQUEST_CASE_DIR)/$(1) -p2 --batch --forward --no-backup-if-mismatch --quiet < $(3)
+request_case_run     = $(CHECK_SIMULATE) $(CHECK_KIT_MODELS) \
+	$(foreach file,$(RTL_FILES),$(if $(filter $(file),$(2)),$(REQUEST_CASE_DIR)/$(1)/$(notdir $(file)),$(file))) \
+	$(LANES_BENCH_FILES) $(CHECK_TOP) vsb_sync_tb +test=$(3)
+
+.PHONY: request-bench-case
+request-bench-case:
+	@rm -rf $(REQUEST_CASE_DIR)
+	@$(call request_case_rtl,withdrawn,rtl/axil_slave.sv,$(WITHDRAWN_PATCH))
+	@$(call expect_check_fault,$(call request_case_run,withdrawn,rtl/axil_slave.sv,axi_reset),request_withdrawn,$(WITHDRAWN_FAULT))
+	@$(call request_case_rtl,early_field,rtl/capture.sv,$(EARLY_FIELD_PATCH))
+	@$(call expect_check_fault,$(call request_case_run,early_field,rtl/capture.sv,standard_sync),request_early_field,$(EARLY_FIELD_FAULT))
+
+# ----------------------------------------------------------------------------
 # The README's test command
 # ----------------------------------------------------------------------------
 
