@@ -137,12 +137,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     repair_antennas sg13g2_antennanp -ratio_margin 10
     detailed_route -output_drc $reports/eco_extracted_drc.rpt -verbose 1
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route -output_drc $reports/eco_extracted_drc.rpt -verbose 1
     set antennas [check_antennas -report_file $reports/eco_extracted_antennas.txt]
-    if {$antennas > 0} {
-        repair_antennas sg13g2_antennanp -ratio_margin 10
-        detailed_route -output_drc $reports/eco_extracted_drc.rpt -verbose 1
-        set antennas [check_antennas -report_file $reports/eco_extracted_antennas.txt]
-    }
     open_pin_rings
     set violations [router_markers $reports/eco_extracted_drc.rpt]
     set loops      [count_wire_rings]

@@ -39,12 +39,12 @@ check_placement
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+# Nets above 70% of an antenna limit are repaired on their detailed routes,
+# as at the frozen level
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $reports/eco_route_antennas.txt]
-if {$antennas > 0} {
-    repair_antennas sg13g2_antennanp -ratio_margin 10
-    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
-    set antennas [check_antennas -report_file $reports/eco_route_antennas.txt]
-}
 # Rings closed through pin metal are opened as at the frozen level
 source flow/open_rings.tcl
 open_pin_rings

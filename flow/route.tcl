@@ -120,15 +120,15 @@ check_placement
 
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 mend_routing
-set antennas [check_antennas -report_file $reports/route_antennas.txt]
 
-# Antennas that the router's own cure left get diodes and one more route
-if {$antennas > 0} {
-    repair_antennas sg13g2_antennanp -ratio_margin 10
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-    mend_routing
-    set antennas [check_antennas -report_file $reports/route_antennas.txt]
-}
+# The router's antenna check reads some nets lower than sign-off's does (a
+# net to an SRAM's BIST address pin at 174 of 200, against 208 there). Every
+# net above 70% of a limit is therefore repaired on its detailed route, and
+# the nets are routed once more.
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+mend_routing
+set antennas [check_antennas -report_file $reports/route_antennas.txt]
 # The router opens rings of its own wire, but not a ring that a cell pin's
 # metal closes: it reaches an input diode's pin by two Via1 on one Metal2
 # column, one from the wire of the port and one under the Metal1 stub to the
