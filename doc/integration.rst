@@ -588,6 +588,18 @@ at hand (specification, sections 2.2 and 12).
 Finding it again one field later while locked is run only with the model's
 sequence (``+test=flywheel``).
 
+The field that ``+test=standard_sync`` finds too soon after a processed field
+comes 291 on-time symbols after its last beat, far from the limit of 575. A
+count that misses the three-cycle stretch of the engine's busy flag
+(busy_delay_q in capture) differs from the model only for a last beat within
+three cycles of the 575th symbol before k = 514, and a trial with a stretch
+of two cycles passed the testbench. No run places a field at that boundary.
+
+A read whose arvalid falls with axi_aresetn is dropped as a write is
+(specification, section 9.2), but no case runs it, because no register read
+changes anything that the ports show. The return to idle from the read
+accept state is therefore not covered.
+
 15.5 Timing repair and routing
 ------------------------------
 

@@ -101,6 +101,7 @@ sign-off allows, holds no row, since no check fails.
 - Four mutants survive, at the bar. Read from the RTL, none changes an output, but the proof did not finish (15.3, runs/r21).
 - The PN sequences and the 8-VSB mode bits were typed from published tables, not from the standard's own listing (15.4).
 - `+test=standard_sync` finds each typed field sync from the unlocked state only, and the locked case runs with the model's sequence (15.4).
+- No run places a field at the boundary of the 575 idle symbols, where a shorter busy stretch in capture would show, and no case withdraws a read at axi_aresetn (15.4).
 - The frozen level's last hold repair with crosstalk works on global-route estimates, and its +0.050 ns depends on the build (design review V22, 15.5).
 - Holding the long nets' drivers costs setup without crosstalk, since the router's setup repair then leaves out its buffer rework (15.5, runs/r23).
 - The frozen level's global route ends one track over the adjusted capacity of one Metal2 edge, and detailed routing is clean (15.5).
