@@ -274,9 +274,9 @@ V21  low      The README had 325 lines and about 3,900      The README is short:
               commands, so an integrator read most of it to commands. The detail of the open items moves,
               learn what the block is, whether it is signed unchanged in substance, to the known
               off and how to build it.                      limitations of the integration notes.
-V22  low      The frozen level's last hold repair with      None in release 1.6, which is test work. Listed open item
-              crosstalk is the route stage's, on            in the README and the known limitations of the
-              global-route parasitics and before axi_aclk   integration notes (section 15.5).
+V22  low      The frozen level's last hold repair with      None in release 1.6, which is test work, or in  Listed open item
+              crosstalk is the route stage's, on            the layout of the RTL repairs, which reads      in the README and the known limitations of the
+              global-route parasitics and before axi_aclk   +0.046 ns (runs/r27).                           integration notes (section 15.5).
               is balanced. A build without the held drivers
               read +0.024 ns of hold with crosstalk at the
               fast corner, under the 0.040 ns target. The

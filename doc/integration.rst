@@ -605,8 +605,8 @@ accept state is therefore not covered.
 
 The frozen level's last hold repair with crosstalk is the route stage's. It
 works on global-route estimates and before axi_aclk is balanced, which costs
-the paths from axi_aclk to clk about 0.12 ns of hold. The level reads +0.050 ns
-of hold with crosstalk, and a development build of the same RTL without the
+the paths from axi_aclk to clk about 0.12 ns of hold. The level reads +0.046 ns
+of hold with crosstalk (runs/r27), and a development build of the same RTL without the
 held drivers read +0.024 ns (runs/r23 section 3), so the margin depends on the
 build. A repair on the extracted layout, as the ECO has, was not added to the
 frozen flow (design review V22).
@@ -618,10 +618,6 @@ nets that exist in both releases are slowed more by crosstalk than before,
 mostly nets that release 1.4 had buffered near the driver, and a few nets of
 many loads lose up to 0.75 ns through their buffers at the ECO level (runs/r23
 section 2).
-
-The frozen level's global route ends with one track over the adjusted capacity
-of one Metal2 edge, which still has free tracks. Detailed routing ends with no
-violation.
 
 15.6 Crosstalk
 --------------

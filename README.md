@@ -102,9 +102,8 @@ sign-off allows, holds no row, since no check fails.
 - The PN sequences and the 8-VSB mode bits were typed from published tables, not from the standard's own listing (15.4).
 - `+test=standard_sync` finds each typed field sync from the unlocked state only, and the locked case runs with the model's sequence (15.4).
 - No run places a field at the boundary of the 575 idle symbols, where a shorter busy stretch in capture would show, and no case withdraws a read at axi_aresetn (15.4).
-- The frozen level's last hold repair with crosstalk works on global-route estimates, and its +0.050 ns depends on the build (design review V22, 15.5).
+- The frozen level's last hold repair with crosstalk works on global-route estimates, and its +0.046 ns depends on the build (design review V22, 15.5).
 - Holding the long nets' drivers costs setup without crosstalk, since the router's setup repair then leaves out its buffer rework (15.5, runs/r23).
-- The frozen level's global route ends one track over the adjusted capacity of one Metal2 edge, and detailed routing is clean (15.5).
 - The register-file paths into regs lose up to 1.23 ns (frozen) and 1.42 ns (ECO) to crosstalk at slow, and meet with it (15.6).
 - Crosstalk is the router's model alone, with the clock trees left out, and typical and shift mode are timed with it by the report alone (15.6).
 - Port paths timed from a reference register differ from sign-off by up to 50 ps in the crosstalk report's timing without crosstalk (15.6).
