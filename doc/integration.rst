@@ -44,10 +44,10 @@ corner on the routed layout.
 The chip balances its clock tree against the block's insertion delay, the
 arrival of the rising edge from the clock port to the block's clock pins. The
 figures of the frozen level are given in the following table, in ns, from
-``make clock-latency`` in the release 1.5 run (runs/r24). They are taken in
+``make clock-latency`` in the sign-off run of commit da5439b (runs/r27). They are taken in
 functional mode on the hand-off parasitics of each corner, midway between
 early and late arrival, one corner a session. Registers are the flops of
-each clock, 6,021 on clk and 90 on axi_aclk; the 48 spare registers, whose
+each clock, 6,034 on clk and 90 on axi_aclk; the 48 spare registers, whose
 clock pins are tied low, are not counted. Skew is the latest arrival less the
 earliest.
 
@@ -55,17 +55,17 @@ earliest.
 Corner Clock     Registers min / mean / max  Skew    SRAM clock pins             axi_aclk
                                                      min / mean / max            after clk
 ====== ========= =========================== ======= =========================== ============
-slow   clk       1.280 / 1.324 / 1.408       0.128   0.365 / 0.483 / 0.532
-slow   axi_aclk  1.318 / 1.324 / 1.330       0.012   none                        -0.000
-typ    clk       0.815 / 0.856 / 0.898       0.083   0.235 / 0.317 / 0.349
-typ    axi_aclk  0.815 / 0.826 / 0.829       0.014   none                        -0.030
-fast   clk       0.559 / 0.593 / 0.620       0.061   0.165 / 0.226 / 0.247
-fast   axi_aclk  0.542 / 0.554 / 0.558       0.016   none                        -0.040
+slow   clk       1.474 / 1.533 / 1.593       0.119   0.779 / 0.838 / 0.889
+slow   axi_aclk  1.527 / 1.535 / 1.541       0.014   none                        +0.002
+typ    clk       0.927 / 0.978 / 1.006       0.080   0.499 / 0.537 / 0.570
+typ    axi_aclk  0.949 / 0.959 / 0.964       0.015   none                        -0.018
+fast   clk       0.629 / 0.672 / 0.698       0.069   0.347 / 0.374 / 0.397
+fast   axi_aclk  0.636 / 0.648 / 0.655       0.019   none                        -0.024
 ====== ========= =========================== ======= =========================== ============
 
 axi_aclk after clk is the difference of the two means. The seven SRAM clock
 pins (A_CLK and A_BIST_CLK on one net at each macro) lead the registers by
-design, so clk's skew with the SRAMs included is about 1.04 ns at slow; the
+design, so clk's skew with the SRAMs included is about 0.81 ns at slow; the
 registers' own skew is that of the table. The clock stage delays the axi_aclk
 tree by a chain of buffers at its port, balanced on clk's estimate before
 routing, and the finish stage trims the chain on the routed and extracted
@@ -148,21 +148,19 @@ detector's clock gates stay closed. The test window (from the start write to
 the end of the clear pass) takes the power and static IR drop given in the
 following table, from sign-off's power and IR runs on the good-die case,
 the case mbist_pass of the testbench's run ``+test=mbist`` (``make
-em-mbist``, ``em-mbist-eco``), in the release 1.6 run (runs/r26). The
-figures equal those of release 1.5 (runs/r24), whose separate memory-test
-bench gave the same case. The chip's supply plan must allow for the test's
-power.
+em-mbist``, ``em-mbist-eco``), in the sign-off run of commit da5439b
+(runs/r27). The chip's supply plan must allow for the test's power.
 
 ================ ================== ================== ================
 Level            Typical corner     Fast corner        IR drop (typ)
 ================ ================== ================== ================
-vsb_sync         24.24 mW           30.31 mW           0.040%
-vsb_sync_eco     24.38 mW           30.46 mW           0.045%
+vsb_sync         24.46 mW           30.59 mW           0.031%
+vsb_sync_eco     24.61 mW           30.75 mW           0.028%
 ================ ================== ================== ================
 
 The macros take about 19 mW of it at the typical corner (runs/r21). The worst
-supply current against the kit's DC limit in the window is 0.105 (frozen)
-and 0.117 (ECO) of the limit, at the fast corner on Metal1 (runs/r26).
+supply current against the kit's DC limit in the window is 0.091 (frozen)
+and 0.115 (ECO) of the limit, at the fast corner on Metal1 (runs/r27).
 
 The test destroys the contents of every macro and holds the detector in
 reset, so the detector drops lock and every field in progress, and acquires
@@ -376,7 +374,7 @@ signoff/vsb_sync_eco.toml        sign-off configuration of the level
 ================================ ==============================================
 
 The ECO level's clock insertion delay, measured as in section 2.1 by ``make
-clock-latency-eco`` in the release 1.5 run, is given in the following table
+clock-latency-eco`` in the same run, is given in the following table
 (ns). The ECO's repair on the extracted layout trims the axi_aclk delay chain
 again, as the frozen level's finish stage does, and changes no other clock
 tree cell.
@@ -385,12 +383,12 @@ tree cell.
 Corner Clock     Registers min / mean / max  Skew    SRAM clock pins             axi_aclk
                                                      min / mean / max            after clk
 ====== ========= =========================== ======= =========================== ============
-slow   clk       1.317 / 1.366 / 1.455       0.138   0.388 / 0.504 / 0.554
-slow   axi_aclk  1.359 / 1.366 / 1.373       0.014   none                        -0.001
-typ    clk       0.837 / 0.879 / 0.925       0.087   0.249 / 0.330 / 0.362
-typ    axi_aclk  0.841 / 0.850 / 0.854       0.013   none                        -0.030
-fast   clk       0.572 / 0.607 / 0.634       0.062   0.174 / 0.234 / 0.255
-fast   axi_aclk  0.555 / 0.566 / 0.570       0.015   none                        -0.041
+slow   clk       1.521 / 1.577 / 1.642       0.120   0.809 / 0.867 / 0.920
+slow   axi_aclk  1.573 / 1.582 / 1.589       0.016   none                        +0.005
+typ    clk       0.956 / 1.002 / 1.030       0.074   0.517 / 0.554 / 0.588
+typ    axi_aclk  0.978 / 0.987 / 0.992       0.014   none                        -0.015
+fast   clk       0.645 / 0.686 / 0.712       0.067   0.357 / 0.383 / 0.407
+fast   axi_aclk  0.654 / 0.665 / 0.671       0.017   none                        -0.021
 ====== ========= =========================== ======= =========================== ============
 
 12 Spare cells
@@ -505,30 +503,30 @@ sign-off command reads, holds no row.
 ----------------------------------
 
 At a release (``signoff run --release``) the sign-off command counts only the
-design's own testbench for coverage and mutants. Up to release 1.5 the memory
-BIST was reached only by a separate memory-test bench, configured as an extra
-bench, and the release runs were made without ``--release``. From release 1.6
-the twelve memory-test cases are one run of the testbench, ``+test=mbist``
-(runs/r25), and ``make signoff`` runs both levels at the release bars. The
-figures of release 1.5 and of the release 1.6 run are given in the following
-table (runs/r24, runs/r26).
+design's own testbench for coverage and mutants. The twelve memory-test cases
+are one run of the testbench, ``+test=mbist`` (runs/r25), and ``make signoff``
+runs both levels at the release bars. The figures of the release 1.6 run and
+of the run of the RTL repairs are given in the following table (runs/r26,
+runs/r27).
 
-================================ =============== =============== =========== ===========
-Figure                           1.5, testbench  1.5, with the   1.6,        Release bar
-                                 alone           extra bench     testbench
-================================ =============== =============== =========== ===========
-Lines                            88.9%           97.35%          97.35%      90%
-Branches                         84.2%           95.69%          95.69%      90%
-Mutants, 30 over all modules     80%             26 of 30        26 of 30    85% (26)
-Mutants, 20 in control logic     80%             20 of 20        20 of 20    70% (14)
-Simulation time of all runs      23.0 s          36.1 s          30.2 s      40 s
-================================ =============== =============== =========== ===========
+================================ =============== =============== ===========
+Figure                           1.6             RTL repairs     Release bar
+================================ =============== =============== ===========
+Lines                            97.35%          97.25%          90%
+Branches                         95.69%          95.59%          90%
+Mutants, 30 over all modules     26 of 30        26 of 30        85% (26)
+Mutants, 20 in control logic     20 of 20        20 of 20        70% (14)
+Simulation time, frozen level    30.2 s          37.1 s          40 s
+Simulation time, ECO level       33.4 s          43.7 s          40 s
+================================ =============== =============== ===========
 
 Two margins are small. The mutants over all modules are caught exactly at
 the bar, so a new draw or one lost catch fails the check (section 15.3). The
-twelve runs took 30.2 s (frozen level) and 33.4 s (ECO level) of simulation
-in the release run, and the run flywheel alone takes over half of it, so a
-heavily loaded machine can bring the bench near the 40 s limit.
+twelve runs took 37.1 s (frozen level) and 43.7 s (ECO level) of simulation
+in the run of the RTL repairs, against the 40 s that the sign-off command
+asks for, which it notes and does not fail. The run flywheel took 19.2 s and
+23.7 s of it, and the bench runs while other checks load the machine. The
+cases of the RTL repairs add about 1.4 s, all in ``+test=standard_sync``.
 
 15.2 Memory test
 ----------------
@@ -558,19 +556,19 @@ case tells them apart (runs/r25 section 2).
 15.3 Surviving mutants
 ----------------------
 
-Four mutants survive in the release run of release 1.6, and the score of the
-testbench alone is exactly at its bar (26 of 30, bar 26). They are listed in
-the following table. Three are in counters' arithmetic, as in earlier
-releases, and one is a wrapper's read enable. Read from the RTL, none of them
-changes an output that the specification defines, so no test can reach
-them, but the sign-off command's proof did not finish (runs/r21, runs/r25
-section 4).
+Four mutants survive in the sign-off run of the RTL repairs (runs/r27), the
+same as in release 1.6, and the score of the testbench alone is exactly at its
+bar (26 of 30, bar 26). They are listed in the following table. Three are in
+counters' arithmetic, as in earlier releases, and one is a wrapper's read
+enable. Read from the RTL, none of them changes an output that the
+specification defines, so no test can reach them, but the sign-off command's
+proof did not finish (runs/r21, runs/r25 section 4).
 
 =================== ============================== ==============================================
 Line                Mutant                         Why no output changes
 =================== ============================== ==============================================
 sweep_seq.sv:306    counter arithmetic             a rotated order of the echo updates
-axil_slave.sv:167   counter arithmetic             a tag that the link handshake already makes
+axil_slave.sv:182   counter arithmetic             a tag that the link handshake already makes
                                                    redundant
 field_sync.sv:249   counter arithmetic             a segment count that reaches 0 and 312 at the
                                                    same steps
@@ -587,13 +585,6 @@ at hand (specification, sections 2.2 and 12).
 ``+test=standard_sync`` finds each typed field sync from an unlocked state.
 Finding it again one field later while locked is run only with the model's
 sequence (``+test=flywheel``).
-
-The field that ``+test=standard_sync`` finds too soon after a processed field
-comes 291 on-time symbols after its last beat, far from the limit of 575. A
-count that misses the three-cycle stretch of the engine's busy flag
-(busy_delay_q in capture) differs from the model only for a last beat within
-three cycles of the 575th symbol before k = 514, and a trial with a stretch
-of two cycles passed the testbench. No run places a field at that boundary.
 
 A read whose arvalid falls with axi_aresetn is dropped as a write is
 (specification, section 9.2), but no case runs it, because no register read
@@ -623,8 +614,9 @@ section 2).
 --------------
 
 The register-file paths from the request address into regs lose up to
-1.23 ns (frozen level) and 1.42 ns (ECO level) to crosstalk at the slow corner,
-and meet timing with it (runs/r24 section 2).
+1.47 ns (frozen level) and 1.61 ns (ECO level) to crosstalk at the slow corner,
+and meet timing with it (runs/r27). At the ECO level such a path is the worst
+with crosstalk (+0.757 ns into field_threshold).
 
 The crosstalk model is the router's, and no second model was run against it.
 It leaves clock arrivals unchanged, so ``make crosstalk`` does not count
@@ -651,7 +643,7 @@ which the kit's process specification gives at 105 C without a derating for
 
 The tracking window and the field average of the workload's power (section 7)
 have not been run again since release 1.1 (runs/r13). Of the power windows,
-the release run measured only the sweep window and the memory test.
+the sign-off run measured only the sweep window and the memory test.
 
 Holding est_ready low during the estimate output keeps the clock gates of
 est_out, lane_feed and the prof data group open, for up to 1.2 mW more

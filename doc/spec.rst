@@ -937,16 +937,16 @@ netlist with spares connected wrongly fails the proof with a counterexample
 12 Measured figures
 ===================
 
-The RTL was last changed for the memory test's start and abort registers
-of release 1.5 (section 16.5, design review X1 and X2), before that for the
-memory BIST of release 1.4 (section 16, design review M1 to M5) and for the
-clock gating of release 1.1 (section 9.5). A later change needs a reason
-from a report, a review finding or a failing test. The figures of both
-levels are given in the following table, from the whole sign-off of each
-level at the release bars in one ``make signoff`` from a clean clone of
-release 1.6 (runs/r26) unless another source is named. Release 1.6 changed
-the testbench alone, and its layouts and figures are those of release 1.5
-(runs/r24).
+The RTL was last changed to take an AXI4-Lite request only at its handshake
+and to skip a field found within 575 on-time symbols of the previous field's
+last beat (sections 5 and 9.2), before that for the memory test's start and
+abort registers of release 1.5 (section 16.5, design review X1 and X2), the
+memory BIST of release 1.4 (section 16, design review M1 to M5) and the clock
+gating of release 1.1 (section 9.5). A later change needs a reason from a
+report, a review finding or a failing test. The figures of both levels are
+given in the following table, from the whole sign-off of each level at the
+release bars in one ``make signoff`` from a clean clone of commit da5439b
+(runs/r27) unless another source is named.
 
 =================================== ================= ================= ==========================
 Figure                              vsb_sync          vsb_sync_eco      Source
@@ -959,42 +959,42 @@ estimate latency at LANES 64, 96    39,575, 34,887    same RTL          make lan
 timing error latency                6 cycles          same RTL          every bench run (limit 9)
 memory test                         13,836 cycles     same RTL          bench +test=mbist
                                                                         (section 16.5)
-coverage, lines and branches        97.35%, 95.69%    same RTL          sign-off, testbench alone
+coverage, lines and branches        97.25%, 95.59%    same RTL          sign-off, testbench alone
                                                                         (bars 90%)
 mutants caught, all and control     26 of 30, 20 of   same RTL          sign-off, testbench alone
                                     20                                  (bars 26 and 14)
-worst setup slack, slow corner      +1.495 ns         +1.205 ns         sign-off
-worst hold slack, fast corner       +0.095 ns         +0.100 ns         sign-off
-setup with crosstalk, slow corner   +1.038 ns         +0.604 ns         make crosstalk (section 15.1,
+worst setup slack, slow corner      +1.360 ns         +1.346 ns         sign-off
+worst hold slack, fast corner       +0.093 ns         +0.095 ns         sign-off
+setup with crosstalk, slow corner   +0.933 ns         +0.757 ns         make crosstalk (section 15.1,
                                                                         target +0.20)
-hold with crosstalk, fast corner    +0.050 ns         +0.050 ns         make crosstalk (section 15.1,
+hold with crosstalk, fast corner    +0.046 ns         +0.056 ns         make crosstalk (section 15.1,
                                                                         target +0.040)
-memory test paths with crosstalk,   broadcast +3.595, broadcast +3.511, make crosstalk
-setup at slow                       compare +1.918    compare +1.622
-held long-net drivers               239, drive 2 or   239, the same     make check-held-drivers,
+memory test paths with crosstalk,   broadcast +4.452, broadcast +4.114, make crosstalk
+setup at slow                       compare +2.372    compare +1.872
+held long-net drivers               296, drive 2 or   296, the same     make check-held-drivers,
                                     more, rule kept                     check-held-drivers-eco
-ECO share of placed instances       n/a               0.80% (198        make eco-check (limit 5%)
-                                                      added, 118
+ECO share of placed instances       n/a               1.01% (245        make eco-check (limit 5%)
+                                                      added, 155
                                                       resized)
-synthesized cells                   32,334            31,065            sign-off (limit 46,500)
-placed cells without fill           39,277            44,637            final DEF
+synthesized cells                   32,495            31,071            sign-off (limit 46,500)
+placed cells without fill           39,725            45,323            final DEF
 spare cells                         1,056 in 48       the same          reports/spares.csv
                                     islands, 13,151
                                     um2 (1.9%)
-standard-cell area                  718,856 um2       756,819 um2       sign-off
-power on the workload               11.3 mW           11.5 mW           sign-off (goals 15.5, 15.7)
-power in the sweep window           32.0 mW           32.5 mW           make em, em-eco
-power in the memory test            24.2 mW (30.3 at  24.4 mW (30.5 at  make em-mbist, em-mbist-eco
+standard-cell area                  719,807 um2       759,408 um2       sign-off
+power on the workload               11.4 mW           11.6 mW           sign-off (goals 15.5, 15.7)
+power in the sweep window           31.9 mW           32.4 mW           make em, em-eco
+power in the memory test            24.5 mW (30.6 at  24.6 mW (30.7 at  make em-mbist, em-mbist-eco
                                     the fast corner)  the fast corner)
 power averaged over a field         5.33 mW           5.44 mW           runs/r13 (windows, release
                                                                         1.1, not run again)
-static IR drop                      0.034%            0.035%            sign-off
-supply current over DC limit        0.105 (0.117 at   0.107 (0.119 at   make em (section 15.2),
-                                    fast, 0.231       fast, 0.242       sweep window
+static IR drop                      0.026%            0.029%            sign-off
+supply current over DC limit        0.107 (0.120 at   0.123 (0.139 at   make em (section 15.2),
+                                    fast, 0.236       fast, 0.247       sweep window
                                     scaled)           scaled)
-clk insertion, mean at slow         1.324 ns          1.366 ns          make clock-latency
+clk insertion, mean at slow         1.533 ns          1.577 ns          make clock-latency
                                                                         (integration notes 2.1)
-axi_aclk mean less clk's, slow      0.000 ns          -0.001 ns         make clock-latency (limit
+axi_aclk mean less clk's, slow      +0.002 ns         +0.005 ns         make clock-latency (limit
                                                                         0.05 ns either way)
 wire rings                          0                 0                 make loops, loops-eco
 core                                1,664.64 x        the same          section 11.1

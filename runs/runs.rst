@@ -91,6 +91,13 @@ r26   6bcf673   sign-off           +1.495   0.000    +0.095   1          0     7
 r26   6bcf673   ECO sign-off       +1.205   0.000    +0.100   n/a        0     756,819   r26_release.rst
 r26   6bcf673   crosstalk (3)      +1.038   0.000    +0.050   n/a        n/a   718,856   r26_release.rst
 r26   6bcf673   ECO crosstalk (3)  +0.604   0.000    +0.050   n/a        n/a   756,819   r26_release.rst
+r27   3af1e31   sign-off (antenna) +1.360   0.000    +0.093   0          0     719,807   r27_rtl_repairs.rst
+r27   f31c0ee   sign-off           +1.360   0.000    +0.093   0          0     719,807   r27_rtl_repairs.rst
+r27   f31c0ee   ECO sign-off       +1.346   0.000    +0.095   n/a        0     759,408   r27_rtl_repairs.rst
+r27   da5439b   sign-off           +1.360   0.000    +0.093   0          0     719,807   r27_rtl_repairs.rst
+r27   da5439b   ECO sign-off       +1.346   0.000    +0.095   n/a        0     759,408   r27_rtl_repairs.rst
+r27   da5439b   crosstalk (3)      +0.933   0.000    +0.046   n/a        n/a   719,807   r27_rtl_repairs.rst
+r27   da5439b   ECO crosstalk (3)  +0.757   0.000    +0.056   n/a        n/a   759,408   r27_rtl_repairs.rst
 ===== ========= ================== ======== ======== ======== ========== ===== ========= ===============================
 
 Hold is the worst of the slow and fast corners. The mutant runs of the
@@ -123,4 +130,8 @@ the memory test run, on a development build whose final DEFs equal release
 1.5's; their slack and area are that layout's. The r26 rows are the release
 1.6 run at the release bars on a clean clone, after a start stopped by the
 record check (r26 section 1.1); its layout is release 1.5's, byte for byte
-in the final DEFs.
+in the final DEFs. The r27 rows are the layout of the RTL repairs: the
+first whole sign-off, which failed the antenna check at both levels (r27
+section 2), the two runs with ``--record`` after the antenna repair, and the
+run at the release bars on a clean clone, whose final DEFs equal the
+record runs'.

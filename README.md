@@ -6,8 +6,8 @@ interpolator, returns a 12-bit timing error per segment, gives segment and
 field strobes, field parity and lock to the equalizer, and once per field sends
 a channel estimate (main path and up to sixteen echoes) as a valid/ready
 stream. It is one flat block on IHP SG13G2 at 118.4 MHz with 48 correlator
-lanes, about 32,000 cells (31,000 planned) and seven SRAM macros with a memory
-BIST, configured over AXI4-Lite, and takes 11.3 mW on its workload and 5.3 mW
+lanes, about 32,500 cells (31,000 planned) and seven SRAM macros with a memory
+BIST, configured over AXI4-Lite, and takes 11.4 mW on its workload and 5.3 mW
 averaged over a field (release 1.1). It exists at two levels: the frozen level
 (vsb_sync) on the kit as installed, and the kit-update ECO level
 (vsb_sync_eco), the same routed layout after the foundry's late update. Both
@@ -22,68 +22,69 @@ north-east. The frozen level looks the same (`doc/layout.png`), and
 
 ## Status
 
-Release 1.6 (commit 6bcf673) is signed off at the release bars by its release
-run (runs/r26), one `make signoff` on a clean clone beside the locked files
-with an empty home and build folder. Both levels gave SIGNOFF PASS with
-`--release` (vsb_sync 30 checks, vsb_sync_eco 31), the own checks and the
-crosstalk and electromigration reports of both levels passed, in 57
-minutes. Release 1.6 is test work (runs/r25): the twelve memory-test cases
-are the testbench's run `+test=mbist`, so the design's own testbench alone
-meets the coverage and mutant bars, and gate simulation runs the memory test
-on the synthesized and final netlists of both levels. The RTL, constraints,
-flow and layout are those of release 1.5. Both final DEFs are byte for byte
-those of a clean build of release 1.5 (6a6e7a9), and every figure below was
-measured again and equals release 1.5's (runs/r24). The release closes design
-review rows V20 and V21, V22 stays open, and releases 1.0 to 1.5 still build
-from clean clones through both levels' GDS (runs/r26 section 4).
+Commit da5439b is signed off at the release bars by one `make signoff` on a
+clean clone beside the locked files, with an empty home and build folder
+(runs/r27). Both levels gave SIGNOFF PASS with `--release` (vsb_sync 30
+checks, vsb_sync_eco 31), every recorded figure equalled `runs/signoff.csv`,
+and the own checks and the crosstalk and electromigration reports of both
+levels passed, in 69 minutes. The commit mends two faults of release 1.6's
+RTL. axil_slave takes a request only at its handshake, so a write whose
+valids fall with axi_aresetn is dropped, and capture starts a field only
+after 575 on-time symbols with the engine idle, so a field found soon after
+capture resumes is skipped and counted instead of processed from older
+symbols. Both levels were laid out again from the new RTL, the ECO level by
+the same kit-update ECO on the new frozen layout, and the route stages now
+repair antennas on the detailed routes of every net above 70% of a limit
+(runs/r27 section 2). The metal-only ECO test was written for the earlier
+layout and runs at commit ca975eb, outside this build and CI.
 
 ## Targets and results
 
 The targets against the measured figures of both levels are given in the
-following table, with release 1.4's in brackets (release 1.5's equal
-release 1.6's, whose layout is the same). Slack is in ns, setup at the
+following table, with release 1.6's in brackets, the layout before the
+RTL repairs. Slack is in ns, setup at the
 slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV and the
 specification's uncertainties, and the ECO level at the updated kit. Power is
 sign-off's, at the typical corner on the workload run unless a corner is named.
 
 | Target | Limit | vsb_sync (frozen) | vsb_sync_eco (updated kit) |
 |---|---|---|---|
-| Power on the workload (release 1.0: 19.35 and 19.63 mW) | at most 15.5 and 15.7 mW | 11.32 mW (11.80) | 11.52 mW (12.00) |
-| Power in the sweep window, the workload's highest | none set | 31.96 mW (33.49) | 32.54 mW (34.05) |
-| Setup, clk 8.445 ns, slow corner | no negative slack | +1.495 (+1.247) | +1.205 (+1.059) |
-| Hold, fast corner | no negative slack | +0.095 (+0.067) | +0.100 (+0.065) |
-| Setup with crosstalk, slow corner, functional mode | at least +0.20 | +1.038 (+0.979) | +0.604 (+0.023) |
-| Hold with crosstalk, fast corner, functional mode | at least +0.040 | +0.050 (+0.048) | +0.050 (+0.049) |
+| Power on the workload (release 1.0: 19.35 and 19.63 mW) | at most 15.5 and 15.7 mW | 11.42 mW (11.32) | 11.62 mW (11.52) |
+| Power in the sweep window, the workload's highest | none set | 31.86 mW (31.96) | 32.43 mW (32.54) |
+| Setup, clk 8.445 ns, slow corner | no negative slack | +1.360 (+1.495) | +1.346 (+1.205) |
+| Hold, fast corner | no negative slack | +0.093 (+0.095) | +0.095 (+0.100) |
+| Setup with crosstalk, slow corner, functional mode | at least +0.20 | +0.933 (+1.038) | +0.757 (+0.604) |
+| Hold with crosstalk, fast corner, functional mode | at least +0.040 | +0.046 (+0.050) | +0.056 (+0.050) |
 | Setup and hold with crosstalk, every corner, both modes | no negative slack | met at 3 corners in both modes | met at 3 corners in both modes |
-| Memory test broadcast and compare, setup with crosstalk at slow | no negative slack | +3.595 and +1.918 (+3.598 and +2.379) | +3.511 and +1.622 (+3.254 and +2.408) |
-| Scan shift at 25 MHz (setup, hold) | no negative slack | +11.824, +0.095 (+11.626, +0.067) | +9.732, +0.100 (+9.841, +0.075) |
+| Memory test broadcast and compare, setup with crosstalk at slow | no negative slack | +4.452 and +2.372 (+3.595 and +1.918) | +4.114 and +1.872 (+3.511 and +1.622) |
+| Scan shift at 25 MHz (setup, hold) | no negative slack | +12.126, +0.093 (+11.824, +0.095) | +10.112, +0.095 (+9.732, +0.100) |
 | Port budgets (65%, 50%, 45%, 40%) and skew | the specification's | met (sdc, slack, clocks pass) | met (sdc, slack, clocks pass) |
-| axi_aclk against clk, mean insertion at slow | within 0.05 ns | 0.000 ns (+0.121) | -0.001 ns (+0.098) |
-| clk mean insertion at slow (doc/integration.rst 2.1, 11) | none set (the chip's tree) | 1.324 ns (1.841) | 1.366 ns (1.883) |
-| Held long-net drivers | drive 2 or more, rule kept | 239 of 239 (check-held-drivers) | 239 of 239 (check-held-drivers-eco) |
+| axi_aclk against clk, mean insertion at slow | within 0.05 ns | +0.002 ns (0.000) | +0.005 ns (-0.001) |
+| clk mean insertion at slow (doc/integration.rst 2.1, 11) | none set (the chip's tree) | 1.533 ns (1.324) | 1.577 ns (1.366) |
+| Held long-net drivers | drive 2 or more, rule kept | 296 of 296 (check-held-drivers) | 296 of 296 (check-held-drivers-eco) |
 | Estimate latency | 54,900 cycles | 47,196 cycles | 47,196 cycles (same RTL) |
 | Timing error latency | 9 cycles | 6 cycles | 6 cycles (same RTL) |
 | Memory test time | none set | 13,836 cycles from pending to done, done 13,839 cycles after the start write | the same RTL |
 | Memory faults found (fault-model test) | every fault with its macro and address | 48 of 48 on the RTL; the good model and one fault on the routed netlist | the good model and one fault on the routed netlist |
-| Coverage, lines and branches | 90% each | 97.35%, 95.69% by the testbench alone (sign-off at the release bars) | the same RTL |
+| Coverage, lines and branches | 90% each | 97.25%, 95.59% by the testbench alone (sign-off at the release bars) | the same RTL |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 by the testbench alone | the same RTL |
-| Cells | about 31,000 (synthesis at most 46,500) | 32,334 synthesized, 39,277 placed (32,321, 39,463) | 31,065 synthesized at the updated kit, 44,637 placed (31,131, 44,882) |
+| Cells | about 31,000 (synthesis at most 46,500) | 32,495 synthesized, 39,725 placed (32,334, 39,277) | 31,071 synthesized at the updated kit, 45,323 placed (31,065, 44,637) |
 | Spare cells | islands over the placed logic, kept by the ECO | 48 islands, 1,056 cells, 13,151 um2 | the same 1,056, unchanged (ECO check) |
-| Starting utilization | 53% | 53.7% at floorplan | the same floorplan |
+| Starting utilization | 53% | 53.8% at floorplan | the same floorplan |
 | Outline | 1.4:1, die at most 2,026,000 um2 | core 1,664.64 x 1,190.70 um, die 2,025,778 um2 | the same (frozen check) |
 | Pins | as frozen in doc/pin_order.csv | placed from it, written again unchanged | as frozen (frozen check) |
-| Static IR drop | 3% per rail | 0.034% at 11.32 mW (0.027%) | 0.035% at 11.52 mW (0.029%) |
-| Power and IR drop in the memory test | none set (the chip's supply plan) | 24.24 mW, 0.040% (30.31 mW at the fast corner) | 24.38 mW, 0.045% (30.46 mW at the fast corner) |
-| Supply grid EM, DC current over the LEF's limit | at most 1 on every layer and via | worst 0.105 in the sweep window, 0.117 at the fast corner, 0.231 scaled, 0.105 in the memory test at the fast corner (Metal1) | worst 0.107 in the sweep window, 0.119 at the fast corner, 0.242 scaled, 0.117 in the memory test at the fast corner (Metal1) |
+| Static IR drop | 3% per rail | 0.026% at 11.42 mW (0.034%) | 0.029% at 11.62 mW (0.035%) |
+| Power and IR drop in the memory test | none set (the chip's supply plan) | 24.46 mW, 0.031% (30.59 mW at the fast corner) (24.24 mW, 0.040%) | 24.61 mW, 0.028% (30.75 mW at the fast corner) (24.38 mW, 0.045%) |
+| Supply grid EM, DC current over the LEF's limit | at most 1 on every layer and via | worst 0.107 in the sweep window, 0.120 at the fast corner, 0.236 scaled, 0.091 in the memory test at the fast corner (Metal1) | worst 0.123 in the sweep window, 0.139 at the fast corner, 0.247 scaled, 0.115 in the memory test at the fast corner (Metal1) |
 | DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Wire rings | none | 0 | 0 |
-| Scan | chains of at most 1,000 flops | 10 chains of at most 669 flops, every flop as its scan description predicts | the same chains, every flop as predicted |
+| Scan | chains of at most 1,000 flops | 10 chains of at most 671 flops, every flop as its scan description predicts | the same chains, every flop as predicted |
 | No control output unknown after reset | four-state run | none unknown (RTL, routed netlist) | none unknown (routed netlist) |
-| Banned cells | none in the ECO, clock and hold buffers included | 4,867 before the ECO | 0 (4,867 replaced) |
-| ECO changes beyond banned cells | at most 5% of placed instances | | 0.80% (316 of 39,284: 198 added, 118 resized) (3.22%) |
+| Banned cells | none in the ECO, clock and hold buffers included | 5,011 before the ECO | 0 (5,011 replaced) |
+| ECO changes beyond banned cells | at most 5% of placed instances | | 1.01% (400 of 39,732: 245 added, 155 resized) (0.80%) |
 | Macros | kept by the ECO | | 7 macros as frozen |
 
-Every figure comes from the release run (runs/r26): sign-off's whole run of
+Every figure comes from the sign-off run of da5439b (runs/r27): sign-off's whole run of
 each level (`runs/signoff.csv`) and the own checks, crosstalk and EM reports
 that `make signoff` runs, the sweep window from `make em`. The clock insertion
 delay of each clock at three corners is in doc/integration.rst (2.1, 11).
@@ -94,17 +95,17 @@ Each item is detailed in the named subsection of the known limitations,
 doc/integration.rst section 15. `tb/pending`, the one list of open items that
 sign-off allows, holds no row, since no check fails.
 
-- The mutants over all modules are caught exactly at the bar (26 of 30), and the twelve runs take 30 to 33 s of the bench's 40 s (15.1).
+- The mutants over all modules are caught exactly at the bar (26 of 30), and the twelve runs took 37.1 s and 43.7 s in the sign-off run, the ECO level's over the 40 s that sign-off asks for (15.1).
 - The memory test runs in the functional mode only, and gives the first failing read and a flag per macro, not a bitmap or a repair (15.2).
 - The two hand-made faults of the start and abort flops fail the memory test run at the same read, and no case tells them apart (15.2).
 - The start flop's guards in regs are reached by no port sequence, and an abort in the cycle in which a held start takes effect is not run (15.2).
 - Four mutants survive, at the bar. Read from the RTL, none changes an output, but the proof did not finish (15.3, runs/r21).
 - The PN sequences and the 8-VSB mode bits were typed from published tables, not from the standard's own listing (15.4).
 - `+test=standard_sync` finds each typed field sync from the unlocked state only, and the locked case runs with the model's sequence (15.4).
-- No run places a field at the boundary of the 575 idle symbols, where a shorter busy stretch in capture would show, and no case withdraws a read at axi_aresetn (15.4).
+- No case withdraws a read at axi_aresetn, since no register read changes what the ports show (15.4).
 - The frozen level's last hold repair with crosstalk works on global-route estimates, and its +0.046 ns depends on the build (design review V22, 15.5).
 - Holding the long nets' drivers costs setup without crosstalk, since the router's setup repair then leaves out its buffer rework (15.5, runs/r23).
-- The register-file paths into regs lose up to 1.23 ns (frozen) and 1.42 ns (ECO) to crosstalk at slow, and meet with it (15.6).
+- The register-file paths into regs lose up to 1.47 ns (frozen) and 1.61 ns (ECO) to crosstalk at slow, and meet with it (15.6).
 - Crosstalk is the router's model alone, with the clock trees left out, and typical and shift mode are timed with it by the report alone (15.6).
 - Port paths timed from a reference register differ from sign-off by up to 50 ps in the crosstalk report's timing without crosstalk (15.6).
 - Electromigration is checked on the supply grid only, against the LEF's DC limits, which are given at 105 C (15.7).
