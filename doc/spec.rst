@@ -769,8 +769,9 @@ was set from the first synthesis to come nearest the planned 31,000 cells. At
 LANES 64 the design came to 39,713 cells, with about 433 cells a lane, so
 LANES is 48, where the flat netlist has 31,967 cells (runs/r01). That is 3%
 above the plan, which is kept as the planned size. Release 1.4 adds the
-memory BIST (section 16), 1,018 cells, so that synthesis now gives 32,321
-cells, 4% above the plan, with LANES at its floor of 48. The planned size of
+memory BIST (section 16), 1,018 cells, and with the later changes synthesis
+gives 32,495 cells (runs/r27), 5% above the plan, with LANES at its floor of
+48. The planned size of
 31,000 cells therefore stands for the detector without the BIST. The cells of
 each unit are given in the following table, from the first synthesis.
 
